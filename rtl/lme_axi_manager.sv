@@ -1,0 +1,256 @@
+// ============================================================================
+// lme_axi_manager.sv  AXI4 manager port with register slices
+// ============================================================================
+
+module lme_axi_manager (
+  input  logic         clk,
+  input  logic         rst,
+
+  // ------------------------------------------------------------ scheduler side
+  input  logic         ar_valid,
+  output logic         ar_ready,
+  input  logic [4:0]   ar_id,
+  input  logic [63:0]  ar_addr,
+
+  input  logic         aw_valid,
+  output logic         aw_ready,
+  input  logic [4:0]   aw_id,
+  input  logic [63:0]  aw_addr,
+
+  input  logic         w_valid,
+  output logic         w_ready,
+  input  logic [255:0] w_data,
+  input  logic         w_last,
+
+  output logic         b_valid,
+  input  logic         b_ready,
+  output logic [4:0]   b_id,
+  output logic [1:0]   b_resp,
+
+  output logic         r_valid,
+  input  logic         r_ready,
+  output logic [4:0]   r_id,
+  output logic [255:0] r_data,
+  output logic [1:0]   r_resp,
+
+  output logic         idle,
+
+  // ------------------------------------------------------------ AXI4 port
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [4:0]   axi_awid,
+  output logic [63:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [255:0] axi_wdata,
+  output logic [31:0]  axi_wstrb,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  input  logic [4:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [4:0]   axi_arid,
+  output logic [63:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  output logic [2:0]   axi_arsize,
+  output logic [1:0]   axi_arburst,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic [4:0]   axi_rid,
+  input  logic [255:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         axi_rlast
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  // Every channel passes a two-entry FIFO. Valid, data and ready on both
+  // sides come straight from its registers, so no path crosses the slice.
+  // Valid and ready at the port are held low in reset, which asserts
+  // asynchronously, so the port takes no transfer before the FIFOs clear.
+
+  // ------------------------------------------------------------ burst constants
+  assign axi_arlen   = 8'd1;
+  assign axi_arsize  = 3'd5;
+  assign axi_arburst = 2'b01;
+  assign axi_awlen   = 8'd1;
+  assign axi_awsize  = 3'd5;
+  assign axi_awburst = 2'b01;
+  assign axi_wstrb   = '1;
+
+  // ------------------------------------------------------------ AR slice
+  logic [1:0]      ar_count;
+  logic [1:0][68:0] ar_entry;
+  logic            ar_push;
+  logic            ar_pop;
+
+  assign ar_ready    = ar_count != 2'd2;
+  assign ar_push     = ar_valid && ar_ready;
+  assign axi_arvalid = (ar_count != 2'd0) && !rst;
+  assign ar_pop      = axi_arvalid && axi_arready;
+  assign axi_arid    = ar_entry[0][68:64];
+  assign axi_araddr  = ar_entry[0][63:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_count <= 2'd0;
+    end else begin
+      ar_count <= ar_count + {1'b0, ar_push} - {1'b0, ar_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_pop) begin
+      ar_entry[0] <= ar_entry[1];
+    end
+    if (ar_push) begin
+      ar_entry[ar_count[0] && !ar_pop] <= {ar_id, ar_addr};
+    end
+  end
+
+  // ------------------------------------------------------------ AW slice
+  logic [1:0]       aw_count;
+  logic [1:0][68:0] aw_entry;
+  logic             aw_push;
+  logic             aw_pop;
+
+  assign aw_ready    = aw_count != 2'd2;
+  assign aw_push     = aw_valid && aw_ready;
+  assign axi_awvalid = (aw_count != 2'd0) && !rst;
+  assign aw_pop      = axi_awvalid && axi_awready;
+  assign axi_awid    = aw_entry[0][68:64];
+  assign axi_awaddr  = aw_entry[0][63:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_count <= 2'd0;
+    end else begin
+      aw_count <= aw_count + {1'b0, aw_push} - {1'b0, aw_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_pop) begin
+      aw_entry[0] <= aw_entry[1];
+    end
+    if (aw_push) begin
+      aw_entry[aw_count[0] && !aw_pop] <= {aw_id, aw_addr};
+    end
+  end
+
+  // ------------------------------------------------------------ W slice
+  logic [1:0]        w_count;
+  logic [1:0][256:0] w_entry;
+  logic              w_push;
+  logic              w_pop;
+
+  logic [3:0]        aw_credit;
+  logic              w_burst_sent;
+
+  // Write data is held until its address has left, because some
+  // subordinates take no W beat ahead of the AW.
+  assign w_ready      = w_count != 2'd2;
+  assign w_push       = w_valid && w_ready;
+  assign axi_wvalid   = (w_count != 2'd0) && (aw_credit != 4'd0) && !rst;
+  assign w_pop        = axi_wvalid && axi_wready;
+  assign w_burst_sent = w_pop && axi_wlast;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_credit <= 4'd0;
+    end else begin
+      aw_credit <= aw_credit + {3'd0, aw_pop} - {3'd0, w_burst_sent};
+    end
+  end
+  assign axi_wlast  = w_entry[0][256];
+  assign axi_wdata  = w_entry[0][255:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_count <= 2'd0;
+    end else begin
+      w_count <= w_count + {1'b0, w_push} - {1'b0, w_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_pop) begin
+      w_entry[0] <= w_entry[1];
+    end
+    if (w_push) begin
+      w_entry[w_count[0] && !w_pop] <= {w_last, w_data};
+    end
+  end
+
+  // ------------------------------------------------------------ B slice
+  logic [1:0]      b_count;
+  logic [1:0][6:0] b_entry;
+  logic            b_push;
+  logic            b_pop;
+
+  assign axi_bready = (b_count != 2'd2) && !rst;
+  assign b_push     = axi_bvalid && axi_bready;
+  assign b_valid    = b_count != 2'd0;
+  assign b_pop      = b_valid && b_ready;
+  assign b_id       = b_entry[0][6:2];
+  assign b_resp     = b_entry[0][1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_count <= 2'd0;
+    end else begin
+      b_count <= b_count + {1'b0, b_push} - {1'b0, b_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_pop) begin
+      b_entry[0] <= b_entry[1];
+    end
+    if (b_push) begin
+      b_entry[b_count[0] && !b_pop] <= {axi_bid, axi_bresp};
+    end
+  end
+
+  // ------------------------------------------------------------ R slice
+  // rlast is not stored because every burst is two beats and the scheduler
+  // counts them per ID.
+  logic [1:0]        r_count;
+  logic [1:0][262:0] r_entry;
+  logic              r_push;
+  logic              r_pop;
+
+  assign axi_rready = (r_count != 2'd2) && !rst;
+  assign r_push     = axi_rvalid && axi_rready;
+  assign r_valid    = r_count != 2'd0;
+  assign r_pop      = r_valid && r_ready;
+  assign r_id       = r_entry[0][262:258];
+  assign r_resp     = r_entry[0][257:256];
+  assign r_data     = r_entry[0][255:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_count <= 2'd0;
+    end else begin
+      r_count <= r_count + {1'b0, r_push} - {1'b0, r_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_pop) begin
+      r_entry[0] <= r_entry[1];
+    end
+    if (r_push) begin
+      r_entry[r_count[0] && !r_pop] <= {axi_rid, axi_rresp, axi_rdata};
+    end
+  end
+
+  // ------------------------------------------------------------ status
+  assign idle = (ar_count == 2'd0) && (aw_count == 2'd0) && (w_count == 2'd0) && (b_count == 2'd0) && (r_count == 2'd0) && (aw_credit == 4'd0);
+
+endmodule
