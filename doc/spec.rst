@@ -1,0 +1,811 @@
+.. ============================================================================
+.. spec.rst  Specification of the lme_slice migration slice
+.. ============================================================================
+
+=======================
+lme_slice specification
+=======================
+
+1 Design
+========
+
+The lme_slice block is one of eight slices of a line-granular migration engine
+in a CXL memory expander. The slices are interleaved by 4 KB page and sit in
+front of a near DRAM tier and a larger far tier. A slice tracks up to 2,048
+pages in a 4-way set-associative directory and keeps the hot lines of those
+pages in near-tier blocks of four 64-byte lines. Each host request is looked
+up and sent on to the tier that holds the newest copy of its line. A
+migration scheduler promotes the hot lines of a page into the near tier and
+writes dirty lines back to the far tier when the page is evicted, using two
+AXI4 manager ports.
+
+The block is one flat level in ASAP7, clocked at 800 MHz. It contains 22 SRAM
+macros and about 50,000 cells, with memory BIST on all macros, full scan and
+two levels of clock gating. Its targets are those of the Ludvika-LME block
+implementation specification (Targets), and what is seen at its ports and
+registers is given in the lme_slice interface document. Figures in this
+document are planned values, and measured ones are kept in the run records.
+
+1.1 Units
+---------
+
+The RTL is divided into the units in the following table. Cell counts are
+planned for 16 migration contexts, before scan insertion and clock tree
+synthesis.
+
+=====================  ==================================  ==================================================  ======
+Unit                   Module                              Function                                             Cells
+=====================  ==================================  ==================================================  ======
+host lookup            lme_lookup, lme_outq                five-stage pipeline, victim choice, output queues    9,000
+directory              lme_directory                       16 SRAM wrappers, bank ports                         1,500
+in-flight check        lme_inflight                        page CAM of the contexts, 16-entry wait buffer       5,000
+migration scheduler    lme_scheduler                       contexts, promotion and eviction sequencing          13,000
+line buffer            lme_line_buffer                     four 64x256 buffers, stream arbitration              3,500
+AXI4 managers          lme_axi_manager (2)                 near and far ports with register slices              5,000
+block allocator        lme_allocator                       free-block FIFO in two 256x64 buffers                1,500
+registers              lme_ahb_if, lme_regs                AHB-Lite subordinate, crossing, register file        2,500
+memory BIST            lme_mbist, lme_bist_stage,          March C- controller, 3,412 collar multiplexers,      6,500
+                       lme_bist_collar (22)                compares
+wrappers               lme_clock_gate, lme_sync,           SRAM, clock gate and synchronizer wrappers           1,000
+                       lme_reset_sync, lme_sram_*
+=====================  ==================================  ==================================================  ======
+
+The total is about 48,500 cells. The number of contexts is the parameter
+NUM_MIGRATIONS, planned at 16 and allowed from 8 to 24. With about 900 cells
+for each context and its CAM entry, the range moves the total by about 7,000
+cells either way. NUM_MIGRATIONS is set after the first synthesis to the value
+that comes nearest 50,000 cells. Hold buffers on the SRAM inputs are added
+after clock tree synthesis and are budgeted separately (section 8.3).
+
+
+2 Addresses and directory
+=========================
+
+2.1 Address fields
+------------------
+
+Host addresses are 64-bit byte addresses. The slice uses the fields in the
+following table.
+
+==========  ===========  ===============================================================
+Field       Bits         Use
+==========  ===========  ===============================================================
+line        [11:6]       line within the 4 KB page
+slice       [14:12]      must equal the SLICE register, else the request is refused
+set         [23:15]      512 sets of four ways
+bank        [15]         set[0], selects one of two SRAM banks
+word        [23:16]      set[8:1], SRAM word address
+tag         [63:24]      40-bit page tag
+page        [63:24],     page number {tag, set}, 49 bits, compared by the CAM and the
+            [23:15]      wait buffer
+==========  ===========  ===============================================================
+
+2.2 Directory entries
+---------------------
+
+The directory has two arrays, each of four ways in two banks. The tag array
+T[way][bank] and the location array L[way][bank] each use eight
+fakeram_256x128 macros, and one 128-bit word of each holds the entry of one
+page. The tag entry has the fields in the following table.
+
+===========  ==============  ====================================================
+Bits         Field           Meaning
+===========  ==============  ====================================================
+[0]          valid           the way holds a page
+[40:1]       tag             address bits [63:24] of the page
+[104:41]     accessed[63:0]  line has been requested since the page was installed
+[106:105]    age             epoch of the last hit or install
+[127:107]    zero            written as 0
+===========  ==============  ====================================================
+
+The location entry has the fields in the following table.
+
+===========  ==============  ====================================================
+Bits         Field           Meaning
+===========  ==============  ====================================================
+[63:0]       presence        line is held in the near tier
+[74:64]      ptr0            block of slots 0 to 3
+[85:75]      ptr1            block of slots 4 to 7
+[96:86]      ptr2            block of slots 8 to 11
+[107:97]     ptr3            block of slots 12 to 15
+[123:108]    dirty[15:0]     near copy of the slot is newer than the far copy
+[127:124]    zero            written as 0
+===========  ==============  ====================================================
+
+2.3 Slots and tier addresses
+----------------------------
+
+A present line occupies slot s = popcount(presence[line-1:0]), from 0 to 15.
+Its block is ptr[s/4] and its position in the block is s mod 4. The near-tier
+address of the line is {near_base[63:19], ptr, s[1:0], 6'b0}. The near tier of
+a slice holds 2,048 blocks of 256 bytes, and near_base is aligned to 512 KB to
+keep an adder out of the address. The far-tier address of a host request is the
+host address unchanged. A migration addresses the far tier with the line
+address {tag, set, SLICE, line, 6'b0}.
+
+2.4 Memories
+------------
+
+The 22 macros carry the index in the following table, which is also their bit
+in BIST_RESULT. Instance paths are below u_directory and u_scheduler, and each
+wrapper holds its macro as u_macro.
+
+==========  ==========================================  ================  ==============================
+Index       Instance                                    Macro             Use
+==========  ==========================================  ================  ==============================
+2w+b        u_directory.g_way[w].g_bank[b].u_tag        fakeram_256x128   tag array T[w][b]
+8+2w+b      u_directory.g_way[w].g_bank[b].u_loc        fakeram_256x128   location array L[w][b]
+16+i        u_scheduler.u_allocator.g_fifo[i].u_ram     fakeram_256x64    free-block FIFO, i = 0, 1
+18+i        u_scheduler.u_line_buffer.g_buf[i].u_ram    fakeram7_64x256   line buffer i, i = 0 to 3
+==========  ==========================================  ================  ==============================
+
+
+3 Host lookup pipeline
+======================
+
+3.1 Stages and phases
+---------------------
+
+A one-bit phase counter, cleared by reset, alternates between even and odd
+cycles. Host requests are accepted only at even edges and scheduler
+operations enter only at odd edges. Host and scheduler operations pass
+through the stages in the following table, one cycle each. E0 is the edge at
+which the operation enters.
+
+=======  ============  ==================================================================
+Stage    Cycle         Work
+=======  ============  ==================================================================
+S0       E0            request register loaded from the host port or the scheduler
+S1       E0 to E1      slice check, bank and word, address through the collars. A host
+                       request reads the eight macros of its bank, a scheduler
+                       operation reads its one location macro L[w][b]
+S2       E1 to E2      read data captured at E1, forwarding, four tag compares, way
+                       select, CAM and wait-buffer probe
+S3       E2 to E3      forwarding, rank popcount, pointer select, tier decision, victim
+                       choice, promotion trigger, new entries
+S4       loaded at E3  redirect and response pushed into the output queues at E3,
+                       changed macros written at E4
+=======  ============  ==================================================================
+
+The redirect is valid at the port from E4, four cycles after acceptance. With
+the parities above, host reads fall on odd edges and host write-backs on even
+edges, while scheduler reads fall on even edges and scheduler writes on odd
+edges.
+
+3.2 Macro conflicts
+-------------------
+
+Two accesses to one macro at one edge are resolved as follows.
+
+* A scheduler write at its E4 (odd) that meets a host read of the same bank
+  loses. The write moves into the single pending-write register (PW) and is
+  written at the first later edge at which its macro is free. Reads of the
+  same macro and word forward from PW. A younger write-back of the same
+  macro and word drops PW, because that entry already contains PW by
+  forwarding. No new scheduler operation enters while PW is occupied.
+* A scheduler read at its E1 (even) that would meet a host write-back to the
+  same location macro is not started. The check is made against the S4
+  register when the operation is offered, and the operation tries again at
+  the next odd edge.
+* When a scheduler operation or PW has waited 16 cycles, host_req_ready is
+  held low for one accept slot.
+
+3.3 Forwarding
+--------------
+
+Each operation sees the entries of all older operations on its set and way.
+Forwarding is done per way on the whole 128-bit entry, before the tag compare.
+In S2 an operation takes the new entry of the operation in S4 (two older) when
+set, way and array match, and the entry in PW when macro and word match. In S3
+it takes the new entry of the operation in S4 (one older) in the same way. A
+host operation forwards both arrays, a scheduler operation its location entry
+only. The tag compares in S2 are exact because scheduler operations never
+change a tag entry. An operation three older has written its macro at E1 or has moved
+into PW, and four older ones are in the SRAM.
+
+3.4 Hit
+-------
+
+A request whose slice matches and whose tag equals a valid tag in way w hits.
+In S3 the new entries are formed as follows.
+
+* accessed[line] is set and age is set to the current epoch.
+* A write to a present line sets dirty[s] of its slot.
+* The tier is near when presence[line] is set and the line is not in flight,
+  and far otherwise.
+
+A lookup that changes no bit writes nothing. The tag macro of way w is written
+when its entry changed, and the location macro likewise.
+
+3.5 Miss and victim choice
+--------------------------
+
+A request that misses installs its page in a victim way and is sent to the far
+tier. The installed tag entry holds the tag, valid, accessed set for the line
+and age set to the epoch, and the location entry is zero. The victim is the
+first of the following that exists.
+
+1. An invalid way.
+2. While the allocator holds fewer than four unreserved free blocks and a
+   context is free, the oldest way with present lines and no context. Its
+   eviction returns blocks, which keeps migration going once the near tier is
+   full.
+3. The oldest way with no present line and no context.
+4. The oldest way without a context, when a context is free for its eviction.
+
+When none exists the page is not installed and the request goes to the far
+tier. The oldest way is the one with the greatest (epoch - age) mod 4, ties
+going to the lowest way. The epoch is bits [17:16] of a free-running cycle
+counter. A victim with present lines opens an eviction context at E3 (section
+5.4).
+
+3.6 Promotion trigger
+---------------------
+
+A hit opens a promotion context at E3 when all of the following hold, after
+the lookup's own update of the accessed map.
+
+* popcount(accessed) is at least THRESHOLD, and THRESHOLD is not zero.
+* presence is zero and no context holds the page.
+* A context is free.
+* The unreserved free blocks number at least ceil(n/4), with
+  n = min(16, popcount(accessed)).
+
+The hot set is the first n accessed lines in line order, and ceil(n/4) blocks
+are reserved. A context opened at E3 is seen by the CAM probe of the lookup
+two cycles younger.
+
+3.7 Refused requests
+--------------------
+
+A request whose slice field differs from SLICE changes nothing in the
+directory and is not redirected. Its response carries error and the far tier.
+
+
+4 In-flight lines and the wait buffer
+=====================================
+
+4.1 Probe
+---------
+
+In S2 each host request probes the CAM of the contexts and the wait buffer
+with its page and line. Three results are possible.
+
+* In flight: a context holds the page and its in-flight mask has the line.
+* Behind: a wait-buffer entry holds the same page and line.
+* Errored: the eviction context of the page has marked the line errored.
+
+A request that is in flight or behind is parked in the wait buffer instead of
+being redirected. An errored request is answered with error and no redirect.
+Both still make their directory update, except that a write to a line in flight
+sets no dirty bit (the block commit folds it, section 4.4).
+
+4.2 Release events
+------------------
+
+A parked request waits for one of the release events in the following table.
+On a match it stores its final redirect.
+
+================================  ==========================================  ===============================
+Event                             Takes effect                                Stored redirect
+================================  ==========================================  ===============================
+block commit of a promotion       at the edge that loads the commit into S4   near, block p, position j
+line release of an eviction       after the write response OKAY, or after     far, host address
+                                  the walk for clean lines
+promotion abort                   after the error response                    far, host address
+eviction line error               after the error response                    error answer, no redirect
+================================  ==========================================  ===============================
+
+A request is compared with the release events from the edge after its probe
+up to and including the edge at which it enters the wait buffer, and with
+later ones while it waits. A request parked only as behind stores its
+redirect from its lookup and waits for order alone.
+
+4.3 Wait buffer
+---------------
+
+The wait buffer has 16 entries. An entry holds the page, line, write flag,
+host tag, host address, redirect port and address, a ready flag and the index
+of the entry it waits behind. Each host request reserves an entry when it is
+accepted, and the reservation is returned when the request leaves S4 without
+parking. A full buffer therefore cannot stop the pipeline.
+
+An entry that has its final redirect and no older entry on the same line
+leaves the buffer, oldest first, into the output queues. It uses a cycle in
+which the pipeline pushes nothing. When such an entry has waited 16 cycles
+after becoming ready, host accepts are withheld until it has left. A context is
+freed only when no entry names it, to avoid a parked request taking its address
+from a reused context.
+
+4.4 Dirty fold
+--------------
+
+A block commit sets dirty[s] for each line of its block that has a parked
+write, or a write in S4 that parks, which matched the block's in-flight lines.
+A host write younger than the commit sees the commit by forwarding and sets
+its dirty bit in the normal way.
+
+4.5 Output queues and host_req_ready
+------------------------------------
+
+The near_req, far_req and host_rsp outputs each have a four-entry FIFO whose
+head drives the port registers. A response is pushed in the cycle in which its
+redirect is pushed. host_req_ready is a register, computed for the next cycle,
+and is asserted only when all of the following hold.
+
+* CTRL.enable is set, and neither the init sweep nor a BIST run is active.
+* The next edge is even.
+* A wait-buffer entry can be reserved (parked plus in pipeline below 16).
+* Each output queue has room for the host operations in the pipeline plus one.
+* No anti-starvation rule withholds the slot (sections 3.2 and 4.3).
+* The main domain is out of reset.
+
+
+5 Migrations
+============
+
+5.1 Contexts
+------------
+
+There are NUM_MIGRATIONS contexts, each idle, a promotion or an eviction. A
+context holds its page, set, way and bank, the in-flight mask, the hot-set or
+dirty-line list, up to four block pointers and its counters. Its AXI ID on both
+ports is the context number. Context c uses line-buffer slots 4c to 4c+3, and
+position j of a block goes to buffer j.
+
+5.2 Page hazard rule
+--------------------
+
+A context issues no AXI read of its page, and an eviction returns no blocks,
+while any request to that page is in the lookup pipeline, in an output queue,
+or in the wait buffer with a final redirect not yet sent. The pipeline answers
+one such page query from the scheduler each cycle. The in-flight mask of a
+block is set before the query, and the query is made at least one cycle later,
+so a younger request either parks or is counted as busy.
+
+Together with the ordering rule on the tier controllers (lme_slice interface,
+section 6), this keeps migration reads behind older host writes to the same
+line.
+
+5.3 Promotion
+-------------
+
+A promotion moves its hot set one block at a time. For block k, from 0 to
+ceil(n/4) - 1, the steps are as follows.
+
+1. Pop a block pointer p from the allocator (reserved at open).
+2. Set the in-flight mask to the lines of block k (at most four). The CAM sees
+   them from the next edge.
+3. Wait until the page is not busy.
+4. Issue one far AXI read per line. The two beats of line j are written to
+   slot 4c+j.
+5. When both beats of a line are in, issue its near AXI write to
+   {near_base, p, j, 6'b0}.
+6. When all write responses of the block have returned OKAY, offer a commit
+   operation to the pipeline. It sets presence for the block's lines,
+   ptr[k] = p and the folded dirty bits in the location entry of (set, way).
+   When it loads S4, the CAM clears the lines and their parked requests store
+   near addresses.
+
+Because the hot set is taken in line order, a later block never changes the
+slot of a line in an earlier block. The context is free when its last block
+has committed, or it has aborted, and no wait-buffer entry names it.
+
+5.4 Eviction
+------------
+
+An eviction opens when an install displaces a page with present lines. It
+copies the victim's location entry, and from the open edge its in-flight mask
+is the victim's presence mask. Within about 20 cycles the context walks the
+slots, finds the clean lines and releases them to the far tier in one release
+event, which leaves the dirty lines in flight. The walk avoids a rank
+computation over 64 lines at the open. The dirty lines move at most four at a
+time. For each line the context waits until the page is not busy, issues a
+near AXI read and then a far AXI write, and releases the line at its write
+response OKAY. When all
+dirty lines have been released, the context waits until the page is not busy,
+returns its ceil(popcount(presence)/4) block pointers to the allocator and is
+freed.
+
+5.5 AXI errors
+--------------
+
+An error response (SLVERR or DECERR) is logged in ERR_STATUS and ERR_ADDR
+unless an earlier error is still logged. A read or write error of a promotion
+aborts it. The open block is not committed, its pointer and the unused
+reservations return to the allocator, and the requests parked on its lines go
+to the far tier. Blocks committed before the error stay with the page.
+
+A write error of an eviction marks the line errored. Requests to the line are
+answered with error, and the context keeps its blocks. When software clears
+ERR_STATUS, the errored lines are tried again with a new near read and far
+write. A read error of an eviction is handled in the same way.
+
+5.6 Block allocator
+-------------------
+
+Freed block pointers are kept in a FIFO in two fakeram_256x64 macros, four
+16-bit entries to a word, 2,048 entries in all. Blocks never used since reset
+come from a fresh counter from 0 to 2,047, which spares the FIFO a clearing
+sweep. A
+pop takes the FIFO head when the FIFO is not empty and a fresh pointer
+otherwise. The free count is (2048 - fresh) plus the FIFO count, and a reserve
+counter holds the blocks promised to open promotions. Reset and each BIST run
+set the fresh counter to 0 and empty the FIFO.
+
+5.7 Line buffers
+----------------
+
+The four fakeram7_64x256 buffers are single-ported. Four streams use them
+(near read data in, far read data in, near write data out, far write data
+out), with one access per buffer per cycle granted round-robin. Beat b of slot
+4c+j is word {c, b} of buffer j, and the 64-word buffers have room for 32
+contexts. A stream that loses arbitration holds rready low.
+
+5.8 AXI use
+-----------
+
+The transfers of a context are given in the following table. All bursts are
+two beats of 32 bytes (len 1, size 5, INCR) with all write strobes set.
+
+==========  ======  =======  ========================================  ==========
+Kind        Port    Channel  Address                                   ID
+==========  ======  =======  ========================================  ==========
+promotion   far     read     {tag, set, SLICE, line, 6'b0}             context
+promotion   near    write    {near_base, p, j, 6'b0}                   context
+eviction    near    read     {near_base, ptr[s/4], s[1:0], 6'b0}       context
+eviction    far     write    {tag, set, SLICE, line, 6'b0}             context
+==========  ======  =======  ========================================  ==========
+
+Each channel has a two-entry register slice at the port.
+
+
+6 Memory BIST
+=============
+
+6.1 Algorithm
+-------------
+
+The BIST controller runs March C- on all 22 macros in parallel from one
+address sequence of 256 words. The elements are up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), with all-zero and all-one
+words. A 64-word macro takes addresses 0 to 63 of each element, and its chip
+enable is held low above them.
+
+6.2 Collars and compares
+------------------------
+
+Every SRAM input passes a collar, a 2:1 multiplexer on address, write data,
+write enable and chip enable, which gives 3,412 multiplexers over the 22
+macros. The collar select is the register bist_sel_q in u_mbist, kept through
+synthesis. The command broadcast passes one register stage (lme_bist_stage)
+near each macro group: tag row, location row, allocator and line buffers. Each
+stage holds a kept copy also named bist_sel_q. Beside each macro a compare
+register takes the expected data and compare enable, delayed to match the read,
+and sets a sticky fail bit on a mismatch.
+
+6.3 Result and sweep
+--------------------
+
+At the end of a run the 22 fail bits are captured into BIST_RESULT with the
+bit numbering of section 2.4, and done is set. bist_done and bist_fail are
+registered copies of done and of the OR of the result bits. A run discards the
+directory and the near-tier contents. After the March elements the controller
+sweeps zero into all 256 words of the 16 directory macros and then resets the
+allocator, the contexts, the CAM and the wait buffer. The same sweep runs
+after each main reset. The start rules are given in the lme_slice interface document,
+section 8.
+
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The block has the clocks in the following table.
+
+==========  ========  ===============  ==============================================
+Clock       Port      func, mbist      shift
+==========  ========  ===============  ==============================================
+clk         clk       1.25 ns          10 ns
+ahb_hclk    ahb_hclk  5.0 ns, async    10 ns, from the same tester source as clk
+==========  ========  ===============  ==============================================
+
+Only lme_ahb_if and the fabric half of the register crossing run on ahb_hclk.
+The crossing is a four-phase request and acknowledge handshake with two-flop
+synchronizers on both, while address, write data and read data are held
+stable.
+
+7.2 Resets
+----------
+
+rst_n and ahb_hresetn are active low and are asserted asynchronously at the
+pin. Each passes an lme_reset_sync in its own domain (two flops with
+asynchronous clear, synchronous deassertion). These are the only flops with an
+asynchronous clear, because no ASAP7 scan flop has one. All other flops have a
+synchronous reset or none (pure data registers). The synchronized main reset
+forces all clock gate enables high to let the synchronous resets take effect
+behind the gates. In scan test, test_mode bypasses both synchronizers.
+
+A main reset alone clears the whole main domain. The register file returns to
+its reset values, the directory is swept, and the allocator, contexts, CAM,
+wait buffer, output queues and AXI managers are emptied. The AHB interface
+stays up and answers transfers to the registers with ERROR until the main
+domain is out of reset. A fabric reset alone clears only lme_ahb_if and leaves
+the configuration, the counters and a running BIST untouched. The outcome of
+each reset at the ports is given in the lme_slice interface document,
+section 7.
+
+7.3 Clock gating
+----------------
+
+Clock gating has two levels. A unit gate for each of lookup, directory,
+in-flight check, scheduler, line buffer, both AXI managers, allocator, BIST
+controller and registers sits near the clock root in the middle of the die.
+Each is enabled from registered state while its unit has work, and is forced
+open by the synchronized reset. The second level is inferred by synthesis on
+register groups with a load enable. The S0 request register sits outside
+the lookup unit gate, behind its own fine gate at the west edge that is enabled
+by the accept. This keeps the unit gate enable off the host input path,
+because the 500 ps outside budget leaves too little time to reach a gate in
+the middle of the die. All gates are ICGx1_ASAP7_75t_R cells with their test
+enable on scan_en.
+
+At least 90% of the flops are behind a gate. When the host is quiet and no
+migration runs, only the clock trunk up to the unit gates toggles. The idle
+power target is 15% of the full-load standard-cell power.
+
+7.4 Modes
+---------
+
+The block is timed in the three modes in the following table. The collar
+select is set by case analysis on the bist_sel_q registers of section 6.2.
+
+=======  =======  =========  ==============  ==============================================
+Mode     scan_en  test_mode  collar select   Timed paths
+=======  =======  =========  ==============  ==============================================
+func     0        0          0 (functional)  all functional paths with the collars in place   
+mbist    0        0          1 (BIST)        the March C- and sweep paths at 800 MHz
+shift    1        1          free            the 16 scan chains at 100 MHz, both clocks
+=======  =======  =========  ==============  ==============================================
+
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 1.6:1 landscape rectangle, fixed at RTL freeze from a
+starting utilization of 53%. The macro area is given in the following table.
+
+================  =====  ===============  ===============
+Macro             Count  Size (um)        Area (um2)
+================  =====  ===============  ===============
+fakeram_256x128   16     16.72 x 84.00    22,471.68
+fakeram_256x64    2      16.72 x 42.00    1,404.48
+fakeram7_64x256   4      33.25 x 46.80    6,224.40
+total             22                      30,100.56
+================  =====  ===============  ===============
+
+With the planned 7,500 um2 of standard cells including scan, the core is
+(30,101 + 7,500) / 0.53 = 70,945 um2. At 1.6:1 this gives 336.9 x 210.6 um,
+rounded to a planned core of 337 x 211 um. The outline is recomputed from the
+synthesized area before it is frozen. Macros take 42% of the core. Outside
+them the standard cells sit at about 18% density, which leaves room for the
+SRAM buses and the hold buffers.
+
+8.2 Regions
+-----------
+
+The regions follow the data flow from the host pins on the west edge through
+the directory to the migration units in the east, as the following table
+gives.
+
+=============================  ==================================================================
+Region                         Contents
+=============================  ==================================================================
+west, x 0 to 215 um, north     tag array, four back-to-back pairs flush with the north edge
+same span, south               location array, the same pairs under their tag ways, flush with
+                               the south edge
+same span, middle band         lookup pipeline, wait buffer and output queues, host pins on the
+                               west edge
+directory channels             collars, compares and SRAM-input hold buffers
+north-east                     line buffers in two columns facing a central channel, near AXI
+                               register slices, near_req output register
+east edge                      far AXI register slices, far_req output register
+centre-east                    scheduler contexts, CAM, AXI managers
+south-east                     allocator pair, AHB interface, registers, BIST controller
+middle of the die              clock root and unit gates
+=============================  ==================================================================
+
+Way w of each array is a pair. Bank 0 is placed R0 with its pins to the west,
+and bank 1 is placed MY with its pins to the east. The pair stands back to
+back, and each pin edge faces a channel. The line buffers are placed the same
+way, the west column MY and the east column R0. Halos are 2 um or less on the
+pin sides, and the channel mouths carry soft placement blockages. Macros are
+placed by script from queries on their master and instance names.
+
+8.3 Directory rows and channels
+-------------------------------
+
+A pair is 2 x 16.72 = 33.44 um wide, and four pairs leave five pin channels in
+the 215 um span, three shared by two pin edges and one at each end. The
+channels are (215 - 4 x 33.44) / 5 = 16.25 um wide. The two rows are 84 um
+tall and leave a middle band of 211 - 2 x 84 = 43 um.
+
+The minimum channel width of 14 um follows from the cells that sit in a
+shared channel. Two macros bring 2 x 138 inputs and 2 x 128 outputs. Their
+collars and compares take about 90 um2, and the hold buffers on the inputs
+(about 50 ps each at every corner, up to 17,000 cells and 1,300 um2 for the
+block) about 105 um2. At a local density of 25%, which leaves the rows open for
+pin access, these 195 um2 need about 9.3 um of the 84 um column. Two halos of
+2 um bring this to 13.3 um, rounded up to 14 um. The vertical routing runs on
+M5 and M7, which pass over the macros because the macros block only M1 to M4.
+
+The line-buffer columns use a central channel of the same width. Each buffer
+has 264 inputs and 256 outputs on its pin edge, and two buffers face the
+channel from each side.
+
+8.4 Pins
+--------
+
+Pins are placed by edge and interface as the following table gives. Each bus
+is placed in bit order along its edge, and the exact coordinates are carried
+by the hand-off LEF.
+
+=======  =================================================================  =====
+Edge     Interfaces                                                          Pins
+=======  =================================================================  =====
+west     host_req_*, host_rsp_*                                              103
+north    near_req_*, near_axi_*                                              817
+east     far_req_*, far_axi_*                                                817
+south    clk, rst_n (middle), ahb_*, scan_in, scan_out, scan_en,             126
+         test_mode, bist_done, bist_fail
+=======  =================================================================  =====
+
+The north and east edges carry 817 pins each on 337 and 211 um, a pitch of
+0.41 and 0.26 um, which the M5 and M4 pitches of 0.048 um take with room to
+spare. The middle of the south edge lies over the location pair of way 3. The
+clk and rst_n pins enter on M5 there and reach the clock root in the middle
+band over the macro.
+
+8.5 Power grid and IR
+---------------------
+
+The grid has M1 and M2 followpin rails, straps on M5 and M6, and a mesh on M8
+and M9, which carry only power. The SRAM supply pins are horizontal M4
+stripes, reached by M5 straps over each macro. The block is fed over its VDD
+and VSS pins on M9. Static IR drop is limited to 3% on each rail, which is 21
+mV at the 0.7 V typical supply.
+
+The macro loads for the analysis are given in the following table, with all
+macros taken as active. These powers are estimates.
+
+================  =====  ==========  ==========
+Macro             Count  Each (mW)   Total (mW)
+================  =====  ==========  ==========
+fakeram_256x128   16     2.0         32.0
+fakeram_256x64    2      1.1         2.2
+fakeram7_64x256   4      2.2         8.8
+total                                43.0
+================  =====  ==========  ==========
+
+The directory rows carry 32 mW in the west 215 um, the densest load of the
+block. The standard-cell load comes from the activity of the full-load workload
+run. In normal operation a lookup reads only the eight macros of one bank, so
+the all-active case bounds the drop from above.
+
+
+9 Budgets
+=========
+
+9.1 Lookup path at the slow corner
+----------------------------------
+
+The longest lookup stage is S2, from the SRAM clock through the tag compare
+and way select. Its planned budget at SS, 0.63 V, 100 C is given in the
+following table. The SRAM figure rests on a typical-only model and is an
+estimate.
+
+===================================================  =====
+Item                                                 ps
+===================================================  =====
+SRAM clock to read data, 218 with 10% derate         240
+wire from the macro into the channel                 20
+forwarding multiplexer before the compare            30
+40-bit tag compare                                   200
+way select fan-out and multiplexer                   120
+wire across the four ways                            100
+setup, uncertainty and 5% derate on the rest         80
+total                                                790
+===================================================  =====
+
+The slack is 460 ps of the 1,250 ps period. The forwarding selects depend
+only on registered addresses and settle before the read data arrives. Only the
+final multiplexer lies on this path. The CAM and wait-buffer probe
+start from the S1 register and run beside the SRAM read.
+
+S1 carries the address from the S0 register through the collar multiplexer
+and the hold buffers to the eight macros of a bank. Its items are the register
+(50 ps), the collar (30 ps), about 150 um of buffered wire (100 ps), the hold
+buffers (50 ps), the SRAM setup of 50 ps with derate (55 ps) and uncertainty
+(25 ps), about 310 ps in all.
+
+9.2 Lookup throughput and latency
+---------------------------------
+
+Host requests are accepted at even edges only, which gives an interval of 2.0
+cycles whenever nothing withholds an accept slot. The scheduler uses the odd slots
+and the wait buffer uses output cycles that the pipeline leaves free. The
+uncontended latency from the accept edge to a valid redirect is four cycles,
+two inside the bound of six.
+
+9.3 Move rate
+-------------
+
+A context keeps one block, at most four lines, in flight. At 16 contexts 64
+lines are in flight, and one line every four cycles is sustained while a block
+takes up to 64 x 4 = 256 cycles. A block takes about the far read latency plus
+the near write latency plus 16 cycles for issue, beats and the commit, which
+covers tier latencies up to about 120 cycles each. A line moves two beats on
+each of its two data channels, and at the target rate each migration data
+channel is busy at most half the time. The four line buffers give four
+accesses per cycle, of which the target rate needs one. The move rate
+scales with NUM_MIGRATIONS.
+
+9.4 MBIST cycle count
+---------------------
+
+March C- makes 10 operations per address, 2,560 cycles over 256 words. The
+clearing sweep adds 256 cycles and draining the group stages a few more. A run
+from start to done takes about 2,820 cycles, well under the limit of 20,000.
+
+9.5 Scan chains
+---------------
+
+The flops are stitched by location after global placement into 16 chains of
+ceil(F/16) flops, where F is the flop count. Stitching by count keeps the
+chains within one flop of each other, inside the 5% limit. The plan counts
+about 9,000 flops, which gives chains of about 563 flops and 5.6 us per load
+at 100 MHz. A lockup latch is placed where a chain passes between ahb_hclk and
+clk flops, and no chain ends on the first stage of a synchronizer.
+
+
+10 Verification
+===============
+
+10.1 Protocol models
+--------------------
+
+The migration protocol is checked by two Murphi models before the RTL
+settles, both run by make model outside CI. The message model
+(model/messages.m) holds host requests, contexts, the directory, the near_req
+and far_req outputs with back-pressure, both AXI ports and both tiers, with
+one set of two ways and two lines. The pipeline model (model/pipeline.m) holds
+the lookup stages cycle by cycle with both phases, the scheduler's commit
+operations, forwarding, PW, the CAM, releases and the wait buffer with
+reservation. They check ownership, data, order and deadlock.
+
+10.2 Testbench runs
+-------------------
+
+The self-checking testbench has the runs in the following table. Its
+scoreboard gives each host write a version token and checks that each read is
+sent to an address that holds the newest token of its line.
+
+=================  ==========================================================================
+Run                Purpose
+=================  ==========================================================================
+test=workload      sustained traffic with promotions and evictions, lookup and move intervals
+test=latency       uncontended hits and misses on both tiers, lookup latency
+test=hazards       back-to-back lookups, victim access, commits, full wait buffer, one bank
+test=evict         dirty write-back, near tier used up
+test=hold          request ports and host response held back during migrations
+test=errors        AXI read and write errors on both ports, error log
+test=mbist         BIST run, refused starts, traffic after BIST
+test=resets        each reset alone in mid-traffic, access right after each reset
+test=regs          register map
+test=random        random mix with random back-pressure
+=================  ==========================================================================
