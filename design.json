@@ -61,7 +61,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=hazards",
+      "+test=evict",
+      "+test=hold",
+      "+test=errors",
+      "+test=mbist",
+      "+test=resets",
+      "+test=regs",
+      "+test=victims",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

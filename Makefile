@@ -1,0 +1,49 @@
+# ============================================================================
+# Makefile  Build, test and sign-off of lme_slice
+# ============================================================================
+
+SIGNOFF     := signoff run signoff/lme_slice.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: all bench mutants early bist-fault ci signoff handoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+bist-fault:
+	bash tests/bist_fault/run.sh
+
+# ----------------------------------------------------------------------------
+# Layout checks on the placed database
+# ----------------------------------------------------------------------------
+
+early: $(FLOW_OUT)/4_place.odb
+	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: mutants bist-fault check_floorplan early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: finish
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/flow build/signoff build/model

@@ -1,0 +1,1689 @@
+// ============================================================================
+// lme_tb.sv  Self-checking top-level testbench of lme_slice
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module lme_tb;
+
+  import lme_pkg::*;
+  import lme_ref::*;
+
+  // ============================================================== signals
+  logic         clk;
+  logic         rst_n;
+  logic         ahb_hclk;
+  logic         ahb_hresetn;
+
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [63:0]  host_req_addr;
+  logic         host_req_write;
+  logic [15:0]  host_req_tag;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [15:0]  host_rsp_tag;
+  logic         host_rsp_tier;
+  logic         host_rsp_error;
+
+  logic         near_req_valid,   far_req_valid;
+  logic         near_req_ready,   far_req_ready;
+  logic [63:0]  near_req_addr,    far_req_addr;
+  logic         near_req_write,   far_req_write;
+  logic [15:0]  near_req_tag,     far_req_tag;
+
+  logic         near_axi_awvalid, far_axi_awvalid;
+  logic         near_axi_awready, far_axi_awready;
+  logic [4:0]   near_axi_awid,    far_axi_awid;
+  logic [63:0]  near_axi_awaddr,  far_axi_awaddr;
+  logic [7:0]   near_axi_awlen,   far_axi_awlen;
+  logic [2:0]   near_axi_awsize,  far_axi_awsize;
+  logic [1:0]   near_axi_awburst, far_axi_awburst;
+  logic         near_axi_wvalid,  far_axi_wvalid;
+  logic         near_axi_wready,  far_axi_wready;
+  logic [255:0] near_axi_wdata,   far_axi_wdata;
+  logic [31:0]  near_axi_wstrb,   far_axi_wstrb;
+  logic         near_axi_wlast,   far_axi_wlast;
+  logic         near_axi_bvalid,  far_axi_bvalid;
+  logic         near_axi_bready,  far_axi_bready;
+  logic [4:0]   near_axi_bid,     far_axi_bid;
+  logic [1:0]   near_axi_bresp,   far_axi_bresp;
+  logic         near_axi_arvalid, far_axi_arvalid;
+  logic         near_axi_arready, far_axi_arready;
+  logic [4:0]   near_axi_arid,    far_axi_arid;
+  logic [63:0]  near_axi_araddr,  far_axi_araddr;
+  logic [7:0]   near_axi_arlen,   far_axi_arlen;
+  logic [2:0]   near_axi_arsize,  far_axi_arsize;
+  logic [1:0]   near_axi_arburst, far_axi_arburst;
+  logic         near_axi_rvalid,  far_axi_rvalid;
+  logic         near_axi_rready,  far_axi_rready;
+  logic [4:0]   near_axi_rid,     far_axi_rid;
+  logic [255:0] near_axi_rdata,   far_axi_rdata;
+  logic [1:0]   near_axi_rresp,   far_axi_rresp;
+  logic         near_axi_rlast,   far_axi_rlast;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         scan_en;
+  logic         test_mode;
+  logic         bist_done;
+  logic         bist_fail;
+
+
+  // ============================================================== clocks
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ahb_hclk = 1'b0;
+    forever #2.5 ahb_hclk = ~ahb_hclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ============================================================== design
+  lme_slice dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .host_req_valid   (host_req_valid),
+    .host_req_ready   (host_req_ready),
+    .host_req_addr    (host_req_addr),
+    .host_req_write   (host_req_write),
+    .host_req_tag     (host_req_tag),
+    .host_rsp_valid   (host_rsp_valid),
+    .host_rsp_ready   (host_rsp_ready),
+    .host_rsp_tag     (host_rsp_tag),
+    .host_rsp_tier    (host_rsp_tier),
+    .host_rsp_error   (host_rsp_error),
+    .near_req_valid   (near_req_valid),
+    .near_req_ready   (near_req_ready),
+    .near_req_addr    (near_req_addr),
+    .near_req_write   (near_req_write),
+    .near_req_tag     (near_req_tag),
+    .far_req_valid    (far_req_valid),
+    .far_req_ready    (far_req_ready),
+    .far_req_addr     (far_req_addr),
+    .far_req_write    (far_req_write),
+    .far_req_tag      (far_req_tag),
+    .near_axi_awvalid (near_axi_awvalid),
+    .near_axi_awready (near_axi_awready),
+    .near_axi_awid    (near_axi_awid),
+    .near_axi_awaddr  (near_axi_awaddr),
+    .near_axi_awlen   (near_axi_awlen),
+    .near_axi_awsize  (near_axi_awsize),
+    .near_axi_awburst (near_axi_awburst),
+    .near_axi_wvalid  (near_axi_wvalid),
+    .near_axi_wready  (near_axi_wready),
+    .near_axi_wdata   (near_axi_wdata),
+    .near_axi_wstrb   (near_axi_wstrb),
+    .near_axi_wlast   (near_axi_wlast),
+    .near_axi_bvalid  (near_axi_bvalid),
+    .near_axi_bready  (near_axi_bready),
+    .near_axi_bid     (near_axi_bid),
+    .near_axi_bresp   (near_axi_bresp),
+    .near_axi_arvalid (near_axi_arvalid),
+    .near_axi_arready (near_axi_arready),
+    .near_axi_arid    (near_axi_arid),
+    .near_axi_araddr  (near_axi_araddr),
+    .near_axi_arlen   (near_axi_arlen),
+    .near_axi_arsize  (near_axi_arsize),
+    .near_axi_arburst (near_axi_arburst),
+    .near_axi_rvalid  (near_axi_rvalid),
+    .near_axi_rready  (near_axi_rready),
+    .near_axi_rid     (near_axi_rid),
+    .near_axi_rdata   (near_axi_rdata),
+    .near_axi_rresp   (near_axi_rresp),
+    .near_axi_rlast   (near_axi_rlast),
+    .far_axi_awvalid  (far_axi_awvalid),
+    .far_axi_awready  (far_axi_awready),
+    .far_axi_awid     (far_axi_awid),
+    .far_axi_awaddr   (far_axi_awaddr),
+    .far_axi_awlen    (far_axi_awlen),
+    .far_axi_awsize   (far_axi_awsize),
+    .far_axi_awburst  (far_axi_awburst),
+    .far_axi_wvalid   (far_axi_wvalid),
+    .far_axi_wready   (far_axi_wready),
+    .far_axi_wdata    (far_axi_wdata),
+    .far_axi_wstrb    (far_axi_wstrb),
+    .far_axi_wlast    (far_axi_wlast),
+    .far_axi_bvalid   (far_axi_bvalid),
+    .far_axi_bready   (far_axi_bready),
+    .far_axi_bid      (far_axi_bid),
+    .far_axi_bresp    (far_axi_bresp),
+    .far_axi_arvalid  (far_axi_arvalid),
+    .far_axi_arready  (far_axi_arready),
+    .far_axi_arid     (far_axi_arid),
+    .far_axi_araddr   (far_axi_araddr),
+    .far_axi_arlen    (far_axi_arlen),
+    .far_axi_arsize   (far_axi_arsize),
+    .far_axi_arburst  (far_axi_arburst),
+    .far_axi_rvalid   (far_axi_rvalid),
+    .far_axi_rready   (far_axi_rready),
+    .far_axi_rid      (far_axi_rid),
+    .far_axi_rdata    (far_axi_rdata),
+    .far_axi_rresp    (far_axi_rresp),
+    .far_axi_rlast    (far_axi_rlast),
+    .ahb_hclk         (ahb_hclk),
+    .ahb_hresetn      (ahb_hresetn),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hreadyout),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hresp        (ahb_hresp),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
+  );
+
+  // ============================================================== bench models
+  lme_host_driver u_host (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_addr  (host_req_addr),
+    .host_req_write (host_req_write),
+    .host_req_tag   (host_req_tag),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_tier  (host_rsp_tier),
+    .host_rsp_error (host_rsp_error)
+  );
+
+  lme_tier_model #(.PORT(NEAR)) u_near (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (near_req_valid),
+    .req_ready (near_req_ready),
+    .req_addr  (near_req_addr),
+    .req_write (near_req_write),
+    .req_tag   (near_req_tag),
+    .awvalid   (near_axi_awvalid),
+    .awready   (near_axi_awready),
+    .awid      (near_axi_awid),
+    .awaddr    (near_axi_awaddr),
+    .awlen     (near_axi_awlen),
+    .awsize    (near_axi_awsize),
+    .awburst   (near_axi_awburst),
+    .wvalid    (near_axi_wvalid),
+    .wready    (near_axi_wready),
+    .wdata     (near_axi_wdata),
+    .wstrb     (near_axi_wstrb),
+    .wlast     (near_axi_wlast),
+    .bvalid    (near_axi_bvalid),
+    .bready    (near_axi_bready),
+    .bid       (near_axi_bid),
+    .bresp     (near_axi_bresp),
+    .arvalid   (near_axi_arvalid),
+    .arready   (near_axi_arready),
+    .arid      (near_axi_arid),
+    .araddr    (near_axi_araddr),
+    .arlen     (near_axi_arlen),
+    .arsize    (near_axi_arsize),
+    .arburst   (near_axi_arburst),
+    .rvalid    (near_axi_rvalid),
+    .rready    (near_axi_rready),
+    .rid       (near_axi_rid),
+    .rdata     (near_axi_rdata),
+    .rresp     (near_axi_rresp),
+    .rlast     (near_axi_rlast)
+  );
+
+  lme_tier_model #(.PORT(FAR)) u_far (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (far_req_valid),
+    .req_ready (far_req_ready),
+    .req_addr  (far_req_addr),
+    .req_write (far_req_write),
+    .req_tag   (far_req_tag),
+    .awvalid   (far_axi_awvalid),
+    .awready   (far_axi_awready),
+    .awid      (far_axi_awid),
+    .awaddr    (far_axi_awaddr),
+    .awlen     (far_axi_awlen),
+    .awsize    (far_axi_awsize),
+    .awburst   (far_axi_awburst),
+    .wvalid    (far_axi_wvalid),
+    .wready    (far_axi_wready),
+    .wdata     (far_axi_wdata),
+    .wstrb     (far_axi_wstrb),
+    .wlast     (far_axi_wlast),
+    .bvalid    (far_axi_bvalid),
+    .bready    (far_axi_bready),
+    .bid       (far_axi_bid),
+    .bresp     (far_axi_bresp),
+    .arvalid   (far_axi_arvalid),
+    .arready   (far_axi_arready),
+    .arid      (far_axi_arid),
+    .araddr    (far_axi_araddr),
+    .arlen     (far_axi_arlen),
+    .arsize    (far_axi_arsize),
+    .arburst   (far_axi_arburst),
+    .rvalid    (far_axi_rvalid),
+    .rready    (far_axi_rready),
+    .rid       (far_axi_rid),
+    .rdata     (far_axi_rdata),
+    .rresp     (far_axi_rresp),
+    .rlast     (far_axi_rlast)
+  );
+
+  lme_ahb_master u_ahb (
+    .hclk      (ahb_hclk),
+    .hresetn   (ahb_hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // ============================================================== port rules
+  logic   rst_n_q;
+  longint cycle_limit;
+  bit     idle_window;
+  longint idle_activity;
+
+  initial begin
+    rst_n_q = 1'b1;
+    cycle_limit = 60000;
+    idle_window = 1'b0;
+    idle_activity = 0;
+  end
+
+  bit reset_reported;
+
+  // Outputs are judged from the second edge of a reset on, once the synchronous resets have acted.
+  // Each reset reports its first offending cycle only.
+  always @(posedge clk) begin
+    rst_n_q <= rst_n;
+    if (rst_n)
+      reset_reported = 1'b0;
+    if (checking && !rst_n && !rst_n_q && !reset_reported) begin
+      if (host_req_ready || host_rsp_valid || near_req_valid || far_req_valid) begin
+        fail($sformatf("host or tier port active during main reset (host_req_ready host_rsp_valid near_req_valid far_req_valid %b%b%b%b)",
+                       host_req_ready, host_rsp_valid, near_req_valid, far_req_valid));
+        reset_reported = 1'b1;
+      end
+      if (near_axi_awvalid || near_axi_wvalid || near_axi_arvalid || near_axi_bready || near_axi_rready) begin
+        fail($sformatf("near_axi active during main reset (awvalid wvalid arvalid bready rready %b%b%b%b%b)",
+                       near_axi_awvalid, near_axi_wvalid, near_axi_arvalid, near_axi_bready, near_axi_rready));
+        reset_reported = 1'b1;
+      end
+      if (far_axi_awvalid || far_axi_wvalid || far_axi_arvalid || far_axi_bready || far_axi_rready) begin
+        fail($sformatf("far_axi active during main reset (awvalid wvalid arvalid bready rready %b%b%b%b%b)",
+                       far_axi_awvalid, far_axi_wvalid, far_axi_arvalid, far_axi_bready, far_axi_rready));
+        reset_reported = 1'b1;
+      end
+      if (bist_done || bist_fail) begin
+        fail("bist_done or bist_fail high during main reset");
+        reset_reported = 1'b1;
+      end
+    end
+    if (checking && rst_n && !enable_possible && host_req_ready)
+      fail("host_req_ready high while CTRL.enable is 0");
+    if (idle_window && (host_rsp_valid || near_req_valid || far_req_valid || near_axi_awvalid ||
+                        near_axi_arvalid || far_axi_awvalid || far_axi_arvalid))
+      idle_activity <= idle_activity + 1;
+  end
+
+  // Watchdogs stop the run if the design hangs.
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL watchdog: cycle limit %0d reached", cycle_limit);
+      $finish;
+    end
+    if (checking && outstanding.size() > 0 && cycle - last_progress > 20000) begin
+      $display("BENCH FAIL watchdog: no host request completed for 20000 cycles");
+      $finish;
+    end
+  end
+
+  // ============================================================== migration activity
+  bit     window_on;
+  longint busy_sum;
+  int     idle_run [IDS];
+  bit     seen_busy [IDS];
+
+  initial begin
+    window_on = 1'b0;
+    busy_sum = 0;
+    for (int i = 0; i < IDS; i++) begin
+      idle_run[i] = 0;
+      seen_busy[i] = 1'b0;
+    end
+  end
+
+  // A context counts as busy while it has AXI traffic open or a line in the buffer. Gaps of up
+  // to 32 cycles between its blocks count as busy too.
+  always @(posedge clk) begin
+    if (window_on) begin
+      for (int i = 0; i < IDS; i++) begin
+        if (reads_open[i] > 0 || writes_open[i] > 0 || lines_held[i] > 0) begin
+          if (seen_busy[i] && idle_run[i] > 0 && idle_run[i] <= 32)
+            busy_sum += idle_run[i];
+          busy_sum++;
+          idle_run[i] = 0;
+          seen_busy[i] = 1'b1;
+        end else begin
+          idle_run[i]++;
+        end
+      end
+    end
+  end
+
+  // ============================================================== register access
+  task automatic ahb_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output logic error, output bit aborted);
+    ahb_cmd_t c;
+    int       id;
+    c.write = write;
+    c.addr = addr;
+    c.wdata = wdata;
+    id = ahb_issued;
+    ahb_queue.push_back(c);
+    ahb_issued++;
+    while (ahb_completed <= id)
+      @(posedge ahb_hclk);
+    rdata = ahb_rdata[id];
+    error = ahb_error[id];
+    aborted = ahb_aborted[id];
+  endtask
+
+  task automatic ahb(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output logic error);
+    bit aborted;
+    ahb_raw(write, addr, wdata, rdata, error, aborted);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    ahb(1'b0, addr, '0, data, error);
+    if (error)
+      fail($sformatf("AHB read of %h got ERROR", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    ahb(1'b1, addr, data, unused, error);
+    if (error)
+      fail($sformatf("AHB write of %h to %h got ERROR", data, addr));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input string what);
+    logic [31:0] data;
+    logic        error;
+    ahb(write, addr, wdata, data, error);
+    if (!error)
+      fail($sformatf("%s: transfer to %h was not refused with ERROR", what, addr));
+  endtask
+
+  // ============================================================== sequencing
+  task automatic clocks(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic dump_outstanding();
+    int shown;
+    shown = 0;
+    foreach (outstanding[t]) begin
+      if (shown < 8)
+        $display("  outstanding tag %h addr %h write %b accepted %0d rsp %b redirect %b",
+                 t, outstanding[t].addr, outstanding[t].write, outstanding[t].accept_cycle,
+                 outstanding[t].rsp_seen, outstanding[t].redirect_seen);
+      shown++;
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    longint start;
+    start = cycle;
+    while (host_queue.size() > 0 || host_req_valid || outstanding.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d requests still outstanding after %0d cycles", outstanding.size(), limit));
+        dump_outstanding();
+        $display("BENCH FAIL drain timeout");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input int limit);
+    logic [31:0] status;
+    longint      start;
+    drain(limit);
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[0] && u_near.quiet() && u_far.quiet())
+        break;
+      if (cycle - start > limit) begin
+        $display("BENCH FAIL STATUS.idle not reached within %0d cycles (STATUS %h)", limit, status);
+        $finish;
+      end
+      clocks(20);
+    end
+  endtask
+
+  // Registers answer ERROR while the main domain is in reset, so poll until ID reads back.
+  task automatic wait_out_of_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic        error;
+    int          tries;
+    tries = 0;
+    forever begin
+      ahb(1'b0, REG_ID, '0, data, error);
+      if (!error)
+        break;
+      tries++;
+      if (tries > 100) begin
+        $display("BENCH FAIL registers keep answering ERROR after reset");
+        $finish;
+      end
+      clocks(16);
+    end
+    if (data != ID_VALUE)
+      fail($sformatf("ID reads %h", data));
+    tries = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      tries++;
+      if (tries > 200) begin
+        $display("BENCH FAIL init sweep never finished");
+        $finish;
+      end
+      clocks(16);
+    end
+  endtask
+
+  task automatic configure(input logic [2:0] slice_number, input logic [63:0] base, input int threshold);
+    wait_out_of_reset();
+    slice = slice_number;
+    near_base = {base[63:19], 19'd0};
+    reg_write(REG_SLICE, 32'(slice_number));
+    reg_write(REG_NEAR_BASE_LO, base[31:0]);
+    reg_write(REG_NEAR_BASE_HI, base[63:32]);
+    reg_write(REG_THRESHOLD, 32'(threshold));
+    set_enable(1'b1);
+  endtask
+
+  task automatic set_enable(input bit on);
+    if (on) begin
+      enable_possible = 1'b1;
+      reg_write(REG_CTRL, 32'd1);
+    end else begin
+      reg_write(REG_CTRL, 32'd0);
+      clocks(3);
+      enable_possible = 1'b0;
+    end
+  endtask
+
+  task automatic start_reset();
+    checking = 1'b1;
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    clocks(20);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    ahb_hresetn = 1'b1;
+  endtask
+
+  task automatic finish_test();
+    drain(30000);
+    $display("accepted %0d, near %0d, far %0d, error answers %0d, AXI errors %0d, lines moved %0d, cycles %0d",
+             accepted, redirects_port[NEAR], redirects_port[FAR], error_answers, axi_errors_sent, lines_moved, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  // ============================================================== addresses
+  function automatic logic [39:0] page_tag(int t);
+    return {8'(t * 37 + 11), 32'(t) ^ 32'hC0FF_EE00};
+  endfunction
+
+  function automatic logic [63:0] addr_of(int t, int set, int line);
+    return host_addr(page_tag(t), 9'(set), 6'(line));
+  endfunction
+
+  task automatic send(input logic [63:0] addr, input bit write);
+    request_t r;
+    r.addr = addr;
+    r.write = write;
+    host_queue.push_back(r);
+  endtask
+
+  task automatic send_page(input int t, input int set, input int first, input int count, input bit write);
+    for (int l = first; l < first + count; l++)
+      send(addr_of(t, set, l), write);
+  endtask
+
+  task automatic expect_near_reads(input int t, input int set, input int first, input int count, input string what);
+    longint near_before;
+    near_before = redirects_port[NEAR];
+    send_page(t, set, first, count, 1'b0);
+    drain(20000);
+    if (redirects_port[NEAR] - near_before != count)
+      fail($sformatf("%s: %0d of %0d reads of page %0d set %0d went to the near tier",
+                     what, redirects_port[NEAR] - near_before, count, t, set));
+  endtask
+
+  task automatic expect_far_reads(input int t, input int set, input int first, input int count, input string what);
+    longint far_before;
+    far_before = redirects_port[FAR];
+    send_page(t, set, first, count, 1'b0);
+    drain(20000);
+    if (redirects_port[FAR] - far_before != count)
+      fail($sformatf("%s: %0d of %0d reads of page %0d set %0d went to the far tier",
+                     what, redirects_port[FAR] - far_before, count, t, set));
+  endtask
+
+  task automatic expect_count(input logic [11:0] addr, input longint value, input string what);
+    expect_reg(addr, value[31:0], what);
+  endtask
+
+  // Random requests over a pool of pages.
+  task automatic random_traffic(input int n, input int sets, input int tags, input int lines,
+                                input int write_pct, input int set_base);
+    for (int i = 0; i < n; i++) begin
+      send(addr_of($urandom_range(tags - 1), set_base + 5 * $urandom_range(sets - 1),
+                   $urandom_range(lines - 1)), $urandom_range(99) < write_pct);
+    end
+  endtask
+
+  // Bursts to one page at a time, so a threshold of 4 promotes whole blocks.
+  task automatic hot_bursts(input int n, input int sets, input int tags, input int lines,
+                            input int write_pct, input int set_base);
+    int sent, t, set, length;
+    sent = 0;
+    while (sent < n) begin
+      t = $urandom_range(tags - 1);
+      set = set_base + 5 * $urandom_range(sets - 1);
+      length = $urandom_range(8, 4);
+      for (int i = 0; i < length; i++)
+        send(addr_of(t, set, $urandom_range(lines - 1)), $urandom_range(99) < write_pct);
+      sent += length;
+    end
+  endtask
+
+  // ============================================================== tests
+  string test;
+  int    seed;
+
+  initial begin
+    init();
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    start_reset();
+
+    case (test)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "hazards":  test_hazards();
+      "evict":    test_evict();
+      "hold":     test_hold();
+      "errors":   test_errors();
+      "mbist":    test_mbist();
+      "resets":   test_resets();
+      "regs":     test_regs();
+      "victims":  test_victims();
+      "random":   test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_test();
+  end
+
+  // ------------------------------------------------------------ workload
+  task automatic test_workload();
+    longint start_cycle, start_accepted, start_moves;
+    real    start_ns, end_ns, window, interval, move, in_flight;
+
+    cycle_limit = 40000;
+    configure(3'd5, 64'h0000_0042_0008_0000, 4);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 40;
+      latency_max[p] = 120;
+    end
+
+    // bursts of 4 to 8 requests to one page, over more pages than the directory holds
+    hot_bursts(10000, 64, 6, 8, 60, 3);
+
+    while (accepted < 1500)
+      @(posedge clk);
+    start_cycle = cycle;
+    start_accepted = accepted;
+    start_moves = moves_in_window;
+    start_ns = $realtime;
+    window_on = 1'b1;
+    while (accepted < start_accepted + 6000)
+      @(posedge clk);
+    window_on = 1'b0;
+    end_ns = $realtime;
+    window = real'(cycle - start_cycle);
+    interval = window / real'(accepted - start_accepted);
+    move = (moves_in_window == start_moves) ? window : window / real'(moves_in_window - start_moves);
+    in_flight = real'(busy_sum) / window;
+
+    wait_idle(20000);
+    if (lines_moved == 0)
+      fail("workload moved no line");
+
+    // idle window, host quiet and no migrations
+    clocks(50);
+    idle_window = 1'b1;
+    $display("FIGURE full_load_start_ns %0.1f", start_ns);
+    $display("FIGURE full_load_end_ns %0.1f", end_ns);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    clocks(2000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    idle_window = 1'b0;
+    if (idle_activity != 0)
+      fail($sformatf("ports active in %0d cycles of the idle window", idle_activity));
+
+    $display("FIGURE lookup_interval_cycles %0.3f", interval);
+    $display("FIGURE move_interval_cycles %0.3f", move);
+    $display("FIGURE migrations_in_flight %0.3f", in_flight);
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
+    expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ latency
+  task automatic isolated(input logic [63:0] addr, input bit write);
+    send(addr, write);
+    drain(2000);
+    clocks($urandom_range(5));
+  endtask
+
+  task automatic test_latency();
+    longint near_before;
+    cycle_limit = 20000;
+    configure(3'd2, 64'h0000_0000_0100_0000, 4);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 30;
+    end
+    measure_latency = 1'b1;
+
+    // misses and far hits
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 3; l++)
+        isolated(addr_of(t, 20 + t, l), l == 1);
+    end
+
+    // fourth line promotes lines 0 to 3
+    for (int t = 0; t < 4; t++)
+      isolated(addr_of(t, 20 + t, 3), 1'b0);
+    measure_latency = 1'b0;
+    wait_idle(5000);
+    measure_latency = 1'b1;
+
+    // near hits, reads and writes, then far hits again
+    near_before = redirects_port[NEAR];
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 4; l++)
+        isolated(addr_of(t, 20 + t, l), (l + t) % 2 == 1);
+      isolated(addr_of(t, 20 + t, 9), 1'b0);
+    end
+    if (redirects_port[NEAR] - near_before != 16)
+      fail($sformatf("%0d of 16 accesses to promoted lines went near", redirects_port[NEAR] - near_before));
+    measure_latency = 1'b0;
+
+    if (latency_samples != accepted)
+      fail($sformatf("%0d latency samples for %0d requests", latency_samples, accepted));
+    $display("FIGURE lookup_latency_cycles %0d", max_latency);
+    if (max_latency > 6)
+      fail($sformatf("lookup latency %0d cycles exceeds 6", max_latency));
+    wait_idle(5000);
+    expect_count(REG_CNT_PROMOTE, 4, "promotion counter");
+    expect_count(REG_CNT_MOVED, 16, "lines moved counter");
+    expect_count(REG_FREE_BLOCKS, 2044, "free blocks");
+  endtask
+
+  // ------------------------------------------------------------ hazards
+  task automatic test_hazards();
+    logic [31:0] parked;
+    longint      near_before;
+
+    cycle_limit = 60000;
+    configure(3'd1, 64'h0000_1000_0000_0000, 4);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 30;
+    end
+
+    // back-to-back lookups to one page, promoted mid-stream
+    for (int i = 0; i < 80; i++)
+      send(addr_of(0, 40, $urandom_range(7)), $urandom_range(1));
+    wait_idle(10000);
+
+    // miss that displaces a promoted dirty page, victims accessed right behind it
+    for (int t = 1; t <= 4; t++)
+      send_page(t, 41, 0, 4, 1'b0);
+    wait_idle(10000);
+    for (int t = 1; t <= 4; t++)
+      send_page(t, 41, 0, 4, 1'b1);
+    wait_idle(10000);
+    send(addr_of(5, 41, 0), 1'b0);
+    for (int t = 1; t <= 4; t++) begin
+      send(addr_of(t, 41, 1), 1'b1);
+      send(addr_of(t, 41, 2), 1'b0);
+    end
+    wait_idle(10000);
+    for (int t = 1; t <= 5; t++)
+      send_page(t, 41, 0, 4, 1'b0);
+    wait_idle(10000);
+
+    // promotion trigger followed by writes to its hot lines
+    for (int k = 0; k < 4; k++) begin
+      send_page(10 + k, 42, 0, 3, 1'b0);
+      wait_idle(5000);
+      send(addr_of(10 + k, 42, 3), 1'b0);
+      send(addr_of(10 + k, 42, k), 1'b1);
+      send(addr_of(10 + k, 42, 3), 1'b1);
+      send(addr_of(10 + k, 42, k), 1'b0);
+      wait_idle(5000);
+      send_page(10 + k, 42, 0, 4, 1'b0);
+    end
+    wait_idle(10000);
+
+    // writes around a block commit, the stream shifted by one cycle per round
+    for (int k = 0; k < 8; k++) begin
+      latency_min[0] = 20;
+      latency_max[0] = 20;
+      latency_min[1] = 20;
+      latency_max[1] = 20;
+      send_page(20 + k, 43, 0, 4, 1'b0);
+      drain(2000);
+      clocks(40 + 7 * k);
+      for (int i = 0; i < 30; i++)
+        send(addr_of(20 + k, 43, i % 4), i % 3 != 2);
+      wait_idle(10000);
+      send_page(20 + k, 43, 0, 4, 1'b0);
+      wait_idle(10000);
+    end
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 30;
+    end
+
+    // host stream to a page while its blocks commit
+    reg_write(REG_THRESHOLD, 32'd12);
+    send_page(30, 44, 0, 12, 1'b1);
+    for (int i = 0; i < 200; i++)
+      send(addr_of(30, 44, $urandom_range(15)), $urandom_range(2) == 0);
+    wait_idle(10000);
+    expect_near_reads(30, 44, 0, 12, "page streamed during commit");
+    reg_write(REG_THRESHOLD, 32'd4);
+
+    // wait buffer filled with requests to in-flight lines
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 300;
+      latency_max[p] = 400;
+    end
+    longest_stall = 0;
+    send_page(31, 45, 0, 4, 1'b0);
+    for (int i = 0; i < 40; i++)
+      send(addr_of(31, 45, i % 4), i % 2 == 0);
+    wait_idle(20000);
+    if (longest_stall < 100)
+      fail($sformatf("host port stalled at most %0d cycles while the wait buffer was full", longest_stall));
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 30;
+    end
+
+    // one-bank stride stream during a promotion, which must commit while the stream runs
+    send_page(32, 46, 0, 4, 1'b0);
+    near_before = redirects_port[NEAR];
+    for (int i = 0; i < 1000; i++) begin
+      send(addr_of(40 + i / 128, 2 * (i % 128), 0), i % 2 == 1);
+      if (i >= 600 && i < 616)
+        send(addr_of(32, 46, i % 4), 1'b0);
+    end
+    wait_idle(20000);
+    if (redirects_port[NEAR] - near_before != 16)
+      fail($sformatf("%0d of 16 reads of a page promoted under a one-bank stream went near 1,200 cycles in",
+                     redirects_port[NEAR] - near_before));
+
+    reg_read(REG_CNT_PARKED, parked);
+    if (parked == 0)
+      fail("no request was parked");
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
+    expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ evict
+  task automatic test_evict();
+    logic [31:0] free_blocks, promotions;
+
+    cycle_limit = 100000;
+    configure(3'd6, 64'h0000_0000_8000_0000, 16);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 24;
+    end
+
+    // 128 sets of four pages with 16 hot lines use every block. The host is paced to one line
+    // every five cycles, because a faster stream outruns the migrations and its triggers find
+    // no free context.
+    offer_pct = 40;
+    for (int s = 0; s < 128; s++) begin
+      for (int t = 0; t < 4; t++)
+        send_page(t, 4 * s, 0, 16, 1'b0);
+    end
+    wait_idle(60000);
+    offer_pct = 100;
+
+    // a page that met no free context promotes on a later hit
+    for (int pass = 0; pass < 6; pass++) begin
+      reg_read(REG_FREE_BLOCKS, free_blocks);
+      if (free_blocks == 0)
+        break;
+      for (int s = 0; s < 128; s++) begin
+        for (int t = 0; t < 4; t++)
+          send(addr_of(t, 4 * s, 0), 1'b0);
+      end
+      wait_idle(30000);
+    end
+    expect_count(REG_FREE_BLOCKS, 0, "free blocks with the near tier full");
+    expect_count(REG_CNT_PROMOTE, 512, "promotions with the near tier full");
+
+    // dirty lines in the pages about to be displaced
+    for (int s = 0; s < 32; s++) begin
+      for (int t = 0; t < 4; t++)
+        send(addr_of(t, 4 * s, (s + t) % 16), 1'b1);
+    end
+    wait_idle(10000);
+
+    // new hot pages evict, merge and still get promoted
+    for (int s = 0; s < 32; s++)
+      send_page(8, 4 * s, 0, 16, 1'b1);
+    wait_idle(20000);
+    for (int pass = 0; pass < 6; pass++) begin
+      reg_read(REG_CNT_PROMOTE, promotions);
+      if (promotions == 544)
+        break;
+      for (int s = 0; s < 32; s++)
+        send_page(8, 4 * s, 0, 16, 1'b0);
+      wait_idle(20000);
+    end
+    expect_count(REG_CNT_PROMOTE, 544, "promotions of the new hot pages");
+    for (int s = 0; s < 32; s += 7)
+      expect_near_reads(8, 4 * s, 0, 16, "new hot page after the near tier was used up");
+    expect_count(REG_CNT_EVICT, 32, "evictions for 32 displaced pages");
+    expect_count(REG_FREE_BLOCKS, 0, "free blocks after 32 evictions and 32 promotions");
+
+    // every displaced line reads back its newest data
+    for (int s = 0; s < 32; s++) begin
+      for (int t = 0; t < 4; t++)
+        send(addr_of(t, 4 * s, (s + t) % 16), 1'b0);
+    end
+    wait_idle(20000);
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
+    expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ hold
+  bit holding_on;
+
+  task automatic hold_pattern();
+    while (holding_on) begin
+      req_hold[NEAR] = $urandom_range(1);
+      req_hold[FAR] = $urandom_range(1);
+      rsp_ready_pct = $urandom_range(3) == 0 ? 0 : 80;
+      clocks($urandom_range(400, 100));
+    end
+    req_hold[NEAR] = 1'b0;
+    req_hold[FAR] = 1'b0;
+    rsp_ready_pct = 100;
+  endtask
+
+  task automatic test_hold();
+    cycle_limit = 60000;
+    configure(3'd7, 64'h0000_0007_FFF8_0000, 3);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 20;
+      latency_max[p] = 80;
+      axi_ready_pct[p] = 70;
+    end
+    holding_on = 1'b1;
+    fork
+      hold_pattern();
+    join_none
+    random_traffic(3000, 6, 5, 10, 50, 7);
+    drain(40000);
+    holding_on = 1'b0;
+    wait_idle(20000);
+    random_traffic(300, 6, 5, 10, 0, 7);
+    wait_idle(20000);
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
+    expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ errors
+  task automatic check_log(input string what);
+    logic [31:0] status;
+    logic [31:0] fields;
+    int          tries;
+    tries = 0;
+    forever begin
+      reg_read(REG_ERR_STATUS, status);
+      if (status[0])
+        break;
+      tries++;
+      if (tries > 200) begin
+        fail($sformatf("%s: no error logged", what));
+        return;
+      end
+      clocks(20);
+    end
+    fields = {27'd0, log_resp, log_channel, log_port, 1'b1};
+    if (!log_valid || status != fields)
+      fail($sformatf("%s: ERR_STATUS %h, expected %h", what, status, fields));
+    expect_reg(REG_ERR_ADDR_LO, log_addr[31:0], what);
+    expect_reg(REG_ERR_ADDR_HI, log_addr[63:32], what);
+    reg_read(REG_STATUS, status);
+    if (!status[3])
+      fail($sformatf("%s: STATUS.error clear with an error logged", what));
+  endtask
+
+  task automatic clear_log(input string what);
+    logic [31:0] status;
+    reg_write(REG_ERR_STATUS, 32'h0000_001E);
+    reg_read(REG_ERR_STATUS, status);
+    if (!status[0])
+      fail($sformatf("%s: ERR_STATUS cleared by a write of 0 to bit 0", what));
+    log_valid = 1'b0;
+    reg_write(REG_ERR_STATUS, 32'd1);
+    expect_reg(REG_ERR_STATUS, 32'd0, what);
+    reg_read(REG_STATUS, status);
+    if (status[3])
+      fail($sformatf("%s: STATUS.error still set after clearing", what));
+  endtask
+
+  task automatic dirty_set(input int set, input int first_tag);
+    for (int t = first_tag; t < first_tag + 4; t++)
+      send_page(t, set, 0, 4, 1'b0);
+    wait_idle(10000);
+    for (int t = first_tag; t < first_tag + 4; t++)
+      send_page(t, set, 0, 4, 1'b1);
+    wait_idle(10000);
+  endtask
+
+  task automatic test_errors();
+    logic [63:0] line;
+    longint      answers_before;
+
+    cycle_limit = 60000;
+    configure(3'd4, 64'h0000_0000_0008_0000, 4);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 40;
+    end
+
+    // promotion read error aborts
+    inject_rerr[FAR] = 1;
+    send_page(0, 60, 0, 4, 1'b1);
+    wait_idle(10000);
+    check_log("far read error");
+    expect_count(REG_FREE_BLOCKS, 2048, "blocks returned after an aborted promotion");
+    send_page(0, 60, 0, 4, 1'b0);
+    wait_idle(10000);
+    clear_log("far read error");
+    send_page(0, 60, 0, 4, 1'b0);
+    wait_idle(10000);
+
+    // promotion write error aborts
+    inject_berr[NEAR] = 1;
+    send_page(1, 61, 0, 4, 1'b0);
+    wait_idle(10000);
+    check_log("near write error");
+    send_page(1, 61, 0, 4, 1'b1);
+    wait_idle(10000);
+    clear_log("near write error");
+
+    // two errors, only the first is logged
+    inject_rerr[FAR] = 2;
+    send_page(2, 62, 0, 4, 1'b0);
+    wait_idle(10000);
+    inject_rerr[FAR] = 0;
+    check_log("two read errors");
+    clear_log("two read errors");
+
+    // eviction write error answers the line with the error flag until cleared
+    dirty_set(63, 3);
+    inject_berr[FAR] = 1;
+    send(addr_of(7, 63, 0), 1'b0);
+    check_log("far write error");
+    line = log_addr;
+    answers_before = error_answers;
+    send(line, 1'b0);
+    send(line, 1'b1);
+    drain(5000);
+    if (error_answers - answers_before != 2)
+      fail($sformatf("%0d of 2 requests to the errored line %h got the error flag", error_answers - answers_before, line));
+    clear_log("far write error");
+    wait_idle(10000);
+    for (int t = 3; t < 8; t++)
+      send_page(t, 63, 0, 4, 1'b0);
+    wait_idle(10000);
+
+    // eviction read error
+    dirty_set(64, 10);
+    inject_rerr[NEAR] = 1;
+    send(addr_of(14, 64, 0), 1'b0);
+    check_log("near read error");
+    clear_log("near read error");
+    wait_idle(20000);
+    for (int t = 10; t < 15; t++)
+      send_page(t, 64, 0, 4, 1'b0);
+    wait_idle(10000);
+  endtask
+
+  // ------------------------------------------------------------ mbist
+  task automatic test_mbist();
+    logic [31:0] data, bist_cycles;
+    longint      start_cycle, measured;
+    bit          busy_seen;
+
+    cycle_limit = 40000;
+    configure(3'd0, 64'h0000_0000_0400_0000, 4);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 30;
+    end
+    expect_reg(REG_BIST_STATUS, 32'd0, "BIST status after reset");
+    if (bist_done || bist_fail)
+      fail("bist_done or bist_fail set before any BIST run");
+
+    // dirty near lines, discarded by the run
+    dirty_set(100, 0);
+    expect_error(1'b1, REG_BIST_CTRL, 32'd1, "BIST start with the host port enabled");
+
+    // refused while migrations run
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 400;
+      latency_max[p] = 500;
+    end
+    send_page(5, 101, 0, 4, 1'b0);
+    drain(2000);
+    set_enable(1'b0);
+    reg_read(REG_STATUS, data);
+    if (data[0])
+      fail("STATUS.idle set while a promotion is in flight");
+    expect_error(1'b1, REG_BIST_CTRL, 32'd1, "BIST start during a promotion");
+    wait_idle(5000);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 30;
+    end
+
+    // the run
+    forget_near();
+    reg_write(REG_BIST_CTRL, 32'd1);
+    start_cycle = cycle;
+    expect_error(1'b1, REG_BIST_CTRL, 32'd1, "BIST start while BIST runs");
+    reg_read(REG_STATUS, data);
+    if (!data[2])
+      fail($sformatf("STATUS %h during BIST, BIST busy not set", data));
+    busy_seen = 1'b0;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(REG_BIST_STATUS, data);
+      if (data[2])
+        busy_seen = 1'b1;
+      if (data[0])
+        break;
+      clocks(40);
+    end
+    measured = cycle - start_cycle;
+    if (!busy_seen)
+      fail("BIST_STATUS.busy never seen during the run");
+    expect_reg(REG_BIST_STATUS, 32'd1, "BIST status after a clean run");
+    expect_reg(REG_BIST_RESULT, 32'd0, "BIST result of fault-free macros");
+    if (!bist_done || bist_fail)
+      fail($sformatf("bist_done=%b bist_fail=%b after a clean run", bist_done, bist_fail));
+    reg_read(REG_BIST_CYCLES, bist_cycles);
+    $display("FIGURE mbist_cycles %0d", bist_cycles);
+    if (bist_cycles == 0 || bist_cycles > 19999 || bist_cycles > measured + 50)
+      fail($sformatf("BIST_CYCLES %0d, run measured within %0d cycles", bist_cycles, measured));
+    wait_idle(2000);
+    expect_count(REG_FREE_BLOCKS, 2048, "free blocks after BIST");
+
+    // traffic after the run finds an empty directory
+    set_enable(1'b1);
+    for (int t = 0; t < 4; t++)
+      send_page(t, 100, 0, 4, 1'b0);
+    wait_idle(10000);
+    for (int t = 0; t < 4; t++)
+      expect_near_reads(t, 100, 0, 4, "promotion after BIST");
+    random_traffic(500, 8, 5, 8, 50, 200);
+    wait_idle(10000);
+    if (!bist_done)
+      fail("bist_done not sticky");
+  endtask
+
+  // ------------------------------------------------------------ resets
+  task automatic main_reset_pulse(input int length);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    main_reset();
+    fork
+      begin
+        logic [31:0] data;
+        logic        error;
+        clocks(40);
+        ahb(1'b0, REG_ID, '0, data, error);
+        if (!error)
+          fail("AHB transfer during main reset was not refused");
+      end
+      clocks(length);
+    join
+    send(addr_of(1, 300, 1), 1'b0);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(input real offset_ns);
+    @(posedge ahb_hclk);
+    #1.1;
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge ahb_hclk);
+    #(offset_ns);
+    ahb_hresetn = 1'b1;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic        error;
+    bit          polling;
+
+    cycle_limit = 50000;
+    configure(3'd3, 64'h0000_0000_0038_0000, 3);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 30;
+      latency_max[p] = 90;
+    end
+
+    // main reset in mid-traffic, models reset with it
+    random_traffic(3000, 10, 6, 8, 50, 300);
+    clocks(2500);
+    if (lines_moved == 0 && reads_open.sum() == 0)
+      fail("no migration ran before the main reset");
+    main_reset_pulse(80);
+    ahb(1'b0, REG_ID, '0, data, error);
+    if (!error && data != ID_VALUE)
+      fail($sformatf("first AHB read after main reset returned %h", data));
+    wait_out_of_reset();
+    expect_reg(REG_CTRL, 32'd0, "CTRL after main reset");
+    expect_reg(REG_SLICE, 32'd0, "SLICE after main reset");
+    expect_reg(REG_THRESHOLD, 32'(THRESHOLD_RESET), "THRESHOLD after main reset");
+    expect_reg(REG_FREE_BLOCKS, 32'd2048, "free blocks after main reset");
+    expect_reg(REG_CNT_LOOKUPS, 32'd0, "lookup counter after main reset");
+    if (accepted != 0)
+      fail("a request was accepted before the host port was enabled");
+    configure(3'd3, 64'h0000_0000_0038_0000, 3);
+    random_traffic(1000, 10, 6, 8, 50, 300);
+    drain(20000);
+
+    // fabric reset in mid-traffic and mid-transfer
+    random_traffic(2000, 10, 6, 8, 50, 300);
+    polling = 1'b1;
+    fork
+      while (polling) begin
+        logic [31:0] status;
+        logic        refused;
+        bit          aborted;
+        ahb_raw(1'b0, REG_STATUS, '0, status, refused, aborted);
+        if (refused && !aborted)
+          fail("STATUS read refused around a fabric reset");
+        clocks(3);
+      end
+    join_none
+    clocks(700);
+    fabric_reset_pulse(1.7);
+    polling = 1'b0;
+    expect_reg(REG_CTRL, 32'd1, "CTRL in the first cycle after fabric reset");
+    expect_reg(REG_SLICE, 32'd3, "SLICE after fabric reset");
+    expect_reg(REG_THRESHOLD, 32'd3, "THRESHOLD after fabric reset");
+    expect_reg(REG_NEAR_BASE_LO, 32'h0038_0000, "NEAR_BASE_LO after fabric reset");
+    wait_idle(20000);
+
+    // release at several phases of both clocks, register read queued for the first cycle
+    for (int i = 0; i < 6; i++) begin
+      fork
+        fabric_reset_pulse(0.4 + 0.8 * i);
+        begin
+          clocks(8);
+          expect_reg(REG_THRESHOLD, 32'd3, "THRESHOLD read right after fabric reset");
+        end
+      join
+    end
+
+    // fabric reset during a BIST run
+    set_enable(1'b0);
+    forget_near();
+    reg_write(REG_BIST_CTRL, 32'd1);
+    clocks(600);
+    fabric_reset_pulse(1.7);
+    reg_read(REG_BIST_STATUS, data);
+    if (data[1:0] == 2'b01 || !data[2])
+      fail($sformatf("BIST_STATUS %h right after fabric reset, expected the run still busy", data));
+    for (int i = 0; i < 300 && !data[0]; i++) begin
+      clocks(40);
+      reg_read(REG_BIST_STATUS, data);
+    end
+    if (data != 32'd1)
+      fail($sformatf("BIST run across a fabric reset ended with status %h", data));
+    expect_reg(REG_BIST_RESULT, 32'd0, "BIST result across a fabric reset");
+    set_enable(1'b1);
+    random_traffic(500, 10, 6, 8, 50, 300);
+    wait_idle(20000);
+
+    // both resets with the synchronizers bypassed, as in scan test
+    random_traffic(300, 10, 6, 8, 50, 300);
+    clocks(200);
+    test_mode = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    main_reset();
+    clocks(30);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    ahb_hresetn = 1'b1;
+    clocks(4);
+    test_mode = 1'b0;
+    configure(3'd3, 64'h0000_0000_0038_0000, 3);
+    random_traffic(500, 10, 6, 8, 50, 300);
+    wait_idle(20000);
+  endtask
+
+  // ------------------------------------------------------------ regs
+  task automatic test_regs();
+    logic [31:0] data;
+    logic        error;
+    int          spare [6];
+
+    cycle_limit = 30000;
+
+    // the init sweep runs for 256 cycles after reset
+    for (int i = 0; i < 20; i++) begin
+      ahb(1'b0, REG_ID, '0, data, error);
+      if (!error)
+        break;
+      clocks(8);
+    end
+    reg_read(REG_STATUS, data);
+    if (!data[1])
+      fail($sformatf("STATUS %h at cycle %0d after reset, init sweep not busy", data, cycle));
+    wait_out_of_reset();
+
+    // reset values
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CTRL, 32'd0, "CTRL reset");
+    expect_reg(REG_SLICE, 32'd0, "SLICE reset");
+    expect_reg(REG_THRESHOLD, 32'(THRESHOLD_RESET), "THRESHOLD reset");
+    expect_reg(REG_NEAR_BASE_LO, 32'd0, "NEAR_BASE_LO reset");
+    expect_reg(REG_NEAR_BASE_HI, 32'd0, "NEAR_BASE_HI reset");
+    expect_reg(REG_STATUS, 32'd1, "STATUS reset");
+    expect_reg(REG_ERR_STATUS, 32'd0, "ERR_STATUS reset");
+    expect_reg(REG_ERR_ADDR_LO, 32'd0, "ERR_ADDR_LO reset");
+    expect_reg(REG_ERR_ADDR_HI, 32'd0, "ERR_ADDR_HI reset");
+    expect_reg(REG_BIST_STATUS, 32'd0, "BIST_STATUS reset");
+    expect_reg(REG_BIST_RESULT, 32'd0, "BIST_RESULT reset");
+    expect_reg(REG_BIST_CYCLES, 32'd0, "BIST_CYCLES reset");
+    expect_reg(REG_CNT_LOOKUPS, 32'd0, "CNT_LOOKUPS reset");
+    expect_reg(REG_CNT_PROMOTE, 32'd0, "CNT_PROMOTIONS reset");
+    expect_reg(REG_CNT_EVICT, 32'd0, "CNT_EVICTIONS reset");
+    expect_reg(REG_CNT_MOVED, 32'd0, "CNT_LINES_MOVED reset");
+    expect_reg(REG_CNT_PARKED, 32'd0, "CNT_PARKED reset");
+    expect_reg(REG_FREE_BLOCKS, 32'd2048, "FREE_BLOCKS reset");
+
+    // read and write, field widths
+    reg_write(REG_SLICE, 32'hFFFF_FFFF);
+    expect_reg(REG_SLICE, 32'd7, "SLICE field");
+    reg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    expect_reg(REG_THRESHOLD, 32'h7F, "THRESHOLD field");
+    reg_write(REG_NEAR_BASE_LO, 32'hFFFF_FFFF);
+    expect_reg(REG_NEAR_BASE_LO, 32'hFFF8_0000, "NEAR_BASE_LO field");
+    reg_write(REG_NEAR_BASE_HI, 32'hDEAD_BEEF);
+    expect_reg(REG_NEAR_BASE_HI, 32'hDEAD_BEEF, "NEAR_BASE_HI field");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_reg(REG_CTRL, 32'd0, "CTRL field");
+    reg_write(REG_SLICE, 32'd2);
+    expect_reg(REG_SLICE, 32'd2, "SLICE value");
+    reg_write(REG_THRESHOLD, 32'h35);
+    expect_reg(REG_THRESHOLD, 32'h35, "THRESHOLD value");
+    reg_write(REG_NEAR_BASE_LO, 32'h1234_5678);
+    expect_reg(REG_NEAR_BASE_LO, 32'h1230_0000, "NEAR_BASE_LO value");
+    reg_write(REG_NEAR_BASE_HI, 32'h0000_0001);
+    expect_reg(REG_NEAR_BASE_HI, 32'h0000_0001, "NEAR_BASE_HI value");
+
+    // read-only registers ignore writes
+    ahb(1'b1, REG_ID, 32'h0, data, error);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    ahb(1'b1, REG_FREE_BLOCKS, 32'h0, data, error);
+    expect_reg(REG_FREE_BLOCKS, 32'd2048, "FREE_BLOCKS after a write");
+    ahb(1'b1, REG_CNT_LOOKUPS, 32'h55, data, error);
+    expect_reg(REG_CNT_LOOKUPS, 32'd0, "CNT_LOOKUPS after a write");
+    ahb(1'b1, REG_BIST_RESULT, 32'hFFFF_FFFF, data, error);
+    expect_reg(REG_BIST_RESULT, 32'd0, "BIST_RESULT after a write");
+    ahb(1'b1, REG_ERR_ADDR_LO, 32'hFFFF_FFFF, data, error);
+    expect_reg(REG_ERR_ADDR_LO, 32'd0, "ERR_ADDR_LO after a write");
+    reg_write(REG_ERR_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_ERR_STATUS, 32'd0, "ERR_STATUS after a write with nothing logged");
+
+    // unmapped offsets read zero and ignore writes
+    spare = '{12'h038, 12'h03C, 12'h058, 12'h100, 12'h800, 12'hFFC};
+    foreach (spare[i]) begin
+      reg_write(12'(spare[i]), 32'hFFFF_FFFF);
+      expect_reg(12'(spare[i]), 32'd0, "unmapped offset");
+    end
+    expect_reg(REG_THRESHOLD, 32'h35, "THRESHOLD after writes elsewhere");
+
+    // counters against known traffic
+    configure(3'd2, 64'h0000_0000_0030_0000, 4);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 200;
+      latency_max[p] = 200;
+    end
+    send_page(0, 10, 0, 4, 1'b0);
+    drain(2000);
+    reg_read(REG_STATUS, data);
+    if (data[0])
+      fail("STATUS.idle set during a promotion");
+    wait_idle(5000);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 20;
+    end
+    for (int t = 1; t < 4; t++)
+      send_page(t, 10, 0, 4, 1'b0);
+    wait_idle(5000);
+    expect_reg(REG_CNT_PROMOTE, 32'd4, "CNT_PROMOTIONS after four promotions");
+    expect_reg(REG_FREE_BLOCKS, 32'd2044, "FREE_BLOCKS after four promotions");
+    expect_reg(REG_CNT_MOVED, 32'd16, "CNT_LINES_MOVED after four promotions");
+    for (int t = 0; t < 4; t++)
+      send(addr_of(t, 10, 0), 1'b1);
+    wait_idle(5000);
+    send(addr_of(4, 10, 7), 1'b0);
+    wait_idle(5000);
+    expect_reg(REG_CNT_EVICT, 32'd1, "CNT_EVICTIONS after one displacement");
+    expect_reg(REG_FREE_BLOCKS, 32'd2045, "FREE_BLOCKS after an eviction");
+    expect_reg(REG_CNT_MOVED, 32'd17, "CNT_LINES_MOVED after a dirty eviction");
+    expect_reg(REG_CNT_LOOKUPS, 32'd21, "CNT_LOOKUPS");
+    expect_reg(REG_CNT_PARKED, 32'd0, "CNT_PARKED without conflicts");
+
+    // disabled port accepts nothing, another slice gets the error flag
+    set_enable(1'b0);
+    send(addr_of(0, 11, 0), 1'b0);
+    clocks(200);
+    if (accepted != 21)
+      fail("request accepted with the host port disabled");
+    set_enable(1'b1);
+    drain(2000);
+    reg_write(REG_SLICE, 32'd6);
+    slice = 3'd6;
+    send(host_addr(page_tag(0), 9'd11, 6'd1) ^ 64'h0000_0000_0000_4000, 1'b0);
+    send(host_addr(page_tag(0), 9'd11, 6'd2) ^ 64'h0000_0000_0000_4000, 1'b1);
+    send(addr_of(0, 11, 3), 1'b0);
+    drain(2000);
+    expect_reg(REG_CNT_LOOKUPS, 32'd25, "CNT_LOOKUPS with requests to another slice");
+  endtask
+
+  // ------------------------------------------------------------ victims
+  task automatic test_victims();
+    int sparse [6];
+    int upper [5];
+
+    cycle_limit = 90000;
+    configure(3'd1, 64'h0000_0000_0010_0000, 0);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 30;
+    end
+
+    // threshold 0 promotes nothing
+    for (int l = 19; l >= 0; l--)
+      send(addr_of(0, 50, l), l % 3 == 0);
+    wait_idle(5000);
+    expect_count(REG_CNT_PROMOTE, 0, "promotions with threshold 0");
+    if (lines_moved != 0)
+      fail("lines moved with threshold 0");
+
+    // 20 accessed lines promote the first 16 in line order
+    reg_write(REG_THRESHOLD, 32'd20);
+    send(addr_of(0, 50, 19), 1'b0);
+    wait_idle(5000);
+    expect_near_reads(0, 50, 0, 16, "hot set of a page with 20 accessed lines");
+    expect_far_reads(0, 50, 16, 4, "lines beyond the first 16");
+
+    // sparse hot sets rank lines across the whole bitmap
+    sparse = '{1, 9, 22, 35, 50, 63};
+    reg_write(REG_THRESHOLD, 32'd6);
+    foreach (sparse[i])
+      send(addr_of(1, 51, sparse[i]), i % 2 == 0);
+    upper = '{33, 34, 47, 48, 62};
+    foreach (upper[i])
+      send(addr_of(2, 51, upper[i]), 1'b1);
+    send(addr_of(2, 51, 61), 1'b0);
+    wait_idle(5000);
+    foreach (sparse[i])
+      expect_near_reads(1, 51, sparse[i], 1, "sparse hot set");
+    foreach (upper[i])
+      expect_near_reads(2, 51, upper[i], 1, "hot set in the upper half");
+    foreach (sparse[i])
+      send(addr_of(1, 51, sparse[i]), 1'b1);
+    expect_far_reads(1, 51, 10, 2, "lines outside a sparse hot set");
+    wait_idle(5000);
+
+    // a way without present lines goes before an older way with them
+    reg_write(REG_THRESHOLD, 32'd4);
+    for (int t = 0; t < 3; t++)
+      send_page(t, 52, 0, 4, 1'b1);
+    send(addr_of(3, 52, 0), 1'b0);
+    wait_idle(5000);
+    for (int t = 0; t < 3; t++)
+      send_page(t, 52, 0, 4, 1'b1);
+    wait_idle(5000);
+    expect_count(REG_CNT_EVICT, 0, "evictions before the miss");
+    send(addr_of(4, 52, 0), 1'b0);
+    wait_idle(5000);
+    expect_count(REG_CNT_EVICT, 0, "evictions when a way has no present line");
+    for (int t = 0; t < 3; t++)
+      expect_near_reads(t, 52, 0, 4, "pages kept by victim choice");
+
+    // ways with contexts are never victims, so the miss is not installed
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 400;
+      latency_max[p] = 400;
+    end
+    for (int t = 0; t < 4; t++)
+      send_page(t, 53, 0, 4, 1'b0);
+    send(addr_of(4, 53, 0), 1'b1);
+    send(addr_of(4, 53, 1), 1'b0);
+    wait_idle(10000);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 30;
+    end
+    expect_count(REG_CNT_EVICT, 0, "evictions while every way has a context");
+    for (int t = 0; t < 4; t++)
+      expect_near_reads(t, 53, 0, 4, "pages under promotion at the miss");
+
+    // the oldest way is the victim, tie or not
+    for (int t = 0; t < 4; t++)
+      send_page(t, 54, 0, 4, 1'b0);
+    wait_idle(5000);
+    for (int t = 0; t < 4; t++)
+      send_page(t, 54, 0, 4, 1'b1);
+    wait_idle(5000);
+    while (cycle < 65636)
+      @(posedge clk);
+    for (int t = 0; t < 3; t++)
+      send(addr_of(t, 54, 2), 1'b0);
+    wait_idle(5000);
+    far_writes.delete();
+    send(addr_of(5, 54, 0), 1'b0);
+    wait_idle(5000);
+    expect_count(REG_CNT_EVICT, 1, "evictions after the aged miss");
+    if (far_writes.size() != 4)
+      fail($sformatf("%0d far writes for the eviction of a page with 4 dirty lines", far_writes.size()));
+    foreach (far_writes[i]) begin
+      if (far_writes[i][63:12] != addr_of(3, 54, 0) >> 12)
+        fail($sformatf("eviction wrote back line %h, the oldest page is %h", far_writes[i], addr_of(3, 54, 0)));
+    end
+    for (int t = 0; t < 3; t++)
+      expect_near_reads(t, 54, 0, 4, "pages touched in the newer epoch");
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
+    expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ random
+  bit random_on;
+
+  task automatic random_errors();
+    logic [31:0] status;
+    logic        error;
+    while (random_on) begin
+      clocks($urandom_range(3000, 800));
+      case ($urandom_range(2))
+        0: inject_rerr[FAR] = 1;
+        1: inject_berr[NEAR] = 1;
+        default: inject_berr[FAR] = 1;
+      endcase
+      clocks(400);
+      ahb(1'b0, REG_ERR_STATUS, '0, status, error);
+      if (!error && status[0]) begin
+        log_valid = 1'b0;
+        ahb(1'b1, REG_ERR_STATUS, 32'd1, status, error);
+      end
+    end
+  endtask
+
+  task automatic random_pressure();
+    while (random_on) begin
+      offer_pct = $urandom_range(100, 30);
+      rsp_ready_pct = $urandom_range(100, 40);
+      for (int p = 0; p < 2; p++) begin
+        req_ready_pct[p] = $urandom_range(100, 40);
+        axi_ready_pct[p] = $urandom_range(100, 40);
+        latency_min[p] = $urandom_range(60, 2);
+        latency_max[p] = latency_min[p] + $urandom_range(150);
+        req_hold[p] = $urandom_range(7) == 0;
+      end
+      clocks($urandom_range(600, 100));
+    end
+    offer_pct = 100;
+    rsp_ready_pct = 100;
+    for (int p = 0; p < 2; p++) begin
+      req_ready_pct[p] = 100;
+      axi_ready_pct[p] = 100;
+      req_hold[p] = 1'b0;
+    end
+  endtask
+
+  task automatic test_random();
+    logic [63:0] addr;
+    int          sets, tags, lines, write_pct;
+    logic [31:0] status;
+
+    cycle_limit = 60000;
+    configure(3'($urandom_range(7)), {20'($urandom), 25'($urandom), 19'd0}, $urandom_range(8, 2));
+    sets = $urandom_range(24, 4);
+    tags = $urandom_range(8, 3);
+    lines = $urandom_range(16, 4);
+    write_pct = $urandom_range(60, 20);
+    $display("random: %0d sets, %0d pages each, %0d lines, %0d%% writes", sets, tags, lines, write_pct);
+    random_on = 1'b1;
+    fork
+      random_pressure();
+      random_errors();
+    join_none
+    for (int i = 0; i < 5000; i++) begin
+      addr = addr_of($urandom_range(tags - 1), 9 * $urandom_range(sets - 1), $urandom_range(lines - 1));
+      if ($urandom_range(30) == 0)
+        addr[14:12] = addr[14:12] + 3'($urandom_range(7, 1));
+      if ($urandom_range(9) == 0)
+        addr[5:0] = 6'($urandom);
+      send(addr, $urandom_range(99) < write_pct);
+    end
+    drain(50000);
+    random_on = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      inject_rerr[p] = 0;
+      inject_berr[p] = 0;
+    end
+
+    // an errored eviction line waits for software, so keep clearing until idle
+    for (int i = 0; i < 400; i++) begin
+      reg_read(REG_ERR_STATUS, status);
+      if (status[0]) begin
+        log_valid = 1'b0;
+        reg_write(REG_ERR_STATUS, 32'd1);
+      end
+      reg_read(REG_STATUS, status);
+      if (status[0] && u_near.quiet() && u_far.quiet())
+        break;
+      clocks(50);
+    end
+    wait_idle(20000);
+  endtask
+
+endmodule
