@@ -1,0 +1,63 @@
+# ============================================================================
+# 3_pdn.tcl  Power grid from followpins to the M8 and M9 mesh
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint $out_dir/2_floorplan.odb ""
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -layer M1 -width 0.018 -followpins
+add_pdn_stripe -layer M2 -width 0.018 -followpins
+add_pdn_stripe -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
+add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 21.60 -offset 2.528
+add_pdn_stripe -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 2.000
+add_pdn_stripe -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 2.000
+
+add_pdn_connect -layers {M1 M2}
+add_pdn_connect -layers {M2 M5}
+add_pdn_connect -layers {M5 M6}
+
+# Default via arrays break the deck's cut spacing above M6, so the cut
+# pitches are set by hand. The M7 straps only bridge M6 to M8, because
+# pdngen stacks no vias across a layer that the grid leaves empty.
+add_pdn_connect -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -layers {M7 M8}
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAM grids
+# ----------------------------------------------------------------------------
+
+# The SRAM supply pins are M4 bars across the whole macro. M5 straps over
+# each macro pick them up and join the core M6 straps above.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256} \
+    -voltage_domains CORE -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.600
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks and checkpoint
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_checkpoint 3_pdn

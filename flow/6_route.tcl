@@ -1,0 +1,46 @@
+# ============================================================================
+# 6_route.tcl  Global and detailed routing on M1 to M7
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint $out_dir/5_cts.odb $root/sdc/flow.sdc
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $out_dir/reports/6_route_congestion.rpt -verbose
+
+# No timing repair at this point: after a badly missed clock the
+# incremental reroute stops the detailed router (DRT-9419)
+
+# ASAP7 defines no antenna rules, so this only confirms that
+check_antennas
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Cells and decaps fill the rows before detailed routing, so that their
+# pins are seen by the router
+set fill_cells {}
+foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${pattern}_ASAP7_75t_L
+}
+filler_placement $fill_cells
+global_connect
+
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+    -output_drc $out_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+save_checkpoint 6_route
+report_stage 6_route
+save_picture 6_route

@@ -1,0 +1,94 @@
+# ============================================================================
+# flow.mk  Synthesis to GDS with the team's own Tcl
+# ============================================================================
+
+FLOW_OUT       ?= build/flow
+FLOW_MODES     := func mbist shift
+
+RTL_FILES  := rtl/lme_pkg.sv $(filter-out rtl/lme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES  := $(wildcard sdc/*.sdc)
+FLOW_SHARE := flow/common.tcl
+
+YOSYS    := TERM=xterm TMPDIR=/tmp FLOW_OUT=$(FLOW_OUT) yosys -c
+OPENROAD := FLOW_OUT=$(FLOW_OUT) openroad -no_init -exit
+STAMPS   := $(FLOW_OUT)/stamps
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when its file's content changes, so a saved
+# file without edits does not restart the flow
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_OUT)/1_synth.v: $(call stamps,$(RTL_FILES) flow/1_synth.tcl $(FLOW_SHARE))
+	@mkdir -p $(FLOW_OUT)/logs
+	RTL_FILES="$(abspath $(RTL_FILES))" \
+	    $(YOSYS) flow/1_synth.tcl > $(FLOW_OUT)/logs/1_synth.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/1_synth.log; exit 1)
+	@grep -A3 "Number of cells\|Chip area" $(FLOW_OUT)/reports/synth_stat.txt | head -8
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v $(call stamps,flow/2_floorplan.tcl $(FLOW_SHARE))
+	$(OPENROAD) flow/2_floorplan.tcl > $(FLOW_OUT)/logs/2_floorplan.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/2_floorplan.log; exit 1)
+	@grep "^Outline\|^Directory\|^Scan\|^Clock gates" $(FLOW_OUT)/logs/2_floorplan.log
+
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb $(call stamps,flow/3_pdn.tcl $(FLOW_SHARE))
+	$(OPENROAD) flow/3_pdn.tcl > $(FLOW_OUT)/logs/3_pdn.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/3_pdn.log; exit 1)
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb $(call stamps,flow/4_place.tcl flow/scan_stitch.tcl $(FLOW_SHARE) $(SDC_FILES))
+	$(OPENROAD) flow/4_place.tcl > $(FLOW_OUT)/logs/4_place.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/4_place.log; exit 1)
+
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(call stamps,flow/5_cts.tcl $(FLOW_SHARE) $(SDC_FILES))
+	$(OPENROAD) flow/5_cts.tcl > $(FLOW_OUT)/logs/5_cts.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/5_cts.log; exit 1)
+
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb $(call stamps,flow/6_route.tcl $(FLOW_SHARE))
+	$(OPENROAD) flow/6_route.tcl > $(FLOW_OUT)/logs/6_route.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/6_route.log; exit 1)
+
+$(FLOW_OUT)/7_final.odb: $(FLOW_OUT)/6_route.odb $(call stamps,flow/7_finish.tcl flow/stream.py $(FLOW_SHARE))
+	$(OPENROAD) flow/7_finish.tcl > $(FLOW_OUT)/logs/7_finish.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/7_finish.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Reports by mode
+# ----------------------------------------------------------------------------
+
+$(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl
+	@rm -f $@
+	@for mode in $(FLOW_MODES); do \
+	    STAGE=$* MODE=$$mode $(OPENROAD) flow/report.tcl > $(FLOW_OUT)/logs/$*_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_OUT)/logs/$*_$$mode.log; exit 1; }; \
+	    grep "^$*" $(FLOW_OUT)/logs/$*_$$mode.log >> $@; \
+	done
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+check_floorplan: $(FLOW_OUT)/4_place.odb
+	ODB=$(FLOW_OUT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: synth floorplan pdn place cts route finish check_floorplan FORCE
+
+synth:     $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn:       $(FLOW_OUT)/3_pdn.odb
+place:     $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/reports/4_place_summary.rpt
+cts:       $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/reports/5_cts_summary.rpt
+route:     $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/reports/6_route_summary.rpt
+finish:    $(FLOW_OUT)/7_final.odb $(FLOW_OUT)/reports/7_final_summary.rpt
