@@ -317,7 +317,9 @@ as section 3.2 gives.
 ===============
 
 Each context uses its number as the AXI ID on both ports and moves at most
-four lines at a time, each with one read burst and one write burst. A promotion reads the far port and
+four lines at a time, each with one read burst and one write burst. An ID is
+not used by a new context until every transfer of the previous one has
+returned, aborted promotions included. A promotion reads the far port and
 writes the near port, and an eviction reads the near port and writes the far
 port. All bursts are two beats of 32 bytes with INCR and all strobes set, and
 W beats follow the order of their write addresses. rready and bready may be

@@ -54,7 +54,10 @@ The total is about 48,500 cells. The number of contexts is the parameter
 NUM_MIGRATIONS, planned at 16 and allowed from 8 to 24. With about 900 cells
 for each context and its CAM entry, the range moves the total by about 7,000
 cells either way. NUM_MIGRATIONS is set after the first synthesis to the value
-that comes nearest 50,000 cells. Hold buffers on the SRAM inputs are added
+that comes nearest 50,000 cells. The first synthesis exceeded the estimate at
+both ends of the range, and NUM_MIGRATIONS is therefore 8. Derivations in this document
+that name a count are given for 16, the count at which the targets are
+stated, and scale as section 9.3 gives. Hold buffers on the SRAM inputs are added
 after clock tree synthesis and are budgeted separately (section 8.3).
 
 
@@ -312,7 +315,9 @@ parking. A full buffer therefore cannot stop the pipeline.
 
 An entry that has its final redirect and no older entry on the same line
 leaves the buffer, oldest first, into the output queues. It uses a cycle in
-which the pipeline pushes nothing. When such an entry has waited 16 cycles
+which the pipeline pushes nothing, and only when its queues have room for it
+and for every host operation in the pipeline. A release must not take the
+place that an accepted request will need, because the pipeline cannot stall. When such an entry has waited 16 cycles
 after becoming ready, host accepts are withheld until it has left. A context is
 freed only when no entry names it, to avoid a parked request taking its address
 from a reused context.
@@ -324,6 +329,12 @@ A block commit sets dirty[s] for each line of its block that has a parked
 write, or a write in S4 that parks, which matched the block's in-flight lines.
 A host write younger than the commit sees the commit by forwarding and sets
 its dirty bit in the normal way.
+
+A write released while it is still between its probe and S3 is handled like a
+younger write. In S3 the in-flight result of its probe is cleared by any
+release event that matched it after the probe, and the write sets its dirty
+bit from the forwarded entry. Without this the write would go near with its
+dirty bit clear and be lost at the next eviction.
 
 4.5 Output queues and host_req_ready
 ------------------------------------
@@ -389,7 +400,8 @@ ceil(n/4) - 1, the steps are as follows.
 
 Because the hot set is taken in line order, a later block never changes the
 slot of a line in an earlier block. The context is free when its last block
-has committed, or it has aborted, and no wait-buffer entry names it.
+has committed, or its abort has drained (section 5.5), and no wait-buffer
+entry names it.
 
 5.4 Eviction
 ------------
@@ -412,14 +424,20 @@ freed.
 
 An error response (SLVERR or DECERR) is logged in ERR_STATUS and ERR_ADDR
 unless an earlier error is still logged. A read or write error of a promotion
-aborts it. The open block is not committed, its pointer and the unused
-reservations return to the allocator, and the requests parked on its lines go
-to the far tier. Blocks committed before the error stay with the page.
+aborts it. The open block is not committed, and the requests parked on its
+lines go to the far tier at the abort. The context then keeps its number, its
+line-buffer slots and its block until every AXI read and write it issued has
+returned, to avoid late beats or responses reaching a new context with the
+same ID. Responses in this drain are dropped, and an error among them is
+logged like any other. After the drain the block and the unused reservations
+return to the allocator and the context is freed. Blocks committed before the
+error stay with the page.
 
 A write error of an eviction marks the line errored. Requests to the line are
 answered with error, and the context keeps its blocks. When software clears
 ERR_STATUS, the errored lines are tried again with a new near read and far
-write. A read error of an eviction is handled in the same way.
+write. A read error of an eviction is handled in the same way, because the
+near copy is the only good one.
 
 5.6 Block allocator
 -------------------
@@ -752,8 +770,12 @@ the near write latency plus 16 cycles for issue, beats and the commit, which
 covers tier latencies up to about 120 cycles each. A line moves two beats on
 each of its two data channels, and at the target rate each migration data
 channel is busy at most half the time. The four line buffers give four
-accesses per cycle, of which the target rate needs one. The move rate
-scales with NUM_MIGRATIONS.
+accesses per cycle, of which the target rate needs one.
+
+The move rate scales with NUM_MIGRATIONS. At the chosen 8 contexts, 32 lines
+are in flight, and the same block time of up to 256 cycles gives one line
+every eight cycles. This is the target scaled to the count, as the
+specification allows.
 
 9.4 MBIST cycle count
 ---------------------
@@ -780,13 +802,66 @@ clk flops, and no chain ends on the first stage of a synchronizer.
 --------------------
 
 The migration protocol is checked by two Murphi models before the RTL
-settles, both run by make model outside CI. The message model
-(model/messages.m) holds host requests, contexts, the directory, the near_req
-and far_req outputs with back-pressure, both AXI ports and both tiers, with
-one set of two ways and two lines. The pipeline model (model/pipeline.m) holds
-the lookup stages cycle by cycle with both phases, the scheduler's commit
-operations, forwarding, PW, the CAM, releases and the wait buffer with
-reservation. They check ownership, data, order and deadlock.
+settles. make model runs them outside CI with rumur. Both are held at the
+smallest size at which requests collide, as the following table gives.
+
+=================  ===========================================================  =====================================
+Model              Contents                                                     Size
+=================  ===========================================================  =====================================
+model/messages.m   host requests, contexts, directory, near_req and far_req     one set of two ways, three pages of
+                   FIFOs under any back-pressure, AXI ports, both tiers with    two lines, two contexts, two blocks
+                   the ordering rule of the tier controllers, data as           of two lines, three host requests,
+                   versions per line. The lookup is one atomic step             one AXI error
+model/pipeline.m   stages S0 to S4 cycle by cycle with both phases, PW,         one bank of two ways, three pages of
+                   forwarding, CAM probe, commits, releases, wait buffer        two lines, two contexts, wait buffer
+                   with reservation and queue room                              of two, queues of three, three host
+                                                                                requests, one abort
+=================  ===========================================================  =====================================
+
+Both check ownership (the newest data of a line is in the tier that the
+directory or a context names), data (a read reaches the newest write), order
+(requests to one line leave in order) and freedom from deadlock, which here
+includes a request parked forever. For the last, an idle rule is enabled only
+when everything is quiescent and every other rule uses up a budget, which
+lets rumur's deadlock search cover it. Its liveness check was too slow at this
+size. Both models pass, each within five minutes on four threads. The message
+model was cut from 32 start states to 12 to stay inside that limit.
+
+The models fix the following sizes and choices, which differ from the block.
+
+* In the message model a block holds two lines, so a promotion has one commit.
+  Victim rule 2 is scaled to fewer than one unreserved block, because the limit
+  of four would always hold with two blocks. The oldest way is left free.
+* In the pipeline model the anti-starvation wait is two cycles instead of 16,
+  and a commit or PW that waits seven cycles is an error. Scheduler steps that
+  need no outside event are taken at the earliest edge. The lowest way stands
+  for the oldest, and victim rule 2 is left out. One start state has a later
+  block of a promotion, whose commit meets host writes to the same entry.
+
+The models found the cases in the following table. Each has a rule in this
+specification and a bench case.
+
+=====  ==================================================================  =======  =============
+Case   Failing sequence                                                     Rule     Bench run
+=====  ==================================================================  =======  =============
+M1     an aborted promotion was freed while a read was outstanding, and     5.5      test=errors
+       its late beats reached the next context with that ID
+M2     a write released between its probe and S3 went near with its         4.4      test=hazards
+       dirty bit clear and was lost at the next eviction
+M3     wait-buffer releases took the queue room kept for the pipeline,      4.3      test=hazards
+       and a queue overflowed (found by analysis, the model's wait
+       buffer is too small to reach it)
+M4     an eviction read error had no specified outcome                      5.5      test=errors
+=====  ==================================================================  =======  =============
+
+Both models leave out resets, BIST, the init sweep, AHB and the registers,
+slice mismatch, more than one set or bank, epochs and ages, hot sets of more
+than two lines, the order of the allocator FIFO, line-buffer arbitration, AXI
+beats and register slices, and the error log beyond one flag. The message
+model also leaves out the pipeline timing and the anti-starvation rules. The
+pipeline model leaves out data values, AXI and the tiers, victim rule 2, and a
+bound on wait-buffer release (R2-6), because the environment chooses when the
+queues drain.
 
 10.2 Testbench runs
 -------------------

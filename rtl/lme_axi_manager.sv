@@ -18,7 +18,7 @@ module lme_axi_manager (
   input  logic [63:0]  aw_addr,
 
   input  logic         w_valid,
-  output logic         w_ready,
+  output logic [1:0]   w_level,
   input  logic [255:0] w_data,
   input  logic         w_last,
 
@@ -32,6 +32,7 @@ module lme_axi_manager (
   output logic [4:0]   r_id,
   output logic [255:0] r_data,
   output logic [1:0]   r_resp,
+  output logic         r_last,
 
   output logic         idle,
 
@@ -64,13 +65,12 @@ module lme_axi_manager (
   input  logic [4:0]   axi_rid,
   input  logic [255:0] axi_rdata,
   input  logic [1:0]   axi_rresp,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         axi_rlast
-  /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // Every channel passes a two-entry FIFO. Valid, data and ready on both
-  // sides come straight from its registers, so no path crosses the slice.
+  // Every channel passes a two-entry FIFO (three entries for W). Valid,
+  // data and ready on both sides come straight from its registers, so no
+  // path crosses the slice.
   // Valid and ready at the port are held low in reset, which asserts
   // asynchronously, so the port takes no transfer before the FIFOs clear.
 
@@ -105,11 +105,11 @@ module lme_axi_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (ar_pop) begin
-      ar_entry[0] <= ar_entry[1];
+    if (ar_pop || (ar_push && (ar_count == 2'd0))) begin
+      ar_entry[0] <= (ar_count == 2'd2) ? ar_entry[1] : {ar_id, ar_addr};
     end
-    if (ar_push) begin
-      ar_entry[ar_count[0] && !ar_pop] <= {ar_id, ar_addr};
+    if (ar_push && (ar_count[0] != ar_pop)) begin
+      ar_entry[1] <= {ar_id, ar_addr};
     end
   end
 
@@ -135,17 +135,21 @@ module lme_axi_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (aw_pop) begin
-      aw_entry[0] <= aw_entry[1];
+    if (aw_pop || (aw_push && (aw_count == 2'd0))) begin
+      aw_entry[0] <= (aw_count == 2'd2) ? aw_entry[1] : {aw_id, aw_addr};
     end
-    if (aw_push) begin
-      aw_entry[aw_count[0] && !aw_pop] <= {aw_id, aw_addr};
+    if (aw_push && (aw_count[0] != aw_pop)) begin
+      aw_entry[1] <= {aw_id, aw_addr};
     end
   end
 
   // ------------------------------------------------------------ W slice
+  // The line buffer reads a beat only while this slice has room for it and
+  // for the read before it, so a push is never refused. The third entry
+  // covers the read in flight, which keeps one beat a cycle going.
   logic [1:0]        w_count;
-  logic [1:0][256:0] w_entry;
+  logic [2:0][256:0] w_entry;
+  logic [1:0]        w_tail;
   logic              w_push;
   logic              w_pop;
 
@@ -154,8 +158,8 @@ module lme_axi_manager (
 
   // Write data is held until its address has left, because some
   // subordinates take no W beat ahead of the AW.
-  assign w_ready      = w_count != 2'd2;
-  assign w_push       = w_valid && w_ready;
+  assign w_level      = w_count;
+  assign w_push       = w_valid;
   assign axi_wvalid   = (w_count != 2'd0) && (aw_credit != 4'd0) && !rst;
   assign w_pop        = axi_wvalid && axi_wready;
   assign w_burst_sent = w_pop && axi_wlast;
@@ -178,12 +182,19 @@ module lme_axi_manager (
     end
   end
 
+  assign w_tail = w_count - {1'b0, w_pop};
+
+  // wready reaches only the load enables. Each entry's data select comes
+  // from the registered count, so the port input drives no wide multiplexer.
   always_ff @(posedge clk) begin
-    if (w_pop) begin
-      w_entry[0] <= w_entry[1];
+    if (w_pop || (w_push && (w_tail == 2'd0))) begin
+      w_entry[0] <= (w_count >= 2'd2) ? w_entry[1] : {w_last, w_data};
     end
-    if (w_push) begin
-      w_entry[w_count[0] && !w_pop] <= {w_last, w_data};
+    if ((w_pop && (w_count == 2'd3)) || (w_push && (w_tail == 2'd1))) begin
+      w_entry[1] <= (w_count == 2'd3) ? w_entry[2] : {w_last, w_data};
+    end
+    if (w_push && (w_tail == 2'd2)) begin
+      w_entry[2] <= {w_last, w_data};
     end
   end
 
@@ -218,10 +229,8 @@ module lme_axi_manager (
   end
 
   // ------------------------------------------------------------ R slice
-  // rlast is not stored because every burst is two beats and the scheduler
-  // counts them per ID.
   logic [1:0]        r_count;
-  logic [1:0][262:0] r_entry;
+  logic [1:0][263:0] r_entry;
   logic              r_push;
   logic              r_pop;
 
@@ -229,6 +238,7 @@ module lme_axi_manager (
   assign r_push     = axi_rvalid && axi_rready;
   assign r_valid    = r_count != 2'd0;
   assign r_pop      = r_valid && r_ready;
+  assign r_last     = r_entry[0][263];
   assign r_id       = r_entry[0][262:258];
   assign r_resp     = r_entry[0][257:256];
   assign r_data     = r_entry[0][255:0];
@@ -246,7 +256,7 @@ module lme_axi_manager (
       r_entry[0] <= r_entry[1];
     end
     if (r_push) begin
-      r_entry[r_count[0] && !r_pop] <= {axi_rid, axi_rresp, axi_rdata};
+      r_entry[r_count[0] && !r_pop] <= {axi_rlast, axi_rid, axi_rresp, axi_rdata};
     end
   end
 

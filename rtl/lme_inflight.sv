@@ -5,7 +5,8 @@
 module lme_inflight
   import lme_pkg::*;
 #(
-  parameter int NM = 16
+  parameter int NM          = 16,
+  parameter int QUEUE_DEPTH = 5
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -41,8 +42,14 @@ module lme_inflight
   input  logic                 probe_valid,
   input  logic [48:0]          probe_page,
   input  logic [5:0]           probe_line,
+  input  logic [63:0]          probe_line_onehot,
   input  logic                 probe_write,
   input  logic [3:0]           probe_index,
+  input  logic                 next_probe_valid,
+  input  logic [48:0]          next_probe_page,
+  input  logic [5:0]           next_probe_line,
+  input  logic [48:0]          s3_page,
+  input  logic [5:0]           s3_line,
   output logic [3:0]           way_has_ctx,
   output logic                 page_has_ctx,
   output logic                 s3_wait,
@@ -81,10 +88,10 @@ module lme_inflight
   input  logic [2:0]           near_count,
   input  logic [2:0]           far_count,
   input  logic [2:0]           rsp_count,
-  input  logic [3:0]           near_held_valid,
-  input  logic [519:0]         near_held_data,
-  input  logic [3:0]           far_held_valid,
-  input  logic [323:0]         far_held_data,
+  input  logic [QUEUE_DEPTH-1:0]     near_held_valid,
+  input  logic [QUEUE_DEPTH*130-1:0] near_held_data,
+  input  logic [QUEUE_DEPTH-1:0]     far_held_valid,
+  input  logic [QUEUE_DEPTH*81-1:0]  far_held_data,
 
   // page hazard check
   input  logic                 chk_valid,
@@ -194,8 +201,8 @@ module lme_inflight
     match_ctx = '0;
     for (int c = 0; c < NM; c++) begin
       page_match[c]    = ctx_valid[c] && ctx_page[c*49 +: 49] == probe_page;
-      line_inflight[c] = ctx_inflight[c*64 + 32'(probe_line)];
-      line_errored[c]  = ctx_errored[c*64 + 32'(probe_line)];
+      line_inflight[c] = |(ctx_inflight[c*64 +: 64] & probe_line_onehot);
+      line_errored[c]  = |(ctx_errored[c*64 +: 64] & probe_line_onehot);
       if (page_match[c]) begin
         match_ctx = match_ctx | 5'(c);
       end
@@ -238,15 +245,14 @@ module lme_inflight
   logic [ENTRIES-1:0] can_leave;
   logic [ENTRIES-1:0] leave_onehot;
   logic               leave;
-  logic [3:0]         leave_index;
   logic               s4_push;
 
   // Every host op in the pipeline holds one place in each queue, and so does a
   // request that may be accepted at the end of this cycle
   assign room_base = {1'b0, host_in_pipe} + {3'b0, accept_open} + 4'd1;
-  assign room_near = {1'b0, near_count} + room_base <= 4'd4;
-  assign room_far  = {1'b0, far_count} + room_base <= 4'd4;
-  assign room_rsp  = {1'b0, rsp_count} + room_base <= 4'd4;
+  assign room_near = {1'b0, near_count} + room_base <= 4'(QUEUE_DEPTH);
+  assign room_far  = {1'b0, far_count} + room_base <= 4'(QUEUE_DEPTH);
+  assign room_rsp  = {1'b0, rsp_count} + room_base <= 4'(QUEUE_DEPTH);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -259,21 +265,15 @@ module lme_inflight
     end
   end
 
-  // Oldest first among the entries that can leave
+  // The oldest ready entry is picked from registers alone and leaves once its
+  // own queue has room, which keeps the queue counts off the data multiplexer
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      leave_onehot[i] = can_leave[i] & ~|(can_leave & older_q[i]);
+      leave_onehot[i] = ready_entry[i] & ~|(ready_entry & older_q[i]);
     end
   end
 
-  always_comb begin
-    leave_index = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      leave_index = leave_index | ({4{leave_onehot[i]}} & 4'(i));
-    end
-  end
-
-  assign leave = |can_leave & ~s4_push;
+  assign leave = |(leave_onehot & can_leave) & ~s4_push;
 
   // ------------------------------------------------------------ leaving entry
   logic [63:0] leave_addr;
@@ -349,6 +349,8 @@ module lme_inflight
   logic               probe_committed;
   logic               probe_released;
   logic [ENTRIES-1:0] same_line;
+  logic [ENTRIES-1:0] same_address_q;
+  logic               ahead_same_q;
   logic               x3_parks;
   logic               x3_same;
   logic               behind;
@@ -360,18 +362,17 @@ module lme_inflight
   // A commit at this edge clears its context's whole mask and the op in S3
   // then sees the new presence by forwarding
   assign probe_committed = commit_fire && commit_ctx == match_ctx;
-  assign probe_released  = rel_valid && rel_ctx == match_ctx && rel_lines[probe_line];
+  assign probe_released  = rel_valid && rel_ctx == match_ctx && |(rel_lines & probe_line_onehot);
 
   assign x3_parks = x3_ok_q & (x3_wait_q | x3_blocked_q);
-  assign x3_same  = x3_parks && s4_addr[63:15] == probe_page && x3_line_q == probe_line;
+  assign x3_same  = x3_parks && ahead_same_q;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       same_line[i] = parked_q[i]
                    && ~follower_q[i]
                    && !(leave && leave_onehot[i])
-                   && addr_q[i][63:15] == probe_page
-                   && addr_q[i][11:6] == probe_line;
+                   && same_address_q[i];
     end
   end
 
@@ -423,7 +424,7 @@ module lme_inflight
   assign x2_event   = release_of(x2_wait_q, x2_ctx_q, x2_line_q,
                                  commit_fire, commit_ctx, commit_ptr, commit_line, commit_line_en,
                                  rel_valid, rel_ctx, rel_lines, rel_error);
-  assign x2_unblock = leave && leave_index == x2_blocker_q;
+  assign x2_unblock = leave && leave_onehot[x2_blocker_q];
 
   always_ff @(posedge clk) begin
     if (rst || unit_reset) begin
@@ -463,7 +464,7 @@ module lme_inflight
   assign x3_event   = release_of(x3_wait_q, x3_ctx_q, x3_line_q,
                                  commit_fire, commit_ctx, commit_ptr, commit_line, commit_line_en,
                                  rel_valid, rel_ctx, rel_lines, rel_error);
-  assign x3_unblock = leave && leave_index == x3_blocker_q;
+  assign x3_unblock = leave && leave_onehot[x3_blocker_q];
   assign x3_park    = x3_parks;
   assign s4_push    = s4_valid & ~x3_park;
   assign ev_parked  = x3_park;
@@ -511,7 +512,7 @@ module lme_inflight
     assign entry_event = release_of(parked_q[i] & waiting_q[i], ctx_q[i], addr_q[i][11:6],
                                     commit_fire, commit_ctx, commit_ptr, commit_line, commit_line_en,
                                     rel_valid, rel_ctx, rel_lines, rel_error);
-    assign unblock     = leave && leave_index == blocker_q[i];
+    assign unblock     = leave && leave_onehot[blocker_q[i]];
 
     // ---------------------------------------------------------- control
     always_ff @(posedge clk) begin
@@ -617,9 +618,35 @@ module lme_inflight
   assign accept_base = {1'b0, host_in_pipe} + 4'd1;
 
   assign accept_room = ~&taken
-                     & ({1'b0, near_count} + accept_base + {3'b0, near_fill} <= 4'd4)
-                     & ({1'b0, far_count} + accept_base + {3'b0, far_fill} <= 4'd4)
-                     & ({1'b0, rsp_count} + accept_base + {3'b0, leave} <= 4'd4);
+                     & ({1'b0, near_count} + accept_base + {3'b0, near_fill} <= 4'(QUEUE_DEPTH))
+                     & ({1'b0, far_count} + accept_base + {3'b0, far_fill} <= 4'(QUEUE_DEPTH))
+                     & ({1'b0, rsp_count} + accept_base + {3'b0, leave} <= 4'(QUEUE_DEPTH));
+
+  // ------------------------------------------------------------ same-line search
+  logic [ENTRIES-1:0] same_address_next;
+  logic               entering_same;
+
+  // The wait buffer is searched with the address in S0, one cycle before the
+  // probe, because the 16 page compares do not fit behind the probe in S2.
+  // An entry that fills at the coming edge is compared with its own address.
+  assign entering_same = s4_addr[63:15] == next_probe_page && s4_addr[11:6] == next_probe_line;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (x3_park && x3_index_q == 4'(i)) begin
+        same_address_next[i] = entering_same;
+      end else begin
+        same_address_next[i] = addr_q[i][63:15] == next_probe_page && addr_q[i][11:6] == next_probe_line;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_probe_valid) begin
+      same_address_q <= same_address_next;
+      ahead_same_q   <= s3_page == next_probe_page && s3_line == next_probe_line;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Commit fold and named contexts
@@ -705,7 +732,7 @@ module lme_inflight
 
   always_comb begin
     queue_busy = 1'b0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
       if (near_held_valid[k] && near_held_data[130*k + 81 +: 49] == chk_page) begin
         queue_busy = 1'b1;
       end

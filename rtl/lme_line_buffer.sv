@@ -19,7 +19,7 @@ module lme_line_buffer (
   input  logic [1:0][6:0]       drain_slot,
   input  logic [1:0]            drain_beat,
   output logic [1:0]            data_valid,
-  input  logic [1:0]            data_ready,
+  input  logic [1:0][1:0]       data_level,
   output logic [1:0][255:0]     data,
   output logic [1:0]            data_last,
 
@@ -70,44 +70,21 @@ module lme_line_buffer (
     .bist_clear    (stage_clear)
   );
 
-  // ------------------------------------------------------------ output queues
-  logic [1:0][1:0]        queue_count;
-  logic [1:0][1:0][256:0] queue_entry;
-  logic [1:0]             queue_pop;
-  logic [1:0]             queue_room;
-  logic [1:0]             read_pending;
-  logic [1:0][1:0]        read_buffer;
-  logic [1:0]             read_last;
-  logic [3:0][255:0]      ram_rdata;
+  // ------------------------------------------------------------ read data out
+  // A drain read goes straight into the W slice of its AXI manager on the
+  // next cycle. It is started only while that slice holds fewer than three
+  // beats counting the read already on its way.
+  logic [1:0]        read_pending;
+  logic [1:0][1:0]   read_buffer;
+  logic [1:0]        read_last;
+  logic [3:0][255:0] ram_rdata;
+  logic [1:0]        slice_room;
 
-  for (genvar p = 0; p < 2; p++) begin : g_queue
-    logic [256:0] push_entry;
-    logic [1:0]   occupied;
-
-    assign data_valid[p]   = queue_count[p] != 2'd0;
-    assign data[p]         = queue_entry[p][0][255:0];
-    assign data_last[p]    = queue_entry[p][0][256];
-    assign queue_pop[p]    = data_valid[p] && data_ready[p];
-    assign push_entry      = {read_last[p], ram_rdata[read_buffer[p]]};
-    assign occupied        = queue_count[p] + {1'b0, read_pending[p]} - {1'b0, queue_pop[p]};
-    assign queue_room[p]   = occupied < 2'd2;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        queue_count[p] <= 2'd0;
-      end else begin
-        queue_count[p] <= queue_count[p] + {1'b0, read_pending[p]} - {1'b0, queue_pop[p]};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (queue_pop[p]) begin
-        queue_entry[p][0] <= queue_entry[p][1];
-      end
-      if (read_pending[p]) begin
-        queue_entry[p][queue_count[p][0] && !queue_pop[p]] <= push_entry;
-      end
-    end
+  for (genvar p = 0; p < 2; p++) begin : g_out
+    assign data_valid[p] = read_pending[p];
+    assign data[p]       = ram_rdata[read_buffer[p]];
+    assign data_last[p]  = read_last[p];
+    assign slice_room[p] = (data_level[p] != 2'd3) && !((data_level[p] == 2'd2) && read_pending[p]);
   end
 
   // ------------------------------------------------------------ stream requests
@@ -117,8 +94,8 @@ module lme_line_buffer (
 
   assign stream_valid[0]  = fill_valid[0];
   assign stream_valid[1]  = fill_valid[1];
-  assign stream_valid[2]  = drain_valid[0] && queue_room[0];
-  assign stream_valid[3]  = drain_valid[1] && queue_room[1];
+  assign stream_valid[2]  = drain_valid[0] && slice_room[0];
+  assign stream_valid[3]  = drain_valid[1] && slice_room[1];
   assign stream_buffer[0] = fill_slot[0][1:0];
   assign stream_buffer[1] = fill_slot[1][1:0];
   assign stream_buffer[2] = drain_slot[0][1:0];
@@ -221,6 +198,6 @@ module lme_line_buffer (
     end
   end
 
-  assign idle = (queue_count == '0) && (read_pending == 2'b00);
+  assign idle = read_pending == 2'b00;
 
 endmodule

@@ -70,8 +70,14 @@ module lme_lookup
   output logic                 probe_valid,
   output logic [48:0]          probe_page,
   output logic [5:0]           probe_line,
+  output logic [63:0]          probe_line_onehot,
   output logic                 probe_write,
   output logic [3:0]           probe_index,
+  output logic                 next_probe_valid,
+  output logic [48:0]          next_probe_page,
+  output logic [5:0]           next_probe_line,
+  output logic [48:0]          s3_page,
+  output logic [5:0]           s3_line,
   input  logic [3:0]           way_has_ctx,
   input  logic                 page_has_ctx,
   input  logic                 s3_wait,
@@ -149,7 +155,7 @@ module lme_lookup
     return index;
   endfunction
 
-  // Adder trees keep these counts short on the S3 path
+  // Set bits of one byte
   function automatic logic [3:0] count8(logic [7:0] v);
     logic [1:0] pair [4];
     logic [2:0] quad [2];
@@ -161,56 +167,42 @@ module lme_lookup
     return {1'b0, quad[0]} + {1'b0, quad[1]};
   endfunction
 
-  function automatic logic [6:0] count64(logic [63:0] v);
-    logic [4:0] pair [4];
-    logic [5:0] quad [2];
-    for (int i = 0; i < 4; i++) begin
-      pair[i] = {1'b0, count8(v[16*i +: 8])} + {1'b0, count8(v[16*i+8 +: 8])};
+  // Sum of the selected group counts through a carry-save tree. Adder
+  // trees of plain additions synthesize as long ripple chains here.
+  function automatic logic [6:0] sum_groups(logic [31:0] groups, logic [7:0] keep);
+    logic [6:0] v [8];
+    logic [6:0] sum [6];
+    logic [6:0] carry [6];
+    for (int i = 0; i < 8; i++) begin
+      v[i] = keep[i] ? 7'(groups[4*i +: 4]) : 7'd0;
     end
-    quad[0] = {1'b0, pair[0]} + {1'b0, pair[1]};
-    quad[1] = {1'b0, pair[2]} + {1'b0, pair[3]};
-    return {1'b0, quad[0]} + {1'b0, quad[1]};
+    sum[0]   = v[0] ^ v[1] ^ v[2];
+    carry[0] = ((v[0] & v[1]) | (v[0] & v[2]) | (v[1] & v[2])) << 1;
+    sum[1]   = v[3] ^ v[4] ^ v[5];
+    carry[1] = ((v[3] & v[4]) | (v[3] & v[5]) | (v[4] & v[5])) << 1;
+    sum[2]   = sum[0] ^ carry[0] ^ sum[1];
+    carry[2] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
+    sum[3]   = carry[1] ^ v[6] ^ v[7];
+    carry[3] = ((carry[1] & v[6]) | (carry[1] & v[7]) | (v[6] & v[7])) << 1;
+    sum[4]   = sum[2] ^ carry[2] ^ sum[3];
+    carry[4] = ((sum[2] & carry[2]) | (sum[2] & sum[3]) | (carry[2] & sum[3])) << 1;
+    sum[5]   = sum[4] ^ carry[4] ^ carry[3];
+    carry[5] = ((sum[4] & carry[4]) | (sum[4] & carry[3]) | (carry[4] & carry[3])) << 1;
+    return sum[5] + carry[5];
   endfunction
 
-  // First sixteen set bits in index order. Each group of eight gets the
-  // number of places left after the groups below it, capped at eight.
-  function automatic logic [63:0] first16(logic [63:0] v);
-    logic [3:0]  group [8];
-    logic [6:0]  prior [8];
-    logic [6:0]  pair01;
-    logic [6:0]  pair23;
-    logic [6:0]  pair45;
-    logic [6:0]  quad03;
-    logic [3:0]  room;
+  // First sixteen set bits in index order, from the group counts of v
+  function automatic logic [63:0] first16(logic [63:0] v, logic [31:0] groups);
+    logic [6:0]  prior;
+    logic        prior_low;
     logic [3:0]  rank;
     logic [63:0] kept;
     for (int k = 0; k < 8; k++) begin
-      group[k] = count8(v[8*k +: 8]);
-    end
-    pair01   = 7'(group[0]) + 7'(group[1]);
-    pair23   = 7'(group[2]) + 7'(group[3]);
-    pair45   = 7'(group[4]) + 7'(group[5]);
-    quad03   = pair01 + pair23;
-    prior[0] = '0;
-    prior[1] = 7'(group[0]);
-    prior[2] = pair01;
-    prior[3] = pair01 + 7'(group[2]);
-    prior[4] = quad03;
-    prior[5] = quad03 + 7'(group[4]);
-    prior[6] = quad03 + pair45;
-    prior[7] = quad03 + pair45 + 7'(group[6]);
-    kept = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (prior[k] >= 7'd16) begin
-        room = 4'd0;
-      end else if (prior[k] <= 7'd8) begin
-        room = 4'd8;
-      end else begin
-        room = 4'(7'd16 - prior[k]);
-      end
+      prior     = sum_groups(groups, 8'((9'd1 << k) - 9'd1));
+      prior_low = prior < 7'd16;
       for (int i = 0; i < 8; i++) begin
-        rank = count8(v[8*k +: 8] & 8'((9'd1 << i) - 9'd1));
-        kept[8*k+i] = v[8*k+i] & (rank < room);
+        rank        = count8(v[8*k +: 8] & 8'((9'd1 << i) - 9'd1));
+        kept[8*k+i] = v[8*k+i] & prior_low & (({1'b0, prior[3:0]} + {1'b0, rank}) < 5'd16);
       end
     end
     return kept;
@@ -232,6 +224,31 @@ module lme_lookup
 
   function automatic logic [3:0] pick_lowest(logic [3:0] mask);
     return mask & ~{mask[2:0] | {mask[1:0], 1'b0} | {mask[0], 2'b0}, 1'b0};
+  endfunction
+
+  // Facts of a tag entry: valid, hit, age distance, counts of the new accessed bits
+  function automatic logic [35:0] tag_facts(logic [127:0] entry, logic [TAG_W-1:0] tag,
+                                            logic [63:0] line, logic [1:0] now);
+    logic [31:0] groups;
+    for (int g = 0; g < 8; g++) begin
+      groups[4*g +: 4] = count8(entry[T_ACC_LSB + 8*g +: 8] | line[8*g +: 8]);
+    end
+    return {entry[T_VALID],
+            entry[T_VALID] && entry[T_TAG_LSB +: TAG_W] == tag,
+            2'(now - entry[T_AGE_LSB +: 2]),
+            groups};
+  endfunction
+
+  // Facts of a location entry: lines present, nonzero, line present, rank counts
+  function automatic logic [34:0] loc_facts(logic [127:0] entry, logic [63:0] line, logic [63:0] below);
+    logic [31:0] groups;
+    for (int g = 0; g < 8; g++) begin
+      groups[4*g +: 4] = count8(entry[L_PRES_LSB + 8*g +: 8] & below[8*g +: 8]);
+    end
+    return {entry[L_NONEMPTY],
+            |entry[127:64],
+            |(entry[L_PRES_LSB +: 64] & line),
+            groups};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -335,17 +352,22 @@ module lme_lookup
   logic         r2_install_q;
   logic [63:0]  r2_acc_q;
   logic [63:0]  r2_line_onehot_q;
-  logic [63:0]  r2_line_below_q;
+  logic [31:0]  r2_rank_groups_q;
+  logic [31:0]  r2_acc_groups_q;
+  logic         r2_hit_present_q;
+  logic         r2_hit_line_present_q;
   logic [1:0]   r2_age_q;
-  logic [127:0] r2_loc_q;
-  logic [39:0]  r2_victim_tag_q;
+  logic [127:0] r2_loc_way_q [4];
+  logic [39:0]  r2_tag_way_q [4];
+  logic [3:0]   r2_sel_q;
+  logic [3:0]   r2_victim_q;
   logic         r2_victim_present_q;
   logic         r2_victim_nonzero_q;
   logic [4:0]   r2_ctx_pick_q;
   logic         r2_ctx_any_q;
   logic [3:0]   r2_blocks_ok_q;
   logic         r2_page_ctx_q;
-  logic         r2_ahead_set_q;
+  logic [3:0]   r2_ahead_way_q;
   logic [1:0]   r2_epoch_q;
   logic [4:0]   r2_ctx_q;
   logic [1:0]   r2_block_q;
@@ -395,14 +417,23 @@ module lme_lookup
   // ------------------------------------------------------------ block line indices
   logic [63:0] op_rest_low;
   logic [63:0] op_rest_high;
+  logic [31:0] op_groups;
+  logic [6:0]  op_count;
   logic [5:0]  op_low;
   logic [5:0]  op_high;
 
-  // The first and last line of a block here, the inner two in S2
+  // The first and last line of a block and the line count here, the inner
+  // two lines in S2
   assign op_rest_low  = op_lines & below_or(op_lines);
   assign op_rest_high = op_lines & above_or(op_lines);
   assign op_low       = encode64(op_lines & ~below_or(op_lines));
   assign op_high      = encode64(op_lines & ~above_or(op_lines));
+
+  for (genvar g = 0; g < 8; g++) begin : g_op_count
+    assign op_groups[4*g +: 4] = count8(op_lines[8*g +: 8]);
+  end
+
+  assign op_count = sum_groups(op_groups, 8'hff);
 
   // ------------------------------------------------------------ directory read
   assign rd_valid  = s0_valid_q;
@@ -456,9 +487,13 @@ module lme_lookup
   logic [63:0]  r1_rest_high_q;
   logic [5:0]   r1_low_q;
   logic [5:0]   r1_high_q;
+  logic         r1_three_q;
+  logic         r1_four_q;
   logic [3:0]   r1_fwd_s4_q;
   logic [3:0]   r1_fwd_tag_q;
   logic [3:0]   r1_fwd_pw_q;
+  logic [63:0]  r1_line_onehot_q;
+  logic [63:0]  r1_line_below_q;
 
   always_ff @(posedge gclk) begin
     if (rst || unit_reset) begin
@@ -478,6 +513,10 @@ module lme_lookup
       r1_tag_q      <= s0_tag_q;
       r1_index_q    <= s0_index_q;
       r1_set_q      <= s0_addr_q[23:15];
+      for (int i = 0; i < 64; i++) begin
+        r1_line_onehot_q[i] <= s0_addr_q[11:6] == 6'(i);
+        r1_line_below_q[i]  <= 6'(i) < s0_addr_q[11:6];
+      end
     end else if (op_take) begin
       r1_set_q      <= op_set;
     end
@@ -502,6 +541,8 @@ module lme_lookup
       r1_rest_high_q  <= op_rest_high;
       r1_low_q        <= op_low;
       r1_high_q       <= op_high;
+      r1_three_q      <= op_count >= 7'd3;
+      r1_four_q       <= op_count >= 7'd4;
     end
   end
 
@@ -513,10 +554,26 @@ module lme_lookup
 
   logic [127:0] tag_way [4];
   logic [127:0] loc_way [4];
+  logic [35:0]  tag_fact [4];
+  logic [34:0]  loc_fact [4];
+  logic [35:0]  s4_tag_fact;
+  logic [34:0]  s4_loc_fact;
+  logic [34:0]  pw_loc_fact;
   logic [3:0]   way_hit;
   logic [3:0]   way_valid;
   logic [3:0]   way_present;
+  logic [3:0]   way_nonzero;
+  logic [3:0]   way_line_present;
   logic [7:0]   way_distance;
+  logic [31:0]  way_rank_groups [4];
+  logic [31:0]  way_acc_groups [4];
+
+  // The forwarded entries come from registers, so their facts are ready early
+  // and only the facts are selected per way behind the SRAM data. The whole
+  // entries are selected too but go straight into the S2 registers.
+  assign s4_tag_fact = tag_facts(s4_tag_entry_q, r1_addr_q[63:24], r1_line_onehot_q, epoch);
+  assign s4_loc_fact = loc_facts(s4_loc_entry_q, r1_line_onehot_q, r1_line_below_q);
+  assign pw_loc_fact = loc_facts(pw_data_q, r1_line_onehot_q, r1_line_below_q);
 
   // Forwarding is per way on the whole entry, S4 ahead of the pending write
   for (genvar w = 0; w < 4; w++) begin : g_forward
@@ -538,14 +595,35 @@ module lme_lookup
       end
     end
 
-    assign way_valid[w]           = tag_way[w][T_VALID];
-    assign way_hit[w]             = way_valid[w] && tag_way[w][T_TAG_LSB +: TAG_W] == r1_addr_q[63:24];
-    assign way_present[w]         = |loc_way[w][L_PRES_LSB +: 64];
-    assign way_distance[2*w +: 2] = epoch - tag_way[w][T_AGE_LSB +: 2];
+    always_comb begin
+      if (r1_fwd_tag_q[w]) begin
+        tag_fact[w] = s4_tag_fact;
+      end else begin
+        tag_fact[w] = tag_facts(tag_rdata[w*128 +: 128], r1_addr_q[63:24], r1_line_onehot_q, epoch);
+      end
+    end
+
+    always_comb begin
+      if (r1_fwd_s4_q[w]) begin
+        loc_fact[w] = s4_loc_fact;
+      end else if (r1_fwd_pw_q[w]) begin
+        loc_fact[w] = pw_loc_fact;
+      end else begin
+        loc_fact[w] = loc_facts(loc_rdata[w*128 +: 128], r1_line_onehot_q, r1_line_below_q);
+      end
+    end
+
+    assign way_valid[w]           = tag_fact[w][35];
+    assign way_hit[w]             = tag_fact[w][34];
+    assign way_distance[2*w +: 2] = tag_fact[w][33:32];
+    assign way_acc_groups[w]      = tag_fact[w][31:0];
+    assign way_present[w]         = loc_fact[w][34];
+    assign way_nonzero[w]         = loc_fact[w][33];
+    assign way_line_present[w]    = loc_fact[w][32];
+    assign way_rank_groups[w]     = loc_fact[w][31:0];
   end
 
   // ------------------------------------------------------------ victim choice
-  logic [3:0]  way_nonzero;
   logic [15:0] way_beats;
   logic        ctx_any;
   logic        blocks_low;
@@ -557,7 +635,6 @@ module lme_lookup
   logic [1:0]  victim_way;
 
   for (genvar w = 0; w < 4; w++) begin : g_order
-    assign way_nonzero[w] = way_present[w] | (|loc_way[w][127:64]);
     for (genvar v = 0; v < 4; v++) begin : g_pair
       if (v < w) begin : g_later
         assign way_beats[4*w+v] = way_distance[2*w +: 2] > way_distance[2*v +: 2];
@@ -595,8 +672,6 @@ module lme_lookup
   // ------------------------------------------------------------ way select
   logic [3:0]       sel_onehot;
   logic [127:0]     sel_tag;
-  logic [127:0]     sel_loc;
-  logic [TAG_W-1:0] victim_tag;
   logic             hit_any;
   logic [1:0]       hit_way;
 
@@ -604,7 +679,8 @@ module lme_lookup
   assign hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
 
   // One location entry goes on: the hit way, the victim on a miss, or the
-  // way of a commit
+  // way of a commit. Only the select is formed here. All four entries are
+  // registered, and the 128-bit multiplexer sits in S3 away from the SRAM path.
   always_comb begin
     if (r1_sched_q) begin
       sel_onehot = 4'b0001 << r1_way_q;
@@ -616,13 +692,9 @@ module lme_lookup
   end
 
   always_comb begin
-    sel_tag    = '0;
-    sel_loc    = '0;
-    victim_tag = '0;
+    sel_tag = '0;
     for (int w = 0; w < 4; w++) begin
-      sel_tag    = sel_tag | ({128{way_hit[w]}} & tag_way[w]);
-      sel_loc    = sel_loc | ({128{sel_onehot[w]}} & loc_way[w]);
-      victim_tag = victim_tag | ({TAG_W{victim_onehot[w]}} & tag_way[w][T_TAG_LSB +: TAG_W]);
+      sel_tag = sel_tag | ({128{way_hit[w]}} & tag_way[w]);
     end
   end
 
@@ -646,8 +718,15 @@ module lme_lookup
   assign probe_write = r1_write_q;
   assign probe_index = r1_index_q;
 
+  assign probe_line_onehot = r1_line_onehot_q;
+
+  assign next_probe_valid = s0_valid_q;
+  assign next_probe_page  = s0_addr_q[63:15];
+  assign next_probe_line  = s0_addr_q[11:6];
+  assign s3_page          = r2_addr_q[63:15];
+  assign s3_line          = r2_addr_q[11:6];
+
   // ------------------------------------------------------------ inner block lines
-  logic [63:0] rest_below;
   logic [5:0]  low2;
   logic [5:0]  high2;
   logic        lines_two;
@@ -656,12 +735,11 @@ module lme_lookup
   logic [23:0] line_index;
   logic [3:0]  line_en;
 
-  assign rest_below  = below_or(r1_rest_low_q);
-  assign low2        = encode64(r1_rest_low_q & ~rest_below);
+  assign low2        = encode64(r1_rest_low_q & ~below_or(r1_rest_low_q));
   assign high2       = encode64(r1_rest_high_q & ~above_or(r1_rest_high_q));
   assign lines_two   = |r1_rest_low_q;
-  assign lines_three = |(r1_rest_low_q & rest_below);
-  assign lines_four  = lines_three & (low2 != high2);
+  assign lines_three = r1_three_q;
+  assign lines_four  = r1_four_q;
 
   assign line_index[5:0]   = r1_low_q;
   assign line_index[11:6]  = lines_three ? low2 : r1_high_q;
@@ -669,15 +747,16 @@ module lme_lookup
   assign line_index[23:18] = r1_high_q;
   assign line_en           = {lines_four, lines_three, lines_two, |r1_lines_q};
 
-  // ------------------------------------------------------------ line decode
-  logic [63:0] r1_line_onehot;
-  logic [63:0] r1_line_below;
+  // ------------------------------------------------------------ hit way counts
+  logic [31:0] hit_rank_groups;
+  logic [31:0] hit_acc_groups;
 
-  // Decoded here so that S3 starts from registers
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      r1_line_onehot[i] = r1_addr_q[11:6] == 6'(i);
-      r1_line_below[i]  = 6'(i) < r1_addr_q[11:6];
+    hit_rank_groups = '0;
+    hit_acc_groups  = '0;
+    for (int w = 0; w < 4; w++) begin
+      hit_rank_groups = hit_rank_groups | ({32{way_hit[w]}} & way_rank_groups[w]);
+      hit_acc_groups  = hit_acc_groups | ({32{way_hit[w]}} & way_acc_groups[w]);
     end
   end
 
@@ -695,8 +774,11 @@ module lme_lookup
   always_ff @(posedge gclk) begin
     if (r1_host_q || r1_sched_q) begin
       r2_set_q       <= r1_set_q;
-      r2_loc_q       <= sel_loc;
-      r2_ahead_set_q <= ahead_fwd && r2_set_q == r1_set_q;
+      r2_sel_q       <= sel_onehot;
+      r2_ahead_way_q <= {4{ahead_fwd && r2_set_q == r1_set_q}} & (4'b0001 << r2_way_q);
+      for (int w = 0; w < 4; w++) begin
+        r2_loc_way_q[w] <= loc_way[w];
+      end
     end
     if (r1_sched_q) begin
       r2_way_q <= r1_way_q;
@@ -707,27 +789,33 @@ module lme_lookup
 
   always_ff @(posedge gclk) begin
     if (r1_host_q) begin
-      r2_slice_ok_q       <= r1_slice_ok_q;
-      r2_addr_q           <= r1_addr_q;
-      r2_write_q          <= r1_write_q;
-      r2_tag_q            <= r1_tag_q;
-      r2_hit_q            <= hit_any;
-      r2_install_q        <= victim_found;
-      r2_acc_q            <= sel_tag[T_ACC_LSB +: 64];
-      r2_line_onehot_q    <= r1_line_onehot;
-      r2_line_below_q     <= r1_line_below;
-      r2_age_q            <= sel_tag[T_AGE_LSB +: 2];
-      r2_victim_tag_q     <= victim_tag;
-      r2_victim_present_q <= |(victim_onehot & way_present);
-      r2_victim_nonzero_q <= |(victim_onehot & way_nonzero);
-      r2_ctx_pick_q       <= ctx_pick;
-      r2_ctx_any_q        <= ctx_any;
-      r2_blocks_ok_q[0]   <= free_unreserved >= 12'd1;
-      r2_blocks_ok_q[1]   <= free_unreserved >= 12'd2;
-      r2_blocks_ok_q[2]   <= free_unreserved >= 12'd3;
-      r2_blocks_ok_q[3]   <= free_unreserved >= 12'd4;
-      r2_page_ctx_q       <= page_has_ctx;
-      r2_epoch_q          <= epoch;
+      r2_slice_ok_q         <= r1_slice_ok_q;
+      r2_addr_q             <= r1_addr_q;
+      r2_write_q            <= r1_write_q;
+      r2_tag_q              <= r1_tag_q;
+      r2_hit_q              <= hit_any;
+      r2_install_q          <= victim_found;
+      r2_acc_q              <= sel_tag[T_ACC_LSB +: 64];
+      r2_line_onehot_q      <= r1_line_onehot_q;
+      r2_rank_groups_q      <= hit_rank_groups;
+      r2_acc_groups_q       <= hit_acc_groups;
+      r2_hit_present_q      <= |(way_hit & way_present);
+      r2_hit_line_present_q <= |(way_hit & way_line_present);
+      r2_age_q              <= sel_tag[T_AGE_LSB +: 2];
+      r2_victim_q           <= victim_onehot;
+      r2_victim_present_q   <= |(victim_onehot & way_present);
+      r2_victim_nonzero_q   <= |(victim_onehot & way_nonzero);
+      r2_ctx_pick_q         <= ctx_pick;
+      r2_ctx_any_q          <= ctx_any;
+      r2_blocks_ok_q[0]     <= free_unreserved >= 12'd1;
+      r2_blocks_ok_q[1]     <= free_unreserved >= 12'd2;
+      r2_blocks_ok_q[2]     <= free_unreserved >= 12'd3;
+      r2_blocks_ok_q[3]     <= free_unreserved >= 12'd4;
+      r2_page_ctx_q         <= page_has_ctx;
+      r2_epoch_q            <= epoch;
+      for (int w = 0; w < 4; w++) begin
+        r2_tag_way_q[w] <= tag_way[w][T_TAG_LSB +: TAG_W];
+      end
     end
   end
 
@@ -755,13 +843,35 @@ module lme_lookup
   logic [10:0]  slot_ptr;
 
   // The op one older is in S4 and may change the selected location entry
-  assign s4_fwd_s3 = r2_ahead_set_q && s4_way_q == r2_way_q;
-  assign loc_cur   = s4_fwd_s3 ? s4_loc_entry_q : r2_loc_q;
+  assign s4_fwd_s3 = |(r2_ahead_way_q & r2_sel_q);
 
-  assign presence     = loc_cur[L_PRES_LSB +: 64];
-  assign line_onehot  = r2_line_onehot_q;
-  assign line_present = |(presence & line_onehot);
-  assign slot         = 4'(count64(presence & r2_line_below_q));
+  logic [127:0] loc_sel;
+
+  always_comb begin
+    loc_sel = '0;
+    for (int w = 0; w < 4; w++) begin
+      loc_sel = loc_sel | ({128{r2_sel_q[w]}} & r2_loc_way_q[w]);
+    end
+  end
+
+  assign loc_cur     = s4_fwd_s3 ? s4_loc_entry_q : loc_sel;
+  assign presence    = loc_cur[L_PRES_LSB +: 64];
+  assign line_onehot = r2_line_onehot_q;
+
+  // ------------------------------------------------------------ rank
+  logic [31:0] s4_fwd_groups_q;
+  logic        s4_fwd_line_q;
+  logic        s4_fwd_present_q;
+  logic [31:0] rank_groups;
+  logic        presence_any;
+
+  // Only a commit can be one op ahead of a host lookup. It counts its new
+  // presence against the line of the lookup behind it, so neither S3 path
+  // starts a count from the forwarded entry.
+  assign rank_groups  = s4_fwd_s3 ? s4_fwd_groups_q : r2_rank_groups_q;
+  assign slot         = 4'(sum_groups(rank_groups, 8'hff));
+  assign line_present = s4_fwd_s3 ? s4_fwd_line_q : r2_hit_line_present_q;
+  assign presence_any = s4_fwd_s3 ? s4_fwd_present_q : r2_hit_present_q;
 
   always_comb begin
     case (slot[3:2])
@@ -811,7 +921,7 @@ module lme_lookup
   logic        promote;
 
 
-  assign acc_count = count64(acc_new);
+  assign acc_count = sum_groups(r2_acc_groups_q, 8'hff);
 
   always_comb begin
     if (acc_count >= 7'd13) begin
@@ -837,13 +947,21 @@ module lme_lookup
   assign promote = hit
                  & (threshold != 7'd0)
                  & (acc_count >= threshold)
-                 & ~|presence
+                 & ~presence_any
                  & ~r2_page_ctx_q
                  & r2_ctx_any_q
                  & blocks_ok;
 
   // ------------------------------------------------------------ install
-  logic [127:0] tag_install_entry;
+  logic [127:0]     tag_install_entry;
+  logic [TAG_W-1:0] victim_tag;
+
+  always_comb begin
+    victim_tag = '0;
+    for (int w = 0; w < 4; w++) begin
+      victim_tag = victim_tag | ({TAG_W{r2_victim_q[w]}} & r2_tag_way_q[w]);
+    end
+  end
   logic         evict;
 
   assign tag_install_entry = {21'b0, r2_epoch_q, line_onehot, r2_addr_q[63:24], 1'b1};
@@ -855,11 +973,30 @@ module lme_lookup
   always_comb begin
     loc_commit_entry = loc_cur;
     loc_commit_entry[L_PRES_LSB +: 64] = presence | r2_lines_q;
+    loc_commit_entry[L_NONEMPTY]       = 1'b1;
     loc_commit_entry[L_PTR0_LSB + PTR_W*r2_block_q +: PTR_W] = r2_ptr_q;
     for (int j = 0; j < 4; j++) begin
       if (r2_line_en_q[j] && commit_fold[j]) begin
         loc_commit_entry[L_DIRTY_LSB + 4*r2_block_q + j] = 1'b1;
       end
+    end
+  end
+
+  // ------------------------------------------------------------ rank facts behind a commit
+  logic [63:0] commit_presence;
+  logic [31:0] commit_groups;
+
+  assign commit_presence = loc_commit_entry[L_PRES_LSB +: 64];
+
+  for (genvar g = 0; g < 8; g++) begin : g_commit_count
+    assign commit_groups[4*g +: 4] = count8(commit_presence[8*g +: 8] & r1_line_below_q[8*g +: 8]);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (r2_sched_q) begin
+      s4_fwd_groups_q  <= commit_groups;
+      s4_fwd_line_q    <= |(commit_presence & r1_line_onehot_q);
+      s4_fwd_present_q <= |commit_presence;
     end
   end
 
@@ -873,9 +1010,9 @@ module lme_lookup
   assign open_valid  = promote | evict;
   assign open_evict  = evict;
   assign open_ctx    = r2_ctx_pick_q;
-  assign open_page   = evict ? {r2_victim_tag_q, r2_set_q} : r2_addr_q[63:15];
+  assign open_page   = evict ? {victim_tag, r2_set_q} : r2_addr_q[63:15];
   assign open_way    = r2_way_q;
-  assign open_lines  = first16(acc_new);
+  assign open_lines  = first16(acc_new, r2_acc_groups_q);
   assign open_blocks = blocks_needed;
   assign open_loc    = loc_cur;
 

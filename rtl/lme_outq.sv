@@ -1,23 +1,22 @@
 // ============================================================================
-// lme_outq.sv  Four-entry output queue with registered head
+// lme_outq.sv  Output queue with registered head
 // ============================================================================
 
 module lme_outq #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 5
 ) (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               push,
-  input  logic [WIDTH-1:0]   push_data,
-  output logic               out_valid,
-  input  logic               out_ready,
-  output logic [WIDTH-1:0]   out_data,
-  output logic [2:0]         count,
-  output logic [3:0]         held_valid,
-  output logic [4*WIDTH-1:0] held_data
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   push,
+  input  logic [WIDTH-1:0]       push_data,
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic [WIDTH-1:0]       out_data,
+  output logic [2:0]             count,
+  output logic [DEPTH-1:0]       held_valid,
+  output logic [DEPTH*WIDTH-1:0] held_data
 );
-
-  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0] valid_q;
   logic [WIDTH-1:0] data_q [DEPTH];

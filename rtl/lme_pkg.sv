@@ -39,6 +39,11 @@ package lme_pkg;
   localparam int L_PTR0_LSB  = 64;
   localparam int L_DIRTY_LSB = 108;
 
+  // Set while any line is present. Commits set it and only an install or the
+  // sweep clears it, so the victim choice in S2 reads one bit per way instead
+  // of a 64-bit OR of the SRAM data.
+  localparam int L_NONEMPTY  = 124;
+
   // ------------------------------------------------------------ near tier
   localparam int NEAR_BASE_LSB = 19;
 

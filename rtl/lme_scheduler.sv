@@ -166,7 +166,8 @@ module lme_scheduler #(
     C_ABORT_RET = 4'd11,
     C_RETURN    = 4'd12,
     C_PUSH      = 4'd13,
-    C_CLOSE     = 4'd14
+    C_CLOSE     = 4'd14,
+    C_DRAIN     = 4'd15
   } ctx_state_t;
 
   // Line slot states
@@ -218,6 +219,26 @@ module lme_scheduler #(
     return index_of(pick_first(request, last));
   endfunction
 
+  function automatic logic [7:0] first8(input logic [7:0] bits);
+    logic [7:0] first;
+    for (int i = 0; i < 8; i++) begin
+      first[i] = bits[i] && ((bits & 8'((1 << i) - 1)) == 8'd0);
+    end
+    return first;
+  endfunction
+
+  function automatic logic [2:0] index8(input logic [7:0] onehot);
+    logic [2:0] index;
+    logic [7:0] has_bit;
+    for (int b = 0; b < 3; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        has_bit[i] = ((i >> b) & 1) == 1;
+      end
+      index[b] = |(onehot & has_bit);
+    end
+    return index;
+  endfunction
+
   function automatic logic [1:0] lowest4(input logic [3:0] bits);
     logic [1:0] index;
     index = 2'd0;
@@ -242,7 +263,7 @@ module lme_scheduler #(
   logic [2:0]            blocks_q     [NM];
   logic [1:0]            batch_q      [NM];
   logic [3:0][5:0]       slot_line_q  [NM];
-  logic [3:0][12:0]      slot_near_q  [NM];
+  logic [3:0][3:0]       slot_rank_q  [NM];
   slot_state_t [3:0]     slot_q       [NM];
   logic [3:0][1:0]       rresp_q      [NM];
   logic [3:0]            rel_ok_q     [NM];
@@ -259,7 +280,7 @@ module lme_scheduler #(
 
   // ------------------------------------------------------------ per-context views
   logic [3:0][5:0]       line_of      [NM];
-  logic [3:0][12:0]      near_of      [NM];
+  logic [3:0][3:0]       rank_of      [NM];
   logic [NM-1:0]         want_walk;
   logic [NM-1:0]         want_pop;
   logic [NM-1:0]         want_mask;
@@ -273,16 +294,22 @@ module lme_scheduler #(
   logic [1:0]            return_slot  [NM];
   logic                  return_beat  [NM];
   logic [1:0]            resp_slot    [NM];
+  logic [NM-1:0]         reading;
+  logic [NM-1:0]         writing;
 
   // ------------------------------------------------------------ shared unit signals
   logic                  walk_slot_we;
+  logic                  take_valid_q;
+  ctx_t                  take_ctx_q;
+  logic [1:0]            take_slot_q;
+  logic [5:0]            take_line_q;
+  logic [3:0]            take_rank_q;
   logic                  walk_done;
   ctx_t                  walk_ctx;
   logic                  walk_scan;
   logic [2:0]            walk_count;
   logic [4:0]            walk_rank;
   logic [5:0]            walk_line;
-  logic [12:0]           walk_near;
   logic [63:0]           walk_left;
 
   logic                  pop_valid_q;
@@ -319,6 +346,25 @@ module lme_scheduler #(
   logic [1:0]            resp_fire;
   logic [1:0][CW-1:0]    resp_ctx;
   logic [1:0][1:0]       resp_code;
+
+  logic [1:0]            port_r_valid;
+  logic [1:0]            port_r_ready;
+  logic [1:0][4:0]       port_r_id;
+  logic [1:0][255:0]     port_r_data;
+  logic [1:0][1:0]       port_r_resp;
+  logic [1:0]            port_r_last;
+  logic [1:0]            port_b_valid;
+  logic [1:0][4:0]       port_b_id;
+  logic [1:0][1:0]       port_b_resp;
+  logic [1:0]            fill_valid;
+  logic [1:0]            fill_ready;
+  logic [1:0][6:0]       fill_slot;
+  logic [1:0]            fill_beat;
+  logic [1:0]            r_owned;
+  logic [1:0]            b_owned;
+  logic [1:0]            r_stray;
+  logic [1:0]            r_misframed;
+  logic [1:0]            b_stray;
 
   logic                  rel_valid_q;
   ctx_t                  rel_ctx_q;
@@ -389,7 +435,7 @@ module lme_scheduler #(
     // ---------------------------------------------------------- slot summary
     for (genvar j = 0; j < 4; j++) begin : g_slot_view
       assign line_of[c][j]         = slot_line_q[c][j];
-      assign near_of[c][j]         = slot_near_q[c][j];
+      assign rank_of[c][j]         = slot_rank_q[c][j];
       assign in_read[j]            = (slot_q[c][j] == S_RW) || (slot_q[c][j] == S_R1);
       assign in_write[j]           = slot_q[c][j] == S_BW;
       assign in_flight_axi[j]      = in_read[j] || in_write[j];
@@ -410,6 +456,8 @@ module lme_scheduler #(
     assign return_slot[c] = lowest4(in_read);
     assign return_beat[c] = slot_q[c][lowest4(in_read)] == S_R1;
     assign resp_slot[c]   = lowest4(in_write);
+    assign reading[c]     = in_read != 4'd0;
+    assign writing[c]     = in_write != 4'd0;
 
     assign quiet       = (pending == 4'd0) && (rel_ok_q[c] == 4'd0) && (rel_err_q[c] == 4'd0) && (report_q[c] == 4'd0);
     assign batch_end   = quiet && (finished == 4'hF);
@@ -491,12 +539,18 @@ module lme_scheduler #(
           end
         end
         C_ABORT: begin
-          if ((in_flight_axi == 4'd0) && (report_q[c] == 4'd0)) begin
-            state_next = C_ABORT_REL;
-          end
+          state_next = C_ABORT_REL;
         end
         C_ABORT_REL: begin
           if (release_hit) begin
+            state_next = C_DRAIN;
+          end
+        end
+        // An aborted promotion keeps its ID, slots and blocks until every
+        // response it is owed has come back, so that a late beat cannot
+        // reach the next user of the context.
+        C_DRAIN: begin
+          if ((in_flight_axi == 4'd0) && (report_q[c] == 4'd0)) begin
             state_next = C_ABORT_RET;
           end
         end
@@ -573,9 +627,9 @@ module lme_scheduler #(
 
     always_ff @(posedge clk) begin
       for (int j = 0; j < 4; j++) begin
-        if (walk_slot_we && (walk_ctx == CW'(c)) && (walk_count == 3'(j))) begin
-          slot_line_q[c][j] <= walk_line;
-          slot_near_q[c][j] <= walk_near;
+        if (take_valid_q && (take_ctx_q == CW'(c)) && (take_slot_q == 2'(j))) begin
+          slot_line_q[c][j] <= take_line_q;
+          slot_rank_q[c][j] <= take_rank_q;
         end
       end
     end
@@ -745,27 +799,65 @@ module lme_scheduler #(
   logic [63:0]      walk_keep;
   logic [15:0]      walk_dirty;
   logic             walk_evict;
-  logic [3:0][10:0] walk_ptrs;
   logic [63:0]      walk_low;
+  logic [7:0]       walk_group_any;
+  logic [7:0]       walk_group_first;
+  logic [7:0]       walk_group_bits;
+  logic [7:0]       walk_bit_first;
   logic             walk_take;
   logic             walk_end;
   logic             walk_release;
   logic             walk_rel_grant;
 
-  assign walk_low     = walk_left & (~walk_left + 64'd1);
   assign walk_take    = !walk_evict || walk_dirty[walk_rank[3:0]];
-  assign walk_end     = (walk_left == 64'd0) || (walk_count == 3'd4);
+  assign walk_end     = (walk_group_any == 8'd0) || (walk_count == 3'd4);
   assign walk_slot_we = (walk_state == W_RUN) && !walk_end && walk_take && !walk_scan;
-  assign walk_near    = {walk_ptrs[walk_rank[3:2]], walk_rank[1:0]};
   assign walk_release = walk_scan && ((walk_lines & ~walk_keep) != 64'd0);
   assign walk_done    = (walk_state == W_DONE) && (!walk_release || walk_rel_grant);
 
+  // Lowest line left, found as the first group of eight with a line and
+  // the first line in that group. A flat 64-bit search closed the walker
+  // loop with too many levels.
+  for (genvar k = 0; k < 8; k++) begin : g_walk_group
+    assign walk_group_any[k] = walk_left[8 * k +: 8] != 8'd0;
+  end
+
+  assign walk_group_first = first8(walk_group_any);
+
   always_comb begin
-    walk_line = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (walk_left[i]) begin
-        walk_line = 6'(i);
-      end
+    walk_group_bits = 8'd0;
+    for (int k = 0; k < 8; k++) begin
+      walk_group_bits = walk_group_bits | (walk_left[8 * k +: 8] & {8{walk_group_first[k]}});
+    end
+  end
+
+  assign walk_bit_first = first8(walk_group_bits);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      walk_low[8 * k +: 8] = walk_bit_first & {8{walk_group_first[k]}};
+    end
+  end
+
+  assign walk_line = {index8(walk_group_first), index8(walk_bit_first)};
+
+  // The slot write is registered once, because the line index would
+  // otherwise fan out to every context's slots in the same cycle. The
+  // slots are read only after the walk has ended.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_valid_q <= 1'b0;
+    end else begin
+      take_valid_q <= walk_slot_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_slot_we) begin
+      take_ctx_q  <= walk_ctx;
+      take_slot_q <= walk_count[1:0];
+      take_line_q <= walk_line;
+      take_rank_q <= walk_rank[3:0];
     end
   end
 
@@ -808,7 +900,6 @@ module lme_scheduler #(
       walk_dirty <= dirty_q[walk_ctx];
       walk_evict <= evict_q[walk_ctx];
       walk_scan  <= state_q[walk_ctx] == C_SCAN;
-      walk_ptrs  <= ptr_q[walk_ctx];
       walk_rank  <= evict_q[walk_ctx] ? rank_q[walk_ctx] : {1'b0, batch_q[walk_ctx], 2'd0};
       walk_count <= 3'd0;
     end else if ((walk_state == W_RUN) && !walk_end) begin
@@ -1103,9 +1194,11 @@ module lme_scheduler #(
   ctx_t          report_last;
   logic          report_port;
   logic [63:0]   report_addr;
+  logic [3:0]    report_rank;
 
   assign report_done = report_state == E_LOAD;
   assign report_slot = lowest4(report_q[report_ctx_q]);
+  assign report_rank = rank_of[report_ctx_q][report_slot];
 
   // Port of the failed burst
   assign report_port = evict_q[report_ctx_q] == report_write_q[report_ctx_q][report_slot];
@@ -1114,7 +1207,7 @@ module lme_scheduler #(
     if (report_port) begin
       report_addr = {page_q[report_ctx_q], slice, line_of[report_ctx_q][report_slot], 6'd0};
     end else begin
-      report_addr = {near_base, near_of[report_ctx_q][report_slot], 6'd0};
+      report_addr = {near_base, ptr_q[report_ctx_q][report_rank[3:2]], report_rank[1:0], 6'd0};
     end
   end
 
@@ -1131,11 +1224,45 @@ module lme_scheduler #(
     end
   end
 
+  // Bus faults, one held per port until the log takes it. A stray
+  // response or a wrong rlast has no burst address, so it is logged with
+  // address zero and the response code seen on the bus.
+  logic [1:0]      fault_valid_q;
+  logic [1:0]      fault_write_q;
+  logic [1:0][1:0] fault_resp_q;
+  logic            fault_log;
+  logic            fault_port;
+
+  assign fault_log  = !report_done && (fault_valid_q != 2'b00);
+  assign fault_port = !fault_valid_q[0];
+
+  for (genvar p = 0; p < 2; p++) begin : g_fault
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fault_valid_q[p] <= 1'b0;
+      end else if (!fault_valid_q[p] && (r_stray[p] || r_misframed[p] || b_stray[p])) begin
+        fault_valid_q[p] <= 1'b1;
+      end else if (fault_log && (fault_port == (p == 1))) begin
+        fault_valid_q[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!fault_valid_q[p] && (r_stray[p] || r_misframed[p])) begin
+        fault_write_q[p] <= 1'b0;
+        fault_resp_q[p]  <= port_r_resp[p];
+      end else if (!fault_valid_q[p] && b_stray[p]) begin
+        fault_write_q[p] <= 1'b1;
+        fault_resp_q[p]  <= port_b_resp[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       err_event <= 1'b0;
     end else begin
-      err_event <= report_done;
+      err_event <= report_done || fault_log;
     end
   end
 
@@ -1145,6 +1272,11 @@ module lme_scheduler #(
       err_channel <= report_write_q[report_ctx_q][report_slot];
       err_resp    <= report_resp_q[report_ctx_q][report_slot];
       err_addr    <= report_addr;
+    end else if (fault_log) begin
+      err_port    <= fault_port;
+      err_channel <= fault_write_q[fault_port];
+      err_resp    <= fault_resp_q[fault_port];
+      err_addr    <= '0;
     end
   end
 
@@ -1235,7 +1367,12 @@ module lme_scheduler #(
   end
 
   // Burst addresses
-  assign issue_addr[0] = {near_base, near_of[issue_ctx_q[0]][issue_slot_q[0]], 6'd0};
+  // A slot keeps only its rank in the page, and the near address is built
+  // from the block pointer after the context is picked.
+  logic [3:0] issue_rank;
+
+  assign issue_rank    = rank_of[issue_ctx_q[0]][issue_slot_q[0]];
+  assign issue_addr[0] = {near_base, ptr_q[issue_ctx_q[0]][issue_rank[3:2]], issue_rank[1:0], 6'd0};
   assign issue_addr[1] = {page_q[issue_ctx_q[1]], slice, line_of[issue_ctx_q[1]][issue_slot_q[1]], 6'd0};
 
   // ============================================================================
@@ -1292,29 +1429,31 @@ module lme_scheduler #(
 
   // Same-ID responses return in issue order, and a context issues its lines
   // in slot order, so a read beat belongs to the lowest slot still reading
-  // and a write response to the lowest slot still writing.
-  logic [1:0]        port_r_valid;
-  logic [1:0]        port_r_ready;
-  logic [1:0][4:0]   port_r_id;
-  logic [1:0][255:0] port_r_data;
-  logic [1:0][1:0]   port_r_resp;
-  logic [1:0]        port_b_valid;
-  logic [1:0][4:0]   port_b_id;
-  logic [1:0][1:0]   port_b_resp;
-  logic [1:0]        fill_ready;
-  logic [1:0][6:0]   fill_slot;
-  logic [1:0]        fill_beat;
-
+  // and a write response to the lowest slot still writing. A response whose
+  // ID has nothing of that kind outstanding on the port is taken off the bus
+  // and logged, so that it cannot move another context's slots. The ID is
+  // range-checked because the context index is narrower than the AXI ID.
   for (genvar p = 0; p < 2; p++) begin : g_return
-    assign fill_slot[p]  = {port_r_id[p], return_slot[CW'(port_r_id[p])]};
-    assign fill_beat[p]  = return_beat[CW'(port_r_id[p])];
-    assign port_r_ready[p] = fill_ready[p];
-    assign fill_fire[p]  = port_r_valid[p] && fill_ready[p];
-    assign fill_ctx[p]   = CW'(port_r_id[p]);
-    assign fill_resp[p]  = port_r_resp[p];
-    assign resp_fire[p]  = port_b_valid[p];
-    assign resp_ctx[p]   = CW'(port_b_id[p]);
-    assign resp_code[p]  = port_b_resp[p];
+    ctx_t r_ctx;
+    ctx_t b_ctx;
+
+    assign r_ctx             = CW'(port_r_id[p]);
+    assign b_ctx             = CW'(port_b_id[p]);
+    assign r_owned[p]        = (port_r_id[p] < 5'(NM)) && reading[r_ctx] && (evict_vector[r_ctx] == (p == 0));
+    assign b_owned[p]        = (port_b_id[p] < 5'(NM)) && writing[b_ctx] && (evict_vector[b_ctx] == (p == 1));
+    assign fill_valid[p]     = port_r_valid[p] && r_owned[p];
+    assign fill_slot[p]      = {port_r_id[p], return_slot[r_ctx]};
+    assign fill_beat[p]      = return_beat[r_ctx];
+    assign port_r_ready[p]   = fill_ready[p] || !r_owned[p];
+    assign fill_fire[p]      = fill_valid[p] && fill_ready[p];
+    assign fill_ctx[p]       = r_ctx;
+    assign fill_resp[p]      = port_r_resp[p];
+    assign resp_fire[p]      = port_b_valid[p] && b_owned[p];
+    assign resp_ctx[p]       = b_ctx;
+    assign resp_code[p]      = port_b_resp[p];
+    assign r_stray[p]        = port_r_valid[p] && !r_owned[p];
+    assign r_misframed[p]    = fill_fire[p] && (port_r_last[p] != fill_beat[p]);
+    assign b_stray[p]        = port_b_valid[p] && !b_owned[p];
   end
 
   // ============================================================================
@@ -1322,11 +1461,11 @@ module lme_scheduler #(
   // ============================================================================
 
   // ------------------------------------------------------------ AXI managers
-  logic [1:0] port_idle;
-  logic [1:0] write_data_valid;
-  logic [1:0] write_data_ready;
+  logic [1:0]        port_idle;
+  logic [1:0]        write_data_valid;
+  logic [1:0][1:0]   write_data_level;
   logic [1:0][255:0] write_data;
-  logic [1:0] write_last;
+  logic [1:0]        write_last;
 
   lme_axi_manager u_axi_near (
     .clk         (clk),
@@ -1340,7 +1479,7 @@ module lme_scheduler #(
     .aw_id       (5'(issue_ctx_q[0])),
     .aw_addr     (issue_addr[0]),
     .w_valid     (write_data_valid[0]),
-    .w_ready     (write_data_ready[0]),
+    .w_level     (write_data_level[0]),
     .w_data      (write_data[0]),
     .w_last      (write_last[0]),
     .b_valid     (port_b_valid[0]),
@@ -1352,6 +1491,7 @@ module lme_scheduler #(
     .r_id        (port_r_id[0]),
     .r_data      (port_r_data[0]),
     .r_resp      (port_r_resp[0]),
+    .r_last      (port_r_last[0]),
     .idle        (port_idle[0]),
     .axi_awvalid (near_axi_awvalid),
     .axi_awready (near_axi_awready),
@@ -1396,7 +1536,7 @@ module lme_scheduler #(
     .aw_id       (5'(issue_ctx_q[1])),
     .aw_addr     (issue_addr[1]),
     .w_valid     (write_data_valid[1]),
-    .w_ready     (write_data_ready[1]),
+    .w_level     (write_data_level[1]),
     .w_data      (write_data[1]),
     .w_last      (write_last[1]),
     .b_valid     (port_b_valid[1]),
@@ -1408,6 +1548,7 @@ module lme_scheduler #(
     .r_id        (port_r_id[1]),
     .r_data      (port_r_data[1]),
     .r_resp      (port_r_resp[1]),
+    .r_last      (port_r_last[1]),
     .idle        (port_idle[1]),
     .axi_awvalid (far_axi_awvalid),
     .axi_awready (far_axi_awready),
@@ -1446,7 +1587,7 @@ module lme_scheduler #(
   lme_line_buffer u_line_buffer (
     .clk         (clk),
     .rst         (rst),
-    .fill_valid  (port_r_valid),
+    .fill_valid  (fill_valid),
     .fill_ready  (fill_ready),
     .fill_slot   (fill_slot),
     .fill_beat   (fill_beat),
@@ -1456,7 +1597,7 @@ module lme_scheduler #(
     .drain_slot  (drain_slot),
     .drain_beat  (write_queue_beat),
     .data_valid  (write_data_valid),
-    .data_ready  (write_data_ready),
+    .data_level  (write_data_level),
     .data        (write_data),
     .data_last   (write_last),
     .idle        (buffer_idle),
@@ -1550,6 +1691,6 @@ module lme_scheduler #(
   // the scheduler clock gate closes on it and the state that opens a
   // context must hold it low from that same edge.
   assign idle = !any_busy && (issue_valid_q == 2'd0) && (write_queue_count == '0) && (port_idle == 2'b11) && buffer_idle
-              && !op_valid_q && (moved_pending == 6'd0);
+              && !op_valid_q && (moved_pending == 6'd0) && (fault_valid_q == 2'b00) && !err_event;
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lme_slice #(
-  parameter int NUM_MIGRATIONS = 16
+  parameter int NUM_MIGRATIONS = 8
 ) (
   // main clock and reset
   input  logic          clk,
@@ -127,6 +127,11 @@ module lme_slice #(
 );
 
   localparam int NM = NUM_MIGRATIONS;
+
+  // Five places cover the port head, two host ops in the pipeline, one new
+  // accept and one wait-buffer release in the same cycle. With four, each
+  // release in a free output cycle cost the next host accept slot.
+  localparam int QUEUE_DEPTH = 5;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -261,7 +266,7 @@ module lme_slice #(
   logic         err_clear;
   /* verilator lint_off UNUSEDSIGNAL */
   logic         err_logged;
-  logic [71:0]  rsp_held_data;
+  logic [QUEUE_DEPTH*18-1:0] rsp_held_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic         ev_lookup;
@@ -429,8 +434,14 @@ module lme_slice #(
   logic         probe_valid;
   logic [48:0]  probe_page;
   logic [5:0]   probe_line;
+  logic [63:0]  probe_line_onehot;
   logic         probe_write;
   logic [3:0]   probe_index;
+  logic         next_probe_valid;
+  logic [48:0]  next_probe_page;
+  logic [5:0]   next_probe_line;
+  logic [48:0]  s3_page;
+  logic [5:0]   s3_line;
   logic [3:0]   way_has_ctx;
   logic         page_has_ctx;
   logic         s3_wait;
@@ -528,8 +539,14 @@ module lme_slice #(
     .probe_valid     (probe_valid),
     .probe_page      (probe_page),
     .probe_line      (probe_line),
+    .probe_line_onehot (probe_line_onehot),
     .probe_write     (probe_write),
     .probe_index     (probe_index),
+    .next_probe_valid (next_probe_valid),
+    .next_probe_page (next_probe_page),
+    .next_probe_line (next_probe_line),
+    .s3_page         (s3_page),
+    .s3_line         (s3_line),
     .way_has_ctx     (way_has_ctx),
     .page_has_ctx    (page_has_ctx),
     .s3_wait         (s3_wait),
@@ -627,11 +644,11 @@ module lme_slice #(
   logic [2:0]   near_count;
   logic [2:0]   far_count;
   logic [2:0]   rsp_count;
-  logic [3:0]   near_held_valid;
-  logic [519:0] near_held_data;
-  logic [3:0]   far_held_valid;
-  logic [323:0] far_held_data;
-  logic [3:0]   rsp_held_valid;
+  logic [QUEUE_DEPTH-1:0]     near_held_valid;
+  logic [QUEUE_DEPTH*130-1:0] near_held_data;
+  logic [QUEUE_DEPTH-1:0]     far_held_valid;
+  logic [QUEUE_DEPTH*81-1:0]  far_held_data;
+  logic [QUEUE_DEPTH-1:0]     rsp_held_valid;
   // The page field of the near queue serves only the hazard check
   /* verilator lint_off UNUSEDSIGNAL */
   logic [129:0] near_head;
@@ -640,7 +657,8 @@ module lme_slice #(
   logic [17:0]  rsp_head;
 
   lme_inflight #(
-    .NM (NM)
+    .NM          (NM),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_inflight (
     .clk             (inflight_clk),
     .rst             (rst),
@@ -668,8 +686,14 @@ module lme_slice #(
     .probe_valid     (probe_valid),
     .probe_page      (probe_page),
     .probe_line      (probe_line),
+    .probe_line_onehot (probe_line_onehot),
     .probe_write     (probe_write),
     .probe_index     (probe_index),
+    .next_probe_valid (next_probe_valid),
+    .next_probe_page (next_probe_page),
+    .next_probe_line (next_probe_line),
+    .s3_page         (s3_page),
+    .s3_line         (s3_line),
     .way_has_ctx     (way_has_ctx),
     .page_has_ctx    (page_has_ctx),
     .s3_wait         (s3_wait),
@@ -713,7 +737,8 @@ module lme_slice #(
   );
 
   lme_outq #(
-    .WIDTH (130)
+    .WIDTH (130),
+    .DEPTH (QUEUE_DEPTH)
   ) u_near_q (
     .clk        (clk),
     .rst        (rst),
@@ -728,7 +753,8 @@ module lme_slice #(
   );
 
   lme_outq #(
-    .WIDTH (81)
+    .WIDTH (81),
+    .DEPTH (QUEUE_DEPTH)
   ) u_far_q (
     .clk        (clk),
     .rst        (rst),
@@ -743,7 +769,8 @@ module lme_slice #(
   );
 
   lme_outq #(
-    .WIDTH (18)
+    .WIDTH (18),
+    .DEPTH (QUEUE_DEPTH)
   ) u_rsp_q (
     .clk        (clk),
     .rst        (rst),

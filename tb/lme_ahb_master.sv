@@ -62,13 +62,13 @@ module lme_ahb_master (
       case (state)
 
         IDLE: begin
-          if (ahb_issued > ahb_completed) begin
+          if (ahb_sent > ahb_completed) begin
             command = ahb_queue[0];
             hsel <= 1'b1;
             haddr <= command.addr;
             htrans <= 2'b10;
             hwrite <= command.write;
-            hsize <= 3'd2;
+            hsize <= command.size;
             state <= ADDRESS;
           end
         end

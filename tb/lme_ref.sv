@@ -33,6 +33,7 @@ package lme_ref;
 
   typedef struct packed {
     logic        write;
+    logic [2:0]  size;
     logic [11:0] addr;
     logic [31:0] wdata;
   } ahb_cmd_t;
@@ -66,7 +67,7 @@ package lme_ref;
   // ------------------------------------------------------------ queues
   request_t    host_queue [$];
   ahb_cmd_t    ahb_queue  [$];
-  int          ahb_issued;
+  int          ahb_sent;
   int          ahb_completed;
   logic [31:0] ahb_rdata [int];
   logic        ahb_error [int];
@@ -109,7 +110,7 @@ package lme_ref;
   logic [1:0]  log_resp;
   logic [63:0] log_addr;
 
-  // ============================================================== helpers
+  // ============================================================== functions
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -373,7 +374,7 @@ package lme_ref;
       inject_berr[p] = 0;
     end
     measure_latency = 1'b0;
-    ahb_issued = 0;
+    ahb_sent = 0;
     ahb_completed = 0;
     version_count = 0;
     next_tag = 16'd1;

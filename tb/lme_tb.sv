@@ -404,15 +404,17 @@ module lme_tb;
 
   // ============================================================== register access
   task automatic ahb_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                         output logic [31:0] rdata, output logic error, output bit aborted);
+                         output logic [31:0] rdata, output logic error, output bit aborted,
+                         input logic [2:0] size = 3'd2);
     ahb_cmd_t c;
     int       id;
     c.write = write;
+    c.size = size;
     c.addr = addr;
     c.wdata = wdata;
-    id = ahb_issued;
+    id = ahb_sent;
     ahb_queue.push_back(c);
-    ahb_issued++;
+    ahb_sent++;
     while (ahb_completed <= id)
       @(posedge ahb_hclk);
     rdata = ahb_rdata[id];
@@ -1203,6 +1205,7 @@ module lme_tb;
       fail($sformatf("BIST_CYCLES %0d, run measured within %0d cycles", bist_cycles, measured));
     wait_idle(2000);
     expect_count(REG_FREE_BLOCKS, 2048, "free blocks after BIST");
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter kept across BIST");
 
     // traffic after the run finds an empty directory
     set_enable(1'b1);
@@ -1370,8 +1373,8 @@ module lme_tb;
       clocks(8);
     end
     reg_read(REG_STATUS, data);
-    if (!data[1])
-      fail($sformatf("STATUS %h at cycle %0d after reset, init sweep not busy", data, cycle));
+    if (data != 32'h3)
+      fail($sformatf("STATUS %h at cycle %0d after reset, expected 3 during the init sweep", data, cycle));
     wait_out_of_reset();
 
     // reset values
@@ -1428,6 +1431,19 @@ module lme_tb;
     expect_reg(REG_ERR_ADDR_LO, 32'd0, "ERR_ADDR_LO after a write");
     reg_write(REG_ERR_STATUS, 32'hFFFF_FFFF);
     expect_reg(REG_ERR_STATUS, 32'd0, "ERR_STATUS after a write with nothing logged");
+
+    // only aligned word transfers reach the registers
+    for (int size = 0; size < 3; size++) begin
+      bit aborted;
+      ahb_raw(1'b1, REG_THRESHOLD + 12'(size == 2 ? 1 : 0), 32'h11, data, error, aborted, 3'(size));
+      if (!error)
+        fail($sformatf("write of size %0d to offset %h not refused", size, REG_THRESHOLD + 12'(size == 2 ? 1 : 0)));
+      ahb_raw(1'b0, REG_ID, '0, data, error, aborted, 3'(size == 2 ? 0 : size));
+      if (!error)
+        fail("narrow read of ID not refused");
+    end
+    expect_reg(REG_THRESHOLD, 32'h35, "THRESHOLD after refused narrow writes");
+    expect_reg(REG_BIST_CTRL, 32'd0, "BIST_CTRL read");
 
     // unmapped offsets read zero and ignore writes
     spare = '{12'h038, 12'h03C, 12'h058, 12'h100, 12'h800, 12'hFFC};

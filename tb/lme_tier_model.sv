@@ -100,7 +100,7 @@ module lme_tier_model #(
     running_q = 1'b0;
   end
 
-  // ------------------------------------------------------------ helpers
+  // ------------------------------------------------------------ functions
   function automatic int unsigned delay();
     return $urandom_range(latency_max[PORT], latency_min[PORT]);
   endfunction

@@ -162,11 +162,12 @@ module lme_bist_fault_tb;
     ahb_cmd_t c;
     int       id;
     c.write = write;
+    c.size = 3'd2;
     c.addr = addr;
     c.wdata = wdata;
-    id = ahb_issued;
+    id = ahb_sent;
     ahb_queue.push_back(c);
-    ahb_issued++;
+    ahb_sent++;
     while (ahb_completed <= id)
       @(posedge ahb_hclk);
     rdata = ahb_rdata[id];
