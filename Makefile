@@ -29,14 +29,14 @@ bist-fault:
 # Layout checks on the placed database
 # ----------------------------------------------------------------------------
 
-early: $(FLOW_OUT)/4_place.odb
-	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb
+early: $(FLOW_OUT)/4_gpl.odb
+	$(SIGNOFF) --early $(FLOW_OUT)/4_gpl.odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: mutants bist-fault check_floorplan early
+ci: mutants bist-fault gpl check_floorplan early
 
 # ----------------------------------------------------------------------------
 # Sign-off
