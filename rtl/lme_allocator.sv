@@ -39,6 +39,7 @@ module lme_allocator (
 
   // ------------------------------------------------------------ state
   logic [11:0]      fresh;
+  logic [3:0][10:0] tail_entry;
   logic [63:0]      tail_word;
   logic [2:0]       tail_count;
   logic [63:0]      head_word;
@@ -74,7 +75,7 @@ module lme_allocator (
     if (pop_head) begin
       pop_ptr = head_word[{head_index, 4'd0} +: 11];
     end else if (pop_tail) begin
-      pop_ptr = tail_word[{tail_count[1:0] - 2'd1, 4'd0} +: 11];
+      pop_ptr = tail_entry[tail_count[1:0] - 2'd1];
     end else begin
       pop_ptr = fresh[10:0];
     end
@@ -105,11 +106,17 @@ module lme_allocator (
     end
   end
 
+  // Constant indices on the left-hand side. A variable base is read back
+  // wrongly by some simulators after Yosys rewrites it.
   always_ff @(posedge clk) begin
-    if (push_valid) begin
-      tail_word[{tail_slot, 4'd0} +: 16] <= {5'd0, push_ptr};
+    for (int k = 0; k < 4; k++) begin
+      if (push_valid && tail_slot == 2'(k)) begin
+        tail_entry[k] <= push_ptr;
+      end
     end
   end
+
+  assign tail_word = {5'd0, tail_entry[3], 5'd0, tail_entry[2], 5'd0, tail_entry[1], 5'd0, tail_entry[0]};
 
   // ------------------------------------------------------------ buffer words
   // Word w sits in buffer w[0] at address w[8:1]. A full tail word is

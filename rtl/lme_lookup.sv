@@ -118,7 +118,6 @@ module lme_lookup
   output logic [1:0]           pw_way,
   output logic [7:0]           pw_word,
   output logic [127:0]         pw_data,
-  output logic                 out_bank,
   input  logic [511:0]         tag_rdata,
   input  logic [511:0]         loc_rdata
 );
@@ -354,6 +353,7 @@ module lme_lookup
   logic [63:0]  r2_line_onehot_q;
   logic [31:0]  r2_rank_groups_q;
   logic [31:0]  r2_acc_groups_q;
+  logic [6:0]   r2_acc_count_q;
   logic         r2_hit_present_q;
   logic         r2_hit_line_present_q;
   logic [1:0]   r2_age_q;
@@ -545,8 +545,6 @@ module lme_lookup
       r1_four_q       <= op_count >= 7'd4;
     end
   end
-
-  assign out_bank = r1_set_q[0];
 
   // --------------------------------------------------------------------------
   // S2: forwarding, tag compare, way select, victim choice
@@ -799,6 +797,7 @@ module lme_lookup
       r2_line_onehot_q      <= r1_line_onehot_q;
       r2_rank_groups_q      <= hit_rank_groups;
       r2_acc_groups_q       <= hit_acc_groups;
+      r2_acc_count_q        <= sel_tag[T_COUNT_LSB +: 7];
       r2_hit_present_q      <= |(way_hit & way_present);
       r2_hit_line_present_q <= |(way_hit & way_line_present);
       r2_age_q              <= sel_tag[T_AGE_LSB +: 2];
@@ -886,7 +885,9 @@ module lme_lookup
   logic         host_ok;
   logic         hit;
   logic         install;
+  logic         acc_seen;
   logic [63:0]  acc_new;
+  logic [6:0]   acc_count;
   logic [127:0] tag_hit_entry;
   logic         tag_hit_changed;
   logic         dirty_set;
@@ -898,9 +899,11 @@ module lme_lookup
   assign hit     = host_ok & r2_hit_q;
   assign install = host_ok & ~r2_hit_q & r2_install_q;
 
+  assign acc_seen        = |(r2_acc_q & line_onehot);
   assign acc_new         = r2_acc_q | line_onehot;
-  assign tag_hit_entry   = {21'b0, r2_epoch_q, acc_new, r2_addr_q[63:24], 1'b1};
-  assign tag_hit_changed = ~|(r2_acc_q & line_onehot) | (r2_age_q != r2_epoch_q);
+  assign acc_count       = r2_acc_count_q + {6'd0, ~acc_seen};
+  assign tag_hit_entry   = {14'b0, acc_count, r2_epoch_q, acc_new, r2_addr_q[63:24], 1'b1};
+  assign tag_hit_changed = ~acc_seen | (r2_age_q != r2_epoch_q);
 
   // A write to an in-flight line leaves the dirty bit to the commit's fold
   assign dirty_set       = r2_write_q & line_present & ~s3_wait;
@@ -915,13 +918,9 @@ module lme_lookup
   end
 
   // ------------------------------------------------------------ promotion trigger
-  logic [6:0]  acc_count;
   logic [2:0]  blocks_needed;
   logic        blocks_ok;
   logic        promote;
-
-
-  assign acc_count = sum_groups(r2_acc_groups_q, 8'hff);
 
   always_comb begin
     if (acc_count >= 7'd13) begin
@@ -964,7 +963,7 @@ module lme_lookup
   end
   logic         evict;
 
-  assign tag_install_entry = {21'b0, r2_epoch_q, line_onehot, r2_addr_q[63:24], 1'b1};
+  assign tag_install_entry = {14'b0, 7'd1, r2_epoch_q, line_onehot, r2_addr_q[63:24], 1'b1};
   assign evict             = install & r2_victim_present_q;
 
   // ------------------------------------------------------------ commit
@@ -974,7 +973,11 @@ module lme_lookup
     loc_commit_entry = loc_cur;
     loc_commit_entry[L_PRES_LSB +: 64] = presence | r2_lines_q;
     loc_commit_entry[L_NONEMPTY]       = 1'b1;
-    loc_commit_entry[L_PTR0_LSB + PTR_W*r2_block_q +: PTR_W] = r2_ptr_q;
+    for (int k = 0; k < 4; k++) begin
+      if (r2_block_q == 2'(k)) begin
+        loc_commit_entry[L_PTR0_LSB + PTR_W*k +: PTR_W] = r2_ptr_q;
+      end
+    end
     for (int j = 0; j < 4; j++) begin
       if (r2_line_en_q[j] && commit_fold[j]) begin
         loc_commit_entry[L_DIRTY_LSB + 4*r2_block_q + j] = 1'b1;

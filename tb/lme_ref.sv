@@ -53,16 +53,18 @@ package lme_ref;
   bit          enable_possible;
 
   // ------------------------------------------------------------ knobs
-  int  offer_pct;
-  int  rsp_ready_pct;
-  int  req_ready_pct [2];
-  int  axi_ready_pct [2];
-  int  latency_min   [2];
-  int  latency_max   [2];
-  bit  req_hold      [2];
-  int  inject_rerr   [2];
-  int  inject_berr   [2];
-  bit  measure_latency;
+  int          offer_pct;
+  int          rsp_ready_pct;
+  int          req_ready_pct [2];
+  int          axi_ready_pct [2];
+  int          latency_min   [2];
+  int          latency_max   [2];
+  bit          req_hold      [2];
+  int          inject_rerr   [2];
+  int          inject_berr   [2];
+  logic [63:0] rerr_at       [2];
+  bit          rerr_first    [2];
+  bit          measure_latency;
 
   // ------------------------------------------------------------ queues
   request_t    host_queue [$];
@@ -372,6 +374,8 @@ package lme_ref;
       req_hold[p] = 1'b0;
       inject_rerr[p] = 0;
       inject_berr[p] = 0;
+      rerr_first[p] = 1'b0;
+      rerr_at[p] = '0;
     end
     measure_latency = 1'b0;
     ahb_sent = 0;

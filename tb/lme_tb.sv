@@ -902,6 +902,44 @@ module lme_tb;
       fail($sformatf("%0d of 16 reads of a page promoted under a one-bank stream went near 1,200 cycles in",
                      redirects_port[NEAR] - near_before));
 
+    // writes parked behind reads on in-flight lines, written back by the eviction
+    for (int r = 0; r < 13; r++) begin
+      for (int p = 0; p < 2; p++) begin
+        latency_min[p] = 100;
+        latency_max[p] = 120;
+      end
+      send_page(50, 100 + r, 0, 4, 1'b0);
+      drain(2000);
+      clocks(10);
+      for (int i = 0; i < r; i++)
+        send(addr_of(50, 100 + r, i % 4), 1'b0);
+      for (int l = 0; l < 4; l++)
+        send(addr_of(50, 100 + r, (l + 2 * r) % 4), 1'b1);
+      wait_idle(5000);
+      for (int p = 0; p < 2; p++) begin
+        latency_min[p] = 8;
+        latency_max[p] = 30;
+      end
+      for (int t = 51; t < 54; t++)
+        send_page(t, 100 + r, 0, 4, 1'b0);
+      wait_idle(5000);
+      send(addr_of(54, 100 + r, 0), 1'b0);
+      wait_idle(5000);
+      expect_far_reads(50, 100 + r, 0, 4, "page evicted after parked writes");
+    end
+
+    // promotion of a page whose write sits last in a full far queue
+    send_page(7, 48, 0, 3, 1'b0);
+    wait_idle(10000);
+    req_hold[FAR] = 1'b1;
+    for (int t = 60; t < 64; t++)
+      send(addr_of(t, 49, 0), 1'b0);
+    send(addr_of(7, 48, 3), 1'b1);
+    clocks(300);
+    req_hold[FAR] = 1'b0;
+    wait_idle(10000);
+    expect_near_reads(7, 48, 0, 4, "page promoted behind a full far queue");
+
     reg_read(REG_CNT_PARKED, parked);
     if (parked == 0)
       fail("no request was parked");
@@ -1110,8 +1148,15 @@ module lme_tb;
     // eviction write error answers the line with the error flag until cleared
     dirty_set(63, 3);
     inject_berr[FAR] = 1;
+    answers_before = error_answers;
     send(addr_of(7, 63, 0), 1'b0);
+    for (int t = 3; t < 7; t++)
+      send_page(t, 63, 0, 4, 1'b0);
     check_log("far write error");
+    drain(5000);
+    if (error_answers - answers_before != 1)
+      fail($sformatf("%0d requests to the lines of the displaced pages got the error flag, expected 1",
+                     error_answers - answers_before));
     line = log_addr;
     answers_before = error_answers;
     send(line, 1'b0);
@@ -1135,6 +1180,29 @@ module lme_tb;
     for (int t = 10; t < 15; t++)
       send_page(t, 64, 0, 4, 1'b0);
     wait_idle(10000);
+
+    // read error on the first beat only, in each context in turn and on two lines of the block
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 300;
+      latency_max[p] = 400;
+    end
+    rerr_first[FAR] = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      int busy_pages;
+      int bad_line;
+      busy_pages = k % 8;
+      bad_line = k < 8 ? 0 : (busy_pages + 1) % 4;
+      for (int i = 0; i < busy_pages; i++)
+        send_page(100 + 8 * k + i, 100 + 8 * k + i, 0, 4, 1'b0);
+      drain(5000);
+      clocks(150);
+      rerr_at[FAR] = addr_of(100 + 8 * k + 7, 100 + 8 * k + 7, bad_line);
+      send_page(100 + 8 * k + 7, 100 + 8 * k + 7, 0, 4, 1'b0);
+      wait_idle(20000);
+      check_log($sformatf("far read error on the first beat of line %0d, context %0d", bad_line, busy_pages));
+      clear_log("far read error on the first beat");
+    end
+    rerr_first[FAR] = 1'b0;
   endtask
 
   // ------------------------------------------------------------ mbist

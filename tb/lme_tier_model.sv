@@ -199,8 +199,11 @@ module lme_tier_model #(
         entry.token = memory_read(PORT, araddr);
         entry.due = cycle + longint'(delay());
         entry.resp = 2'd0;
-        if (inject_rerr[PORT] > 0) begin
-          inject_rerr[PORT]--;
+        if (inject_rerr[PORT] > 0 || (rerr_at[PORT] != '0 && araddr == rerr_at[PORT])) begin
+          if (inject_rerr[PORT] > 0)
+            inject_rerr[PORT]--;
+          else
+            rerr_at[PORT] = '0;
           entry.resp = 2'd2;
           if (PORT == NEAR)
             error_allowed[key(entry.token.line)] = 1'b1;
@@ -235,7 +238,7 @@ module lme_tier_model #(
       rvalid <= read_active;
       rid <= read_burst.id;
       rdata <= beat(read_burst.token, int'(read_beat));
-      rresp <= read_burst.resp;
+      rresp <= (read_beat && rerr_first[PORT]) ? 2'd0 : read_burst.resp;
       rlast <= read_beat;
 
       // write address and data
