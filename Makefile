@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 .PHONY: all bench mutants early bist-fault ci signoff handoff clean
 
@@ -20,7 +21,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/mutants
 
 bist-fault:
 	bash tests/bist_fault/run.sh

@@ -1,0 +1,55 @@
+# ============================================================================
+# checks.mk  Project checks beside the sign-off command
+# ============================================================================
+
+FLOW_OUT ?= build/flow
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# Synthesized netlist until the final one exists, then override on the
+# command line (make check-slvt CHECK_NETLIST=build/flow/7_final.odb)
+CHECK_NETLIST ?= $(FLOW_OUT)/1_synth.v
+SCAN_DB       ?= $(FLOW_OUT)/4_place.odb
+LAYOUT_DB     ?= $(FLOW_OUT)/4_place.odb
+POWER_NETLIST ?= $(FLOW_OUT)/1_synth.v
+POWER_SPEF    ?=
+XPROP_NETLIST ?=
+
+CHECKS := check-slvt check-gating check-xprop check-scan check-idle-power check-utilization
+
+.PHONY: checks $(CHECKS)
+
+checks: $(CHECKS)
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+check-slvt: $(CHECK_NETLIST)
+	python3 scripts/check_slvt.py $(CHECK_NETLIST)
+
+check-gating: $(CHECK_NETLIST)
+	python3 scripts/check_gating.py $(CHECK_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Empty XPROP_NETLIST simulates the RTL
+check-xprop: $(XPROP_NETLIST)
+	NETLIST=$(XPROP_NETLIST) bash scripts/check_xprop.sh
+
+check-scan: $(SCAN_DB)
+	python3 scripts/check_scan.py $(SCAN_DB)
+
+check-idle-power: $(POWER_NETLIST) $(POWER_SPEF)
+	python3 scripts/check_idle_power.py $(POWER_NETLIST) $(POWER_SPEF)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+check-utilization: $(LAYOUT_DB)
+	ODB=$(LAYOUT_DB) openroad -no_init -exit scripts/check_utilization.tcl
