@@ -24,6 +24,11 @@ hierarchy -check -top $design
 # macro group. Keep their registers, or opt_merge folds them into one.
 setattr -set keep 1 lme_bist_stage*/t:\$dff lme_bist_stage*/t:\$sdff lme_bist_stage*/t:\$dffe lme_bist_stage*/t:\$sdffe
 
+# The directory holds one bank select register per way, array and half, so
+# each drives 64 read multiplexers instead of one register driving 2,048.
+# Keep the copies apart, as for the BIST stages.
+setattr -set keep 1 lme_directory*/t:\$dff lme_directory*/t:\$dffe
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -2,7 +2,10 @@
 // lme_axi_manager.sv  AXI4 manager port with register slices
 // ============================================================================
 
-module lme_axi_manager (
+module lme_axi_manager #(
+  parameter int B_ENTRIES = 2,
+  parameter int R_ENTRIES = 2
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -70,7 +73,8 @@ module lme_axi_manager (
 
   // Every channel passes a two-entry FIFO (three entries for W). Valid,
   // data and ready on both sides come straight from its registers, so no
-  // path crosses the slice.
+  // path crosses the slice. B and R may take one entry instead where the
+  // consumer never holds off.
   // Valid and ready at the port are held low in reset, which asserts
   // asynchronously, so the port takes no transfer before the FIFOs clear.
 
@@ -148,7 +152,8 @@ module lme_axi_manager (
   // for the read before it, so a push is never refused. The third entry
   // covers the read in flight, which keeps one beat a cycle going.
   logic [1:0]        w_count;
-  logic [2:0][256:0] w_entry;
+  logic [2:0][255:0] w_entry;
+  logic [2:0]        w_entry_last;
   logic [1:0]        w_tail;
   logic              w_push;
   logic              w_pop;
@@ -171,8 +176,8 @@ module lme_axi_manager (
       aw_credit <= aw_credit + {3'd0, aw_pop} - {3'd0, w_burst_sent};
     end
   end
-  assign axi_wlast  = w_entry[0][256];
-  assign axi_wdata  = w_entry[0][255:0];
+  assign axi_wlast  = w_entry_last[0];
+  assign axi_wdata  = w_entry[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,79 +193,161 @@ module lme_axi_manager (
   // from the registered count, so the port input drives no wide multiplexer.
   always_ff @(posedge clk) begin
     if (w_pop || (w_push && (w_tail == 2'd0))) begin
-      w_entry[0] <= (w_count >= 2'd2) ? w_entry[1] : {w_last, w_data};
+      w_entry[0] <= (w_count >= 2'd2) ? w_entry[1] : w_data;
     end
     if ((w_pop && (w_count == 2'd3)) || (w_push && (w_tail == 2'd1))) begin
-      w_entry[1] <= (w_count == 2'd3) ? w_entry[2] : {w_last, w_data};
+      w_entry[1] <= (w_count == 2'd3) ? w_entry[2] : w_data;
     end
     if (w_push && (w_tail == 2'd2)) begin
-      w_entry[2] <= {w_last, w_data};
+      w_entry[2] <= w_data;
+    end
+  end
+
+  // wlast is reset because it is a control bit of the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_entry_last <= '0;
+    end else begin
+      if (w_pop || (w_push && (w_tail == 2'd0))) begin
+        w_entry_last[0] <= (w_count >= 2'd2) ? w_entry_last[1] : w_last;
+      end
+      if ((w_pop && (w_count == 2'd3)) || (w_push && (w_tail == 2'd1))) begin
+        w_entry_last[1] <= (w_count == 2'd3) ? w_entry_last[2] : w_last;
+      end
+      if (w_push && (w_tail == 2'd2)) begin
+        w_entry_last[2] <= w_last;
+      end
     end
   end
 
   // ------------------------------------------------------------ B slice
-  logic [1:0]      b_count;
-  logic [1:0][6:0] b_entry;
-  logic            b_push;
-  logic            b_pop;
+  // A single entry serves a consumer that is always ready. Its bready then
+  // reduces to reset alone, as with two entries, and no second entry is left
+  // that never loads and so is never clocked.
+  logic b_empty;
 
-  assign axi_bready = (b_count != 2'd2) && !rst;
-  assign b_push     = axi_bvalid && axi_bready;
-  assign b_valid    = b_count != 2'd0;
-  assign b_pop      = b_valid && b_ready;
-  assign b_id       = b_entry[0][6:2];
-  assign b_resp     = b_entry[0][1:0];
+  if (B_ENTRIES == 1) begin : g_b_single
+    logic       b_full;
+    logic [6:0] b_entry;
+    logic       b_push;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      b_count <= 2'd0;
-    end else begin
-      b_count <= b_count + {1'b0, b_push} - {1'b0, b_pop};
+    assign axi_bready = (!b_full || b_ready) && !rst;
+    assign b_push     = axi_bvalid && axi_bready;
+    assign b_valid    = b_full;
+    assign b_empty    = !b_full;
+    assign b_id       = b_entry[6:2];
+    assign b_resp     = b_entry[1:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        b_full <= 1'b0;
+      end else begin
+        b_full <= b_push || (b_full && !b_ready);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (b_pop) begin
-      b_entry[0] <= b_entry[1];
+    always_ff @(posedge clk) begin
+      if (b_push) begin
+        b_entry <= {axi_bid, axi_bresp};
+      end
     end
-    if (b_push) begin
-      b_entry[b_count[0] && !b_pop] <= {axi_bid, axi_bresp};
+  end else begin : g_b_double
+    logic [1:0]      b_count;
+    logic [1:0][6:0] b_entry;
+    logic            b_push;
+    logic            b_pop;
+
+    assign axi_bready = (b_count != 2'd2) && !rst;
+    assign b_push     = axi_bvalid && axi_bready;
+    assign b_valid    = b_count != 2'd0;
+    assign b_pop      = b_valid && b_ready;
+    assign b_empty    = b_count == 2'd0;
+    assign b_id       = b_entry[0][6:2];
+    assign b_resp     = b_entry[0][1:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        b_count <= 2'd0;
+      end else begin
+        b_count <= b_count + {1'b0, b_push} - {1'b0, b_pop};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (b_pop) begin
+        b_entry[0] <= b_entry[1];
+      end
+      if (b_push) begin
+        b_entry[b_count[0] && !b_pop] <= {axi_bid, axi_bresp};
+      end
     end
   end
 
   // ------------------------------------------------------------ R slice
-  logic [1:0]        r_count;
-  logic [1:0][263:0] r_entry;
-  logic              r_push;
-  logic              r_pop;
+  logic r_empty;
 
-  assign axi_rready = (r_count != 2'd2) && !rst;
-  assign r_push     = axi_rvalid && axi_rready;
-  assign r_valid    = r_count != 2'd0;
-  assign r_pop      = r_valid && r_ready;
-  assign r_last     = r_entry[0][263];
-  assign r_id       = r_entry[0][262:258];
-  assign r_resp     = r_entry[0][257:256];
-  assign r_data     = r_entry[0][255:0];
+  if (R_ENTRIES == 1) begin : g_r_single
+    logic         r_full;
+    logic [263:0] r_entry;
+    logic         r_push;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      r_count <= 2'd0;
-    end else begin
-      r_count <= r_count + {1'b0, r_push} - {1'b0, r_pop};
+    assign axi_rready = (!r_full || r_ready) && !rst;
+    assign r_push     = axi_rvalid && axi_rready;
+    assign r_valid    = r_full;
+    assign r_empty    = !r_full;
+    assign r_last     = r_entry[263];
+    assign r_id       = r_entry[262:258];
+    assign r_resp     = r_entry[257:256];
+    assign r_data     = r_entry[255:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        r_full <= 1'b0;
+      end else begin
+        r_full <= r_push || (r_full && !r_ready);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (r_pop) begin
-      r_entry[0] <= r_entry[1];
+    always_ff @(posedge clk) begin
+      if (r_push) begin
+        r_entry <= {axi_rlast, axi_rid, axi_rresp, axi_rdata};
+      end
     end
-    if (r_push) begin
-      r_entry[r_count[0] && !r_pop] <= {axi_rlast, axi_rid, axi_rresp, axi_rdata};
+  end else begin : g_r_double
+    logic [1:0]        r_count;
+    logic [1:0][263:0] r_entry;
+    logic              r_push;
+    logic              r_pop;
+
+    assign axi_rready = (r_count != 2'd2) && !rst;
+    assign r_push     = axi_rvalid && axi_rready;
+    assign r_valid    = r_count != 2'd0;
+    assign r_pop      = r_valid && r_ready;
+    assign r_empty    = r_count == 2'd0;
+    assign r_last     = r_entry[0][263];
+    assign r_id       = r_entry[0][262:258];
+    assign r_resp     = r_entry[0][257:256];
+    assign r_data     = r_entry[0][255:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        r_count <= 2'd0;
+      end else begin
+        r_count <= r_count + {1'b0, r_push} - {1'b0, r_pop};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (r_pop) begin
+        r_entry[0] <= r_entry[1];
+      end
+      if (r_push) begin
+        r_entry[r_count[0] && !r_pop] <= {axi_rlast, axi_rid, axi_rresp, axi_rdata};
+      end
     end
   end
 
   // ------------------------------------------------------------ status
-  assign idle = (ar_count == 2'd0) && (aw_count == 2'd0) && (w_count == 2'd0) && (b_count == 2'd0) && (r_count == 2'd0) && (aw_credit == 4'd0);
+  assign idle = (ar_count == 2'd0) && (aw_count == 2'd0) && (w_count == 2'd0) && b_empty && r_empty && (aw_credit == 4'd0);
 
 endmodule

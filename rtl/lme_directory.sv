@@ -33,7 +33,6 @@ module lme_directory (
   input  logic [127:0] pw_data,
 
   // read data of the bank captured at the last edge
-  input  logic         out_bank,
   output logic [511:0] tag_rdata,
   output logic [511:0] loc_rdata,
 
@@ -188,8 +187,28 @@ module lme_directory (
     end
 
     // ---------------------------------------------------------- bank select
-    assign tag_rdata[w*128 +: 128] = out_bank ? tag_out[1] : tag_out[0];
-    assign loc_rdata[w*128 +: 128] = out_bank ? loc_out[1] : loc_out[0];
+    // Every half word of each way and array has its own copy of the bank
+    // register, which synthesis keeps, so no select drives more than 64
+    // multiplexers. Host and scheduler reads never meet at one edge.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic tag_bank_q;
+      logic loc_bank_q;
+
+      always_ff @(posedge clk) begin
+        if (rd_valid || srd_valid) begin
+          tag_bank_q <= rd_valid ? rd_bank : srd_bank;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rd_valid || srd_valid) begin
+          loc_bank_q <= rd_valid ? rd_bank : srd_bank;
+        end
+      end
+
+      assign tag_rdata[w*128 + 64*h +: 64] = tag_bank_q ? tag_out[1][64*h +: 64] : tag_out[0][64*h +: 64];
+      assign loc_rdata[w*128 + 64*h +: 64] = loc_bank_q ? loc_out[1][64*h +: 64] : loc_out[0][64*h +: 64];
+    end
   end
 
 endmodule

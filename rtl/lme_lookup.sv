@@ -154,16 +154,24 @@ module lme_lookup
     return index;
   endfunction
 
-  // Set bits of one byte
+  // Set bits of one byte, as a tree of full adders
   function automatic logic [3:0] count8(logic [7:0] v);
-    logic [1:0] pair [4];
-    logic [2:0] quad [2];
-    for (int i = 0; i < 4; i++) begin
-      pair[i] = {1'b0, v[2*i]} + {1'b0, v[2*i+1]};
-    end
-    quad[0] = {1'b0, pair[0]} + {1'b0, pair[1]};
-    quad[1] = {1'b0, pair[2]} + {1'b0, pair[3]};
-    return {1'b0, quad[0]} + {1'b0, quad[1]};
+    logic [2:0] ones;
+    logic [3:0] twos;
+    logic       sum_two;
+    logic       four_a;
+    logic       four_b;
+    ones[0] = v[0] ^ v[1] ^ v[2];
+    twos[0] = (v[0] & v[1]) | (v[0] & v[2]) | (v[1] & v[2]);
+    ones[1] = v[3] ^ v[4] ^ v[5];
+    twos[1] = (v[3] & v[4]) | (v[3] & v[5]) | (v[4] & v[5]);
+    ones[2] = v[6] ^ v[7];
+    twos[2] = v[6] & v[7];
+    twos[3] = (ones[0] & ones[1]) | (ones[0] & ones[2]) | (ones[1] & ones[2]);
+    sum_two = twos[0] ^ twos[1] ^ twos[2];
+    four_a  = (twos[0] & twos[1]) | (twos[0] & twos[2]) | (twos[1] & twos[2]);
+    four_b  = sum_two & twos[3];
+    return {four_a & four_b, four_a ^ four_b, sum_two ^ twos[3], ones[0] ^ ones[1] ^ ones[2]};
   endfunction
 
   // Sum of the selected group counts through a carry-save tree. Adder
@@ -225,8 +233,8 @@ module lme_lookup
     return mask & ~{mask[2:0] | {mask[1:0], 1'b0} | {mask[0], 2'b0}, 1'b0};
   endfunction
 
-  // Facts of a tag entry: valid, hit, age distance, counts of the new accessed bits
-  function automatic logic [35:0] tag_facts(logic [127:0] entry, logic [TAG_W-1:0] tag,
+  // Facts of a tag entry: valid, hit, age distance, line accessed, counts of the new accessed bits
+  function automatic logic [36:0] tag_facts(logic [127:0] entry, logic [TAG_W-1:0] tag,
                                             logic [63:0] line, logic [1:0] now);
     logic [31:0] groups;
     for (int g = 0; g < 8; g++) begin
@@ -235,6 +243,7 @@ module lme_lookup
     return {entry[T_VALID],
             entry[T_VALID] && entry[T_TAG_LSB +: TAG_W] == tag,
             2'(now - entry[T_AGE_LSB +: 2]),
+            |(entry[T_ACC_LSB +: 64] & line),
             groups};
   endfunction
 
@@ -351,9 +360,10 @@ module lme_lookup
   logic         r2_install_q;
   logic [63:0]  r2_acc_q;
   logic [63:0]  r2_line_onehot_q;
-  logic [31:0]  r2_rank_groups_q;
+  logic [30:0]  r2_rank_groups_q;
   logic [31:0]  r2_acc_groups_q;
   logic [6:0]   r2_acc_count_q;
+  logic         r2_acc_seen_q;
   logic         r2_hit_present_q;
   logic         r2_hit_line_present_q;
   logic [1:0]   r2_age_q;
@@ -552,9 +562,9 @@ module lme_lookup
 
   logic [127:0] tag_way [4];
   logic [127:0] loc_way [4];
-  logic [35:0]  tag_fact [4];
+  logic [36:0]  tag_fact [4];
   logic [34:0]  loc_fact [4];
-  logic [35:0]  s4_tag_fact;
+  logic [36:0]  s4_tag_fact;
   logic [34:0]  s4_loc_fact;
   logic [34:0]  pw_loc_fact;
   logic [3:0]   way_hit;
@@ -563,8 +573,9 @@ module lme_lookup
   logic [3:0]   way_nonzero;
   logic [3:0]   way_line_present;
   logic [7:0]   way_distance;
-  logic [31:0]  way_rank_groups [4];
+  logic [30:0]  way_rank_groups [4];
   logic [31:0]  way_acc_groups [4];
+  logic [3:0]   way_seen;
 
   // The forwarded entries come from registers, so their facts are ready early
   // and only the facts are selected per way behind the SRAM data. The whole
@@ -611,14 +622,15 @@ module lme_lookup
       end
     end
 
-    assign way_valid[w]           = tag_fact[w][35];
-    assign way_hit[w]             = tag_fact[w][34];
-    assign way_distance[2*w +: 2] = tag_fact[w][33:32];
+    assign way_valid[w]           = tag_fact[w][36];
+    assign way_hit[w]             = tag_fact[w][35];
+    assign way_distance[2*w +: 2] = tag_fact[w][34:33];
+    assign way_seen[w]            = tag_fact[w][32];
     assign way_acc_groups[w]      = tag_fact[w][31:0];
     assign way_present[w]         = loc_fact[w][34];
     assign way_nonzero[w]         = loc_fact[w][33];
     assign way_line_present[w]    = loc_fact[w][32];
-    assign way_rank_groups[w]     = loc_fact[w][31:0];
+    assign way_rank_groups[w]     = loc_fact[w][30:0];
   end
 
   // ------------------------------------------------------------ victim choice
@@ -746,14 +758,14 @@ module lme_lookup
   assign line_en           = {lines_four, lines_three, lines_two, |r1_lines_q};
 
   // ------------------------------------------------------------ hit way counts
-  logic [31:0] hit_rank_groups;
+  logic [30:0] hit_rank_groups;
   logic [31:0] hit_acc_groups;
 
   always_comb begin
     hit_rank_groups = '0;
     hit_acc_groups  = '0;
     for (int w = 0; w < 4; w++) begin
-      hit_rank_groups = hit_rank_groups | ({32{way_hit[w]}} & way_rank_groups[w]);
+      hit_rank_groups = hit_rank_groups | ({31{way_hit[w]}} & way_rank_groups[w]);
       hit_acc_groups  = hit_acc_groups | ({32{way_hit[w]}} & way_acc_groups[w]);
     end
   end
@@ -798,6 +810,7 @@ module lme_lookup
       r2_rank_groups_q      <= hit_rank_groups;
       r2_acc_groups_q       <= hit_acc_groups;
       r2_acc_count_q        <= sel_tag[T_COUNT_LSB +: 7];
+      r2_acc_seen_q         <= |(way_hit & way_seen);
       r2_hit_present_q      <= |(way_hit & way_present);
       r2_hit_line_present_q <= |(way_hit & way_line_present);
       r2_age_q              <= sel_tag[T_AGE_LSB +: 2];
@@ -858,7 +871,7 @@ module lme_lookup
   assign line_onehot = r2_line_onehot_q;
 
   // ------------------------------------------------------------ rank
-  logic [31:0] s4_fwd_groups_q;
+  logic [30:0] s4_fwd_groups_q;
   logic        s4_fwd_line_q;
   logic        s4_fwd_present_q;
   logic [31:0] rank_groups;
@@ -866,8 +879,9 @@ module lme_lookup
 
   // Only a commit can be one op ahead of a host lookup. It counts its new
   // presence against the line of the lookup behind it, so neither S3 path
-  // starts a count from the forwarded entry.
-  assign rank_groups  = s4_fwd_s3 ? s4_fwd_groups_q : r2_rank_groups_q;
+  // starts a count from the forwarded entry. No line lies below line 63, so
+  // the top byte counts at most seven and its count is kept in three bits.
+  assign rank_groups  = {1'b0, s4_fwd_s3 ? s4_fwd_groups_q : r2_rank_groups_q};
   assign slot         = 4'(sum_groups(rank_groups, 8'hff));
   assign line_present = s4_fwd_s3 ? s4_fwd_line_q : r2_hit_line_present_q;
   assign presence_any = s4_fwd_s3 ? s4_fwd_present_q : r2_hit_present_q;
@@ -899,7 +913,7 @@ module lme_lookup
   assign hit     = host_ok & r2_hit_q;
   assign install = host_ok & ~r2_hit_q & r2_install_q;
 
-  assign acc_seen        = |(r2_acc_q & line_onehot);
+  assign acc_seen        = r2_acc_seen_q;
   assign acc_new         = r2_acc_q | line_onehot;
   assign acc_count       = r2_acc_count_q + {6'd0, ~acc_seen};
   assign tag_hit_entry   = {14'b0, acc_count, r2_epoch_q, acc_new, r2_addr_q[63:24], 1'b1};
@@ -987,13 +1001,15 @@ module lme_lookup
 
   // ------------------------------------------------------------ rank facts behind a commit
   logic [63:0] commit_presence;
-  logic [31:0] commit_groups;
+  logic [30:0] commit_groups;
 
   assign commit_presence = loc_commit_entry[L_PRES_LSB +: 64];
 
-  for (genvar g = 0; g < 8; g++) begin : g_commit_count
+  for (genvar g = 0; g < 7; g++) begin : g_commit_count
     assign commit_groups[4*g +: 4] = count8(commit_presence[8*g +: 8] & r1_line_below_q[8*g +: 8]);
   end
+
+  assign commit_groups[30:28] = 3'(count8({1'b0, commit_presence[62:56] & r1_line_below_q[62:56]}));
 
   always_ff @(posedge gclk) begin
     if (r2_sched_q) begin

@@ -34,6 +34,10 @@ package lme_pkg;
   localparam int T_ACC_LSB   = 41;
   localparam int T_AGE_LSB   = 105;
 
+  // Number of accessed bits, kept with the bitmap so that the promotion
+  // trigger in S3 compares a stored count instead of summing 64 bits
+  localparam int T_COUNT_LSB = 107;
+
   // location entry fields
   localparam int L_PRES_LSB  = 0;
   localparam int L_PTR0_LSB  = 64;

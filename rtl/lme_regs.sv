@@ -172,6 +172,16 @@ module lme_regs
   // Counters
   // --------------------------------------------------------------------------
 
+  // Each bit toggles when every bit below it is set. Written as separate AND
+  // terms, the carry is a tree instead of the ripple chain of an adder.
+  function automatic logic [31:0] increment(logic [31:0] value);
+    logic [31:0] carry;
+    for (int i = 0; i < 32; i++) begin
+      carry[i] = &(value | ~((32'd1 << i) - 32'd1));
+    end
+    return value ^ carry;
+  endfunction
+
   logic [31:0] count_lookups_q;
   logic [31:0] count_promotions_q;
   logic [31:0] count_evictions_q;
@@ -187,19 +197,19 @@ module lme_regs
       count_parked_q     <= '0;
     end else begin
       if (ev_lookup) begin
-        count_lookups_q <= count_lookups_q + 32'd1;
+        count_lookups_q <= increment(count_lookups_q);
       end
       if (ev_promotion) begin
-        count_promotions_q <= count_promotions_q + 32'd1;
+        count_promotions_q <= increment(count_promotions_q);
       end
       if (ev_eviction) begin
-        count_evictions_q <= count_evictions_q + 32'd1;
+        count_evictions_q <= increment(count_evictions_q);
       end
       if (ev_line_moved) begin
-        count_moved_q <= count_moved_q + 32'd1;
+        count_moved_q <= increment(count_moved_q);
       end
       if (ev_parked) begin
-        count_parked_q <= count_parked_q + 32'd1;
+        count_parked_q <= increment(count_parked_q);
       end
     end
   end

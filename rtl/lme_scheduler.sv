@@ -591,9 +591,18 @@ module lme_scheduler #(
     end
 
     // ---------------------------------------------------------- opening data
+    // The kind is reset, like the issue context, because both reach the
+    // clock-gate enables of the issue registers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        evict_q[c] <= 1'b0;
+      end else if (open_hit) begin
+        evict_q[c] <= open_evict;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (open_hit) begin
-        evict_q[c]  <= open_evict;
         page_q[c]   <= open_page;
         way_q[c]    <= open_way;
         dirty_q[c]  <= open_loc[lme_pkg::L_DIRTY_LSB +: 16];
@@ -1358,8 +1367,15 @@ module lme_scheduler #(
     end
 
     always_ff @(posedge clk) begin
+      if (rst) begin
+        issue_ctx_q[p] <= '0;
+      end else if (issue_fire[p]) begin
+        issue_ctx_q[p] <= picked;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (issue_fire[p]) begin
-        issue_ctx_q[p]   <= picked;
         issue_write_q[p] <= picked_write;
         issue_slot_q[p]  <= picked_slot;
       end
@@ -1467,7 +1483,12 @@ module lme_scheduler #(
   logic [1:0][255:0] write_data;
   logic [1:0]        write_last;
 
-  lme_axi_manager u_axi_near (
+  // The scheduler takes every B beat at once and the line buffer every near
+  // R beat, so those slices need one entry
+  lme_axi_manager #(
+    .B_ENTRIES (1),
+    .R_ENTRIES (1)
+  ) u_axi_near (
     .clk         (clk),
     .rst         (rst),
     .ar_valid    (issue_valid_q[0] && !issue_write_q[0]),
@@ -1524,7 +1545,10 @@ module lme_scheduler #(
     .axi_rlast   (near_axi_rlast)
   );
 
-  lme_axi_manager u_axi_far (
+  lme_axi_manager #(
+    .B_ENTRIES (1),
+    .R_ENTRIES (2)
+  ) u_axi_far (
     .clk         (clk),
     .rst         (rst),
     .ar_valid    (issue_valid_q[1] && !issue_write_q[1]),

@@ -481,7 +481,6 @@ module lme_slice #(
   logic [1:0]   pw_way;
   logic [7:0]   pw_word;
   logic [127:0] pw_data;
-  logic         out_bank;
   logic [511:0] tag_rdata;
   logic [511:0] loc_rdata;
 
@@ -581,7 +580,6 @@ module lme_slice #(
     .pw_way          (pw_way),
     .pw_word         (pw_word),
     .pw_data         (pw_data),
-    .out_bank        (out_bank),
     .tag_rdata       (tag_rdata),
     .loc_rdata       (loc_rdata)
   );
@@ -607,7 +605,6 @@ module lme_slice #(
     .pw_way      (pw_way),
     .pw_word     (pw_word),
     .pw_data     (pw_data),
-    .out_bank    (out_bank),
     .tag_rdata   (tag_rdata),
     .loc_rdata   (loc_rdata),
     .bist_sel    (bist_sel),
