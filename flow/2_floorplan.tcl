@@ -156,58 +156,62 @@ if {[dict size $line_buffers] != 4 || [dict size $fifo_rams] != 2 ||
 # Macro placement
 # ----------------------------------------------------------------------------
 
-# Bank 0 keeps its pins west and bank 1 is mirrored to face east, so each
-# pair stands back to back with a pin channel on either side
-proc place_pair {bank0 bank1 x y} {
+# The two banks of a way face each other across one pin channel, which
+# holds their collars and the bank multiplexer: bank 0 is mirrored to face
+# east and bank 1 faces west. Neighbouring ways stand back to back, so no
+# read data has to cross a macro to reach its multiplexer.
+proc place_pair {bank0 bank1 x y channel} {
     set width [expr {[[$bank0 getMaster] getWidth] / 1000.0}]
-    place_macro -macro_name [$bank0 getName] -location [list $x $y] -orientation R0
-    place_macro -macro_name [$bank1 getName] -location [list [expr {$x + $width}] $y] -orientation MY
+    place_macro -macro_name [$bank0 getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$bank1 getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
 }
 
+# Four channels of 22.68 um keep the span of the directory at 224.48 um
 set dir_width     16.720
 set dir_height    84.000
-set channel       18.144
-set pair_width    [expr {2 * $dir_width}]
-set directory_end [expr {$core_left + 4 * $pair_width + 5 * $channel}]
-puts [format "Directory: pairs %.2f um, channels %.3f um, span to x = %.2f um" \
-    $pair_width $channel [expr {$directory_end - $core_left}]]
+set channel       22.680
+set pair_pitch    [expr {2 * $dir_width + $channel}]
+set directory_end [expr {$core_left + 4 * $pair_pitch}]
+puts [format "Directory: pair pitch %.2f um, channels %.3f um, span to x = %.2f um" \
+    $pair_pitch $channel [expr {$directory_end - $core_left}]]
 
 # place_macro puts the M4 pins on the 48 nm track grid, so rows flush with
 # the north edge are rounded down to stay inside the core
 set pin_grid 0.048
 set tag_y [expr {floor(($core_top - $dir_height) / $pin_grid) * $pin_grid}]
 for {set way 0} {$way < 4} {incr way} {
-    set x [expr {$core_left + $channel + $way * ($pair_width + $channel)}]
-    place_pair [dict get $directory tag $way 0] [dict get $directory tag $way 1] $x $tag_y
-    place_pair [dict get $directory loc $way 0] [dict get $directory loc $way 1] $x $core_bottom
+    set x [expr {$core_left + $way * $pair_pitch}]
+    place_pair [dict get $directory tag $way 0] [dict get $directory tag $way 1] $x $tag_y $channel
+    place_pair [dict get $directory loc $way 0] [dict get $directory loc $way 1] $x $core_bottom $channel
 }
 
-# Line buffers stand in two columns, pins facing a central channel, with
-# the far-side register slices between them and the east edge
+# Line buffers stand in two columns back to back. The west column faces the
+# scheduler and the east column the far-side port, which splits the 2,100
+# buffer pins between two channels instead of one.
 set buffer_width   33.250
 set buffer_height  46.800
 set east_width     [expr {$core_right - $directory_end}]
-set buffer_block   [expr {2 * $buffer_width + $channel}]
-set buffer_left    [expr {$directory_end + ($east_width - $buffer_block) / 2}]
-set buffer_right   [expr {$buffer_left + $buffer_width + $channel}]
+set side_channel   [expr {($east_width - 2 * $buffer_width) / 2}]
+set buffer_left    [expr {$directory_end + $side_channel}]
 for {set index 0} {$index < 4} {incr index} {
     set inst [dict get $line_buffers $index]
     set y [expr {floor(($core_top - (1 + $index % 2) * $buffer_height) / $pin_grid) * $pin_grid}]
     if {$index < 2} {
-        place_macro -macro_name [$inst getName] -location [list $buffer_left $y] -orientation MY
+        place_macro -macro_name [$inst getName] -location [list $buffer_left $y] -orientation R0
     } else {
-        place_macro -macro_name [$inst getName] -location [list $buffer_right $y] -orientation R0
+        place_macro -macro_name [$inst getName] -location [list [expr {$buffer_left + $buffer_width}] $y] -orientation MY
     }
 }
+puts [format "Line buffers: side channels %.3f um" $side_channel]
 
-# The allocator pair sits on the south edge under the east half of the
-# buffer block, leaving the south-east corner to the registers and BIST
-set fifo_left [expr {$buffer_left + $buffer_block / 2 + $channel / 2}]
-place_pair [dict get $fifo_rams 0] [dict get $fifo_rams 1] $fifo_left $core_bottom
+# The allocator pair faces inward on the south edge under the west buffer
+# column, leaving the south-east corner to the registers and BIST
+place_pair [dict get $fifo_rams 0] [dict get $fifo_rams 1] $buffer_left $core_bottom $channel
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
+check_macros
 
 # ----------------------------------------------------------------------------
 # Rows, halos and taps
@@ -220,8 +224,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Soft blockages at the mouths of the directory channels keep the placer from
 # closing them, while repair and hold buffers can still go there
 set mouth 8.0
-for {set index 0} {$index < 5} {incr index} {
-    set x0 [expr {$core_left + $index * ($pair_width + $channel)}]
+for {set way 0} {$way < 4} {incr way} {
+    set x0 [expr {$core_left + $way * $pair_pitch + $dir_width}]
     set x1 [expr {$x0 + $channel}]
     set tag_bottom [expr {$core_top - $dir_height}]
     set loc_top    [expr {$core_bottom + $dir_height}]
@@ -240,25 +244,61 @@ place_pin -pin_name clk   -layer M5 -location [list $middle 0] \
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 2.016}] 0] \
     -pin_size {0.048 0.4} -force_to_die_boundary
 
-proc ports_matching {patterns} {
+# Each edge holds its interfaces in the order of the port tables, every bus
+# contiguous with bit 0 at the lower coordinate. The pin placer lays an
+# ordered group out from the lower coordinate on every edge, and the groups
+# are kept in the database for the placement stage.
+proc ports_in_order {patterns} {
     set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { lappend names $name; break }
+    foreach pattern $patterns {
+        set matches {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] || [string match "$pattern\\\[*\\\]" $name]} {
+                lappend matches $name
+            }
         }
+        if {![llength $matches]} { error "no port matches $pattern" }
+        lappend names {*}[lsort -dictionary $matches]
     }
     return $names
 }
 
-# Edges by interface, with the busy north and south edges kept to the east
-# half where their logic sits
-set east_start [expr {$directory_end + 2}]
-set_io_pin_constraint -pin_names [ports_matching {host_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {near_*}] -region [format "top:%.3f-%.3f" $east_start $die_width]
-set_io_pin_constraint -pin_names [ports_matching {far_*}]  -region right:*
-set_io_pin_constraint -pin_names [ports_matching {ahb_* scan_* test_mode bist_*}] \
-    -region [format "bottom:%.3f-%.3f" [expr {$middle + 10}] $die_width]
+set axi_signals {
+    awvalid awready awid awaddr awlen awsize awburst
+    wvalid wready wdata wstrb wlast
+    bvalid bready bid bresp
+    arvalid arready arid araddr arlen arsize arburst
+    rvalid rready rid rdata rresp rlast
+}
+set near_axi [lmap signal $axi_signals {string cat near_axi_ $signal}]
+set far_axi  [lmap signal $axi_signals {string cat far_axi_ $signal}]
+
+set host_ports [ports_in_order {
+    host_req_valid host_req_ready host_req_addr host_req_write host_req_tag
+    host_rsp_valid host_rsp_ready host_rsp_tag host_rsp_tier host_rsp_error
+}]
+set near_ports [ports_in_order [concat {near_req_valid near_req_ready near_req_addr near_req_write near_req_tag} $near_axi]]
+set far_ports  [ports_in_order [concat {far_req_valid far_req_ready far_req_addr far_req_write far_req_tag} $far_axi]]
+set south_ports [ports_in_order {
+    ahb_hclk ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize
+    ahb_hwdata ahb_hready ahb_hreadyout ahb_hrdata ahb_hresp
+    scan_in scan_out scan_en test_mode bist_done bist_fail
+}]
+
+# The north and south edges keep to the east half, where the line buffers,
+# AXI managers and registers sit
+set east_start [expr {$directory_end + 2.0}]
+
+#          ports         region
+foreach {ports region} [list \
+           $host_ports   left:* \
+           $near_ports   [format "top:%.3f-%.3f" $east_start $die_width] \
+           $far_ports    right:* \
+           $south_ports  [format "bottom:%.3f-%.3f" [expr {$middle + 10}] $die_width]] {
+    set_io_pin_constraint -pin_names $ports -region $region
+    set_io_pin_constraint -group -order -pin_names $ports
+}
 
 place_pins -hor_layers M4 -ver_layers M5
 

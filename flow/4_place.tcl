@@ -1,35 +1,10 @@
 # ============================================================================
-# 4_place.tcl  Global placement, repair and legalization
+# 4_place.tcl  Repair and legalization after global placement
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $out_dir/3_pdn.odb $root/sdc/flow.sdc
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-# Cells fill about a third of the free core, so a moderate target density
-# keeps each unit compact without crowding the channel mouths
-set density 0.60
-
-# scan_en reaches every scan flop and clock gate (about 17,500 pins). The
-# virtual repair of timing-driven placement spends many minutes on it, so it
-# is left alone until the real repair.
-set_dont_touch [get_nets scan_en]
-
-global_placement -skip_io -density $density
-place_pins -hor_layers M4 -ver_layers M5
-global_placement -timing_driven -density $density
-
-unset_dont_touch [get_nets scan_en]
-
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] scan_stitch.tcl]
+load_checkpoint $out_dir/4_gpl.odb $root/sdc/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Port buffers and electrical repair
@@ -43,7 +18,10 @@ foreach {cell pin} [list $tie_low_cell L $tie_high_cell H] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 1.0 $library/$cell/$pin
 }
-detailed_placement
+
+# The north and east edges are lined with macros, so a port buffer often lands
+# on one; let legalization carry it past a stacked pair (about 94 um)
+detailed_placement -max_displacement {2000 400}
 
 # ----------------------------------------------------------------------------
 # Timing repair at the slow corner
@@ -54,6 +32,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supplies
 
 # ----------------------------------------------------------------------------
 # Reports and checkpoint
@@ -66,7 +46,11 @@ report_stage 4_place
 # Global route for the congestion estimate only; the checkpoint keeps none
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_report_file $out_dir/reports/4_place_congestion.rpt
+
+# Timing-aware routing estimates every net again at each rip-up pass, which
+# took over 25 minutes here, so this estimate routes without it
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose \
+    -congestion_report_file $out_dir/reports/4_place_congestion.rpt
 
 save_picture 4_place
 save_picture 4_place_congestion congestion

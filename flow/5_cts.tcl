@@ -73,7 +73,7 @@ repair_clock_nets
 
 # Port delays count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
-read_sdc $root/sdc/flow.sdc
+read_constraints $root/sdc/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

@@ -13,12 +13,16 @@ load_checkpoint $out_dir/5_cts.odb $root/sdc/flow.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $out_dir/reports/6_route_congestion.rpt -verbose
+# Timing-aware routing estimates every net again at each rip-up pass, which
+# took over 25 minutes at placement, so the timing is repaired before this
+global_route -critical_nets_percentage 0 -verbose \
+    -congestion_report_file $out_dir/reports/6_route_congestion.rpt
 
 # No timing repair at this point: after a badly missed clock the
 # incremental reroute stops the detailed router (DRT-9419)
 
-# ASAP7 defines no antenna rules, so this only confirms that
+# ASAP7 defines no antenna rules, so repair and check only confirm that
+repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
 
 # ----------------------------------------------------------------------------
@@ -42,5 +46,6 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
 # ----------------------------------------------------------------------------
 
 save_checkpoint 6_route
+estimate_parasitics -global_routing
 report_stage 6_route
 save_picture 6_route

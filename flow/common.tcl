@@ -71,6 +71,8 @@ set site_name        asap7sc7p5t
 # OpenROAD sessions
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] checks.tcl]
+
 proc read_libraries {} {
     global tech_lef cell_lefs macro_lefs ss_libs ff_libs macro_libs platform
     source $platform/liberty_suppressions.tcl
@@ -102,7 +104,7 @@ proc load_checkpoint {odb sdc} {
     read_db $odb
     set_dont_use $dont_use
     set_parasitic_estimates
-    if {$sdc ne ""} { read_sdc $sdc }
+    if {$sdc ne ""} { read_constraints $sdc }
     set_thread_count 8
 }
 

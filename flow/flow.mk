@@ -7,7 +7,7 @@ FLOW_MODES     := func mbist shift
 
 RTL_FILES  := rtl/lme_pkg.sv $(filter-out rtl/lme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES  := $(wildcard sdc/*.sdc)
-FLOW_SHARE := flow/common.tcl
+FLOW_SHARE := flow/common.tcl flow/checks.tcl
 
 YOSYS    := TERM=xterm TMPDIR=/tmp FLOW_OUT=$(FLOW_OUT) yosys -c
 OPENROAD := FLOW_OUT=$(FLOW_OUT) openroad -no_init -exit
@@ -47,7 +47,12 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb $(call stamps,flow/3_pdn.tcl 
 	$(OPENROAD) flow/3_pdn.tcl > $(FLOW_OUT)/logs/3_pdn.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/3_pdn.log; exit 1)
 
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb $(call stamps,flow/4_place.tcl flow/scan_stitch.tcl $(FLOW_SHARE) $(SDC_FILES))
+$(FLOW_OUT)/4_gpl.odb: $(FLOW_OUT)/3_pdn.odb $(call stamps,flow/4_gpl.tcl flow/scan_stitch.tcl $(FLOW_SHARE) $(SDC_FILES))
+	$(OPENROAD) flow/4_gpl.tcl > $(FLOW_OUT)/logs/4_gpl.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/4_gpl.log; exit 1)
+	@grep "^Scan stitch\|^Constraints\|^Macros\|^Supplies" $(FLOW_OUT)/logs/4_gpl.log
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_gpl.odb $(call stamps,flow/4_place.tcl $(FLOW_SHARE) $(SDC_FILES))
 	$(OPENROAD) flow/4_place.tcl > $(FLOW_OUT)/logs/4_place.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/4_place.log; exit 1)
 
@@ -67,7 +72,7 @@ $(FLOW_OUT)/7_final.odb: $(FLOW_OUT)/6_route.odb $(call stamps,flow/7_finish.tcl
 # Reports by mode
 # ----------------------------------------------------------------------------
 
-$(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl
+$(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl flow/checks.tcl
 	@rm -f $@
 	@for mode in $(FLOW_MODES); do \
 	    STAGE=$* MODE=$$mode $(OPENROAD) flow/report.tcl > $(FLOW_OUT)/logs/$*_$$mode.log 2>&1 \
@@ -80,14 +85,17 @@ $(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-check_floorplan: $(FLOW_OUT)/4_place.odb
-	ODB=$(FLOW_OUT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# CI stops at global placement, whose database the floorplan check and the
+# early sign-off read
+check_floorplan: $(FLOW_OUT)/4_gpl.odb
+	ODB=$(FLOW_OUT)/4_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn place cts route finish check_floorplan FORCE
+.PHONY: synth floorplan pdn gpl place cts route finish check_floorplan FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 pdn:       $(FLOW_OUT)/3_pdn.odb
+gpl:       $(FLOW_OUT)/4_gpl.odb $(FLOW_OUT)/reports/4_gpl_summary.rpt
 place:     $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/reports/4_place_summary.rpt
 cts:       $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/reports/5_cts_summary.rpt
 route:     $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/reports/6_route_summary.rpt

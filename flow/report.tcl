@@ -9,11 +9,22 @@ set mode  $::env(MODE)
 if {$stage in {5_cts 6_route 7_final}} { set ::clock_tree_built 1 }
 
 load_checkpoint $out_dir/$stage.odb $root/sdc/$mode.sdc
+check_constrained $mode
 
-if {$stage in {6_route 7_final}} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+# Routed databases are timed on extracted parasitics, the final one from its
+# own SPEF read once for each corner
+switch $stage {
+    7_final {
+        read_spef -corner ss $out_dir/7_final.spef
+        read_spef -corner ff $out_dir/7_final.spef
+    }
+    6_route {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
+    default {
+        estimate_parasitics -placement
+    }
 }
 
 set file $out_dir/reports/${stage}_$mode.rpt

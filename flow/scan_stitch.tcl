@@ -116,6 +116,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $port connect $net
 }
 
+# A tie net that keeps driving other inputs may still carry the name of the
+# port it left, which the netlist writer would turn into a second driver of
+# that port
+set renamed 0
+foreach old_net [dict values $tie_nets] {
+    if {[llength [$old_net getBTerms]] || [string first scan_out [$old_net getName]] < 0} continue
+    $old_net rename scan_tie_low_$renamed
+    incr renamed
+}
+
 # Drop tie cells that drove nothing but the scan outputs
 foreach old_net [dict values $tie_nets] {
     if {[llength [$old_net getBTerms]]} continue

@@ -89,11 +89,11 @@ foreach inst $macros {
     # Expected orientation from the name
     set expected ""
     if {[regexp {g_bank\[(\d)\]} $name -> bank]} {
-        set expected [expr {$bank == 0 ? "R0" : "MY"}]
+        set expected [expr {$bank == 0 ? "MY" : "R0"}]
     } elseif {[regexp {g_fifo\[(\d)\]} $name -> index]} {
-        set expected [expr {$index == 0 ? "R0" : "MY"}]
+        set expected [expr {$index == 0 ? "MY" : "R0"}]
     } elseif {[regexp {g_buf\[(\d)\]} $name -> index]} {
-        set expected [expr {$index < 2 ? "MY" : "R0"}]
+        set expected [expr {$index < 2 ? "R0" : "MY"}]
     }
     if {$orient ne $expected} { lappend misplaced "$name ($orient, expected $expected)" }
 }
@@ -208,6 +208,26 @@ foreach bterm [$block getBTerms] {
     if {!$ok} { lappend wrong $name }
 }
 verdict [expr {[llength $wrong] == 0}] "pins on their edges ([llength $wrong] wrong: [lrange $wrong 0 5])"
+
+# Bit order: along every edge a bus rises with its bit index
+set buses {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} continue
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} continue
+    set box [$bpin getBBox]
+    set along [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax] ? [$box yCenter] : [$box xCenter]}]
+    dict lappend buses $bus [list $bit $along]
+}
+set unordered {}
+dict for {bus bits} $buses {
+    set previous -1
+    foreach entry [lsort -integer -index 0 $bits] {
+        if {[lindex $entry 1] <= $previous} { lappend unordered $bus; break }
+        set previous [lindex $entry 1]
+    }
+}
+verdict [expr {[llength $unordered] == 0}] "buses in bit order along their edges ([llength $unordered] not: [lrange $unordered 0 5])"
 
 # ----------------------------------------------------------------------------
 # Routing layers in the flow settings

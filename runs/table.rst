@@ -1,0 +1,22 @@
+.. ============================================================================
+.. table.rst  Runs of the implementation flow
+.. ============================================================================
+
+==============
+Flow runs
+==============
+
+Every run below was made with NUM_MIGRATIONS = 8. Setup slack is at the SS
+corner in the func and mbist modes, and hold slack is at the FF corner, both
+with placement parasitics unless the stage says otherwise. A dash marks a
+figure that the run did not reach. Overflow is the global router's total
+overflow in tracks on M2 to M7. The following table lists the runs.
+
+===  =================================  =============  ==============  ==============  ====  ========  ===  ===========
+Run  Record                             Stage reached  WNS func/mbist  TNS func/mbist  Hold  Overflow  DRC  Area
+                                                       (ps)            (ns)            (ps)  (GRT)          (um2 cells)
+===  =================================  =============  ==============  ==============  ====  ========  ===  ===========
+01   01-scan-enable-stall               global place   --              --              --    --        --   --
+02   02-grid-check-before-legalization  global place   --              --              --    --        --   --
+03   03-unloaded-slice-entries          legal place    +12.7 / +12.7   0 / 0           -0.8  16,382    --   12,723
+===  =================================  =============  ==============  ==============  ====  ========  ===  ===========
