@@ -191,9 +191,11 @@ module lme_slice #(
     end
   end
 
-  // Every enable is built from registers and forced on in reset
+  // Every enable is built from registers and forced on in reset. The collar
+  // select itself stays out of them: mbist timing holds it by case analysis,
+  // and a gate enable held at 1 passes no clock edge in the timer.
   assign lookup_en    = rst | unit_reset | lookup_busy;
-  assign directory_en = rst | unit_reset | lookup_busy | bist_active_q | bist_busy | init_busy | bist_sel;
+  assign directory_en = rst | unit_reset | lookup_busy | bist_active_q | bist_busy | init_busy;
   assign inflight_en  = rst | unit_reset | lookup_busy | ~inflight_empty;
   assign sched_en     = rst | unit_reset | lookup_busy | ~sched_idle | bist_active_q | bist_busy | init_busy;
   assign mbist_en     = rst | unit_reset | bist_active_q | bist_busy | init_busy | bist_start;
