@@ -10,9 +10,9 @@ The plan of the slice was reviewed against the requirements before design
 work started, by working concrete cases through it and recomputing its
 budgets. Each fault was shown with a failing case, and the plan was fixed. A
 second review of the detailed lookup and migration rules found the cases
-R2-1 to R2-6. No target was relaxed. The lme_slice specification carries the
-fixes, and the last column names the bench run, protocol model or flow run that
-covers it.
+R2-1 to R2-6, and the protocol models found MF-1 and MF-2. No target was
+relaxed. The lme_slice specification carries the fixes, and the last column
+names the bench run, protocol model or flow run that covers it.
 
 The faults and their fixes are given in the following table.
 
@@ -113,9 +113,9 @@ The faults and their fixes are given in the following table.
        8.7 um wide, under the default macro halo.
      - medium
      - Cells re-budgeted to about 48,500 at 16 contexts, hold buffers budgeted
-       in the channels, the directory spread over about 215 um with channels
+       in the channels, the directory spread over about 224 um with channels
        of at least 14 um and halos of 2 um or less on the pin sides.
-     - first synthesis cell count, placement run congestion map
+     - synthesis of commit 74a516d, run 04 congestion
    * - DR-10
      - The lookup unit gate at the clock root was enabled from host_req_valid.
        With the 500 ps input budget and the gate 270 to 395 um from the west
@@ -125,7 +125,7 @@ The faults and their fixes are given in the following table.
      - S0 sits outside the unit gate behind its own fine gate at the west
        edge. Unit gates are enabled from registered state. One clock entry at
        the middle of the south edge.
-     - func-mode clock gating checks after clock tree synthesis
+     - run 04 gating checks with ideal clocks
    * - DR-11
      - A host stream with one bank fixed and installs into way 0 used L[0][0]
        at every edge, so a promotion's location update waited for the whole
@@ -180,3 +180,25 @@ The faults and their fixes are given in the following table.
      - When a released entry has waited 16 cycles, host accepts are withheld
        until it has left.
      - test=hold, test=random
+   * - MF-1
+     - A promotion's first far read returned SLVERR, and the aborted context
+       was freed at once. The R beats of its second read then arrived with
+       its ID, which a new promotion could own, and would have been written
+       to the near tier as that promotion's clean data.
+     - high
+     - An aborted promotion sends its parked requests far at the abort, but
+       keeps its ID, line-buffer slots and block until every response owed
+       to it has returned. A beat counts only for a context with that
+       transfer outstanding on that port, and any other beat is dropped and
+       logged.
+     - model/messages.m, test=errors
+   * - MF-2
+     - A host write probed the CAM while its line was in flight, and the
+       block commit took effect at the edge that ended the probe. The write
+       got its near address but kept the probe's in-flight result in S3, set
+       no dirty bit, and was lost when the page was evicted.
+     - high
+     - The in-flight result used in S3 is cleared by any release that matched
+       the request after its probe, and the write sets its own dirty bit from
+       the forwarded entry.
+     - model/pipeline.m, test=hazards

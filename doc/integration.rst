@@ -104,7 +104,7 @@ to 0.
 
 Memory BIST is started and read over AHB-Lite, as the lme_slice interface
 gives in sections 3 and 8. bist_done and bist_fail follow the BIST status and
-can be wired to a chip test controller. A run takes about 2,820 clk cycles.
+can be wired to a chip test controller. A run takes 2,820 clk cycles.
 
 
 6 Power
@@ -114,7 +114,7 @@ VDD and VSS are pins on the M9 mesh, and the chip grid connects to them from
 above. M8 and M9 inside the block carry power only, and signals stay on M1 to
 M7. The macro loads used for the IR analysis are listed in the lme_slice
 specification, section 8.5. The largest load is the 32 mW of the directory
-macros in the west 215 um of the block. The chip feeds over that part should
+macros in the west 224 um of the core. The chip feeds over that part should
 be at least as dense as elsewhere.
 
 The block's static drop of at most 3% per rail is measured with an ideal

@@ -197,14 +197,17 @@ STATUS.idle is 1 when the pipeline, wait buffer, output queues, contexts and
 both AXI ports are idle. After a main reset STATUS reads 0x3 while the init
 sweep runs and 0x1 when it has finished.
 
-ERR_STATUS holds the first AXI error response. Its fields are valid (bit 0),
-the port (bit 1, 0 near and 1 far), the channel (bit 2, 0 read and 1 write) and
-the response code (bits 4:3). ERR_ADDR holds the address of the failing burst.
-A later error is not logged while valid is set, but still has its effect on
-the context (lme_slice specification, section 5.5). Writing 1 to bit 0 clears
-the log and starts the retry of all errored eviction lines. Bits [4:1] and
-ERR_ADDR are meaningful only while valid is set. STATUS[3] is a copy of
-ERR_STATUS.valid.
+ERR_STATUS holds the first AXI error response or bus fault. Its fields are
+valid (bit 0), the port (bit 1, 0 near and 1 far), the channel (bit 2, 0 read
+and 1 write) and the response code (bits 4:3). ERR_ADDR holds the address of
+the failing burst, or 0 for a bus fault. A bus fault is an R or B beat that no
+context has outstanding on that port, or an R beat whose rlast does not match
+its place in the burst, and it is logged with the response code of the beat.
+The events and their fields are given in the lme_slice specification, section
+5.6. A later event is not logged while valid is set, but still has its effect
+on the context. Writing 1 to bit 0 clears the log and starts the retry of all
+errored eviction lines. Bits [4:1] and ERR_ADDR are meaningful only while
+valid is set. STATUS[3] is a copy of ERR_STATUS.valid.
 
 BIST_RESULT bit i is the fail bit of the macro with index i in the memory table
 of the lme_slice specification, section 2.4. BIST_STATUS.done stays set until
@@ -300,6 +303,7 @@ near tier used up                                         a miss chooses the old
 slice field different from SLICE                          response with error and tier 1, no redirect, no directory change
 request to an errored eviction line                       response with error and tier 1, no redirect
 output queue or host_rsp held back                        host_req_ready low until each queue has room for the pipeline plus one
+                                                          (lme_slice specification, section 4.5)
 =======================================================  =================================================================================
 
 5.1 Error responses
@@ -322,8 +326,20 @@ not used by a new context until every transfer of the previous one has
 returned, aborted promotions included. A promotion reads the far port and
 writes the near port, and an eviction reads the near port and writes the far
 port. All bursts are two beats of 32 bytes with INCR and all strobes set, and
-W beats follow the order of their write addresses. rready and bready may be
-held low.
+W beats follow the order of their write addresses. rready on the far port may
+be held low. rready on the near port and bready on both ports are high except
+during main reset, because their slices have one entry and their consumers
+are always ready.
+
+An R or B beat is taken by the context that its ID names only when that
+context has a read or write outstanding on the port. Any other beat, and an R
+beat with rlast on the wrong beat, is taken from the bus and logged as a bus
+fault (section 3.2). A stray beat is dropped, and a misframed burst completes
+by its beat count with its data used. A stray beat that arrives while no
+migration is open and the lookup is idle is dropped without a log entry,
+because the scheduler clock is stopped then. An aborted promotion keeps its ID
+until every response owed to it has returned, so its late beats are not bus
+faults. They are dropped, and an error among them is logged as usual.
 
 The tier controllers must complete a request accepted on near_req or far_req
 before any later AXI request to the same line on the same tier. A read must
@@ -376,4 +392,5 @@ During the run BIST_STATUS reads busy, done is 0 and host_req_ready stays low
 even if CTRL.enable is set. At the end BIST_RESULT, BIST_CYCLES and done are
 valid, bist_done and bist_fail follow them, and the directory has been swept
 to zero. The allocator, contexts, CAM and wait buffer are empty, and the near
-tier is treated as empty. A run takes about 2,820 cycles of clk.
+tier is treated as empty. A run takes 2,820 cycles of clk from the start to
+done, which is the value BIST_CYCLES then reads.

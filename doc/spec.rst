@@ -20,11 +20,12 @@ writes dirty lines back to the far tier when the page is evicted, using two
 AXI4 manager ports.
 
 The block is one flat level in ASAP7, clocked at 800 MHz. It contains 22 SRAM
-macros and about 50,000 cells, with memory BIST on all macros, full scan and
-two levels of clock gating. Its targets are those of the Ludvika-LME block
-implementation specification (Targets), and what is seen at its ports and
-registers is given in the lme_slice interface document. Figures in this
-document are planned values, and measured ones are kept in the run records.
+macros and about 87,000 cells at eight migration contexts, with memory BIST on
+all macros, full scan and two levels of clock gating. Its targets are those of
+the Ludvika-LME block implementation specification (Targets), and what is seen
+at its ports and registers is given in the lme_slice interface document.
+Figures in this document are planned values unless they name the run that
+measured them. The run records are kept in runs/.
 
 1.1 Units
 ---------
@@ -50,15 +51,20 @@ wrappers               lme_clock_gate, lme_sync,           SRAM, clock gate and 
                        lme_reset_sync, lme_sram_*
 =====================  ==================================  ==================================================  ======
 
-The total is about 48,500 cells. The number of contexts is the parameter
-NUM_MIGRATIONS, planned at 16 and allowed from 8 to 24. With about 900 cells
-for each context and its CAM entry, the range moves the total by about 7,000
-cells either way. NUM_MIGRATIONS is set after the first synthesis to the value
-that comes nearest 50,000 cells. The first synthesis exceeded the estimate at
-both ends of the range, and NUM_MIGRATIONS is therefore 8. Derivations in this document
-that name a count are given for 16, the count at which the targets are
-stated, and scale as section 9.3 gives. Hold buffers on the SRAM inputs are added
-after clock tree synthesis and are budgeted separately (section 8.3).
+The planned total is about 48,500 cells. The number of contexts is the
+parameter NUM_MIGRATIONS, allowed from 8 to 24 and set to the value whose cell
+count comes nearest the planned 50,000. The plan allowed about 900 cells for
+each context and its CAM entry. The trial synthesis of commit 01641ab gave
+110,640 cells at 16 contexts and 85,460 at 8, which is about 3,150 cells for
+each context. Every allowed value therefore lies above 50,000, and
+NUM_MIGRATIONS is 8.
+
+Synthesis of commit 74a516d with NUM_MIGRATIONS = 8 gave 87,067 cells and
+10,874 um2 before scan insertion, with 13,208 flops and 300 clock gates.
+Derivations in this document that name a count are given for 16, the count at
+which the targets are stated, and scale as section 9.3 gives. Hold buffers on
+the SRAM inputs are added after clock tree synthesis and are budgeted
+separately (section 8.3).
 
 
 2 Addresses and directory
@@ -98,8 +104,16 @@ Bits         Field           Meaning
 [40:1]       tag             address bits [63:24] of the page
 [104:41]     accessed[63:0]  line has been requested since the page was installed
 [106:105]    age             epoch of the last hit or install
-[127:107]    zero            written as 0
+[113:107]    count           number of accessed bits set, 0 to 64
+[127:114]    zero            written as 0
 ===========  ==============  ====================================================
+
+Only host lookups and the sweep write the tag entry. A hit sets the accessed
+bit of its line, increments count when that bit was clear and sets age to the
+epoch. An install writes valid, the tag, the one accessed bit of the request,
+a count of 1 and the epoch. The sweep writes the whole entry 0. The count is
+kept beside the map, so the promotion trigger in S3 takes one increment
+instead of summing 64 bits.
 
 The location entry has the fields in the following table.
 
@@ -112,8 +126,16 @@ Bits         Field           Meaning
 [96:86]      ptr2            block of slots 8 to 11
 [107:97]     ptr3            block of slots 12 to 15
 [123:108]    dirty[15:0]     near copy of the slot is newer than the far copy
-[127:124]    zero            written as 0
+[124]        nonempty        at least one line of the page is present
+[127:125]    zero            written as 0
 ===========  ==============  ====================================================
+
+A block commit sets the presence bits of its lines, its pointer, its folded
+dirty bits and nonempty. A host write to a present line sets the dirty bit of
+its slot. An install writes the whole entry 0, which is the only way apart
+from the sweep that presence, dirty and nonempty are cleared, so nonempty
+always equals the OR of the presence bits. The victim choice reads nonempty
+instead of the 64 presence bits.
 
 2.3 Slots and tier addresses
 ----------------------------
@@ -212,7 +234,8 @@ into PW, and four older ones are in the SRAM.
 A request whose slice matches and whose tag equals a valid tag in way w hits.
 In S3 the new entries are formed as follows.
 
-* accessed[line] is set and age is set to the current epoch.
+* accessed[line] is set, count is incremented if the bit was clear, and age
+  is set to the current epoch.
 * A write to a present line sets dirty[s] of its slot.
 * The tier is near when presence[line] is set and the line is not in flight,
   and far otherwise.
@@ -224,8 +247,8 @@ when its entry changed, and the location macro likewise.
 --------------------------
 
 A request that misses installs its page in a victim way and is sent to the far
-tier. The installed tag entry holds the tag, valid, accessed set for the line
-and age set to the epoch, and the location entry is zero. The victim is the
+tier. The installed tag entry holds the tag, valid, accessed set for the line,
+a count of 1 and age set to the epoch, and the location entry is zero. The victim is the
 first of the following that exists.
 
 1. An invalid way.
@@ -248,7 +271,8 @@ counter. A victim with present lines opens an eviction context at E3 (section
 A hit opens a promotion context at E3 when all of the following hold, after
 the lookup's own update of the accessed map.
 
-* popcount(accessed) is at least THRESHOLD, and THRESHOLD is not zero.
+* count (popcount(accessed)) is at least THRESHOLD, and THRESHOLD is not
+  zero.
 * presence is zero and no context holds the page.
 * A context is free.
 * The unreserved free blocks number at least ceil(n/4), with
@@ -313,12 +337,15 @@ of the entry it waits behind. Each host request reserves an entry when it is
 accepted, and the reservation is returned when the request leaves S4 without
 parking. A full buffer therefore cannot stop the pipeline.
 
-An entry that has its final redirect and no older entry on the same line
-leaves the buffer, oldest first, into the output queues. It uses a cycle in
-which the pipeline pushes nothing, and only when its queues have room for it
-and for every host operation in the pipeline. A release must not take the
-place that an accepted request will need, because the pipeline cannot stall. When such an entry has waited 16 cycles
-after becoming ready, host accepts are withheld until it has left. A context is
+An entry is ready when it has its final redirect and no older entry on the
+same line. Ready entries leave the buffer into the output queues strictly
+oldest first. The oldest ready entry leaves in a cycle in which the pipeline
+pushes nothing, and only when its tier queue and the response queue have room
+for it, for every host operation in the pipeline and for a request accepted in
+the same cycle. A younger ready entry bound for another queue does not
+overtake it. A release must not take the place that an accepted request will
+need, because the pipeline cannot stall. When the oldest ready entry has
+waited 16 cycles, host accepts are withheld until it has left. A context is
 freed only when no entry names it, to avoid a parked request taking its address
 from a reused context.
 
@@ -339,17 +366,29 @@ dirty bit clear and be lost at the next eviction.
 4.5 Output queues and host_req_ready
 ------------------------------------
 
-The near_req, far_req and host_rsp outputs each have a four-entry FIFO whose
-head drives the port registers. A response is pushed in the cycle in which its
-redirect is pushed. host_req_ready is a register, computed for the next cycle,
-and is asserted only when all of the following hold.
+The near_req, far_req and host_rsp outputs each have a queue of five entries.
+The first is a head register that drives the port, and the other four form a
+ring behind it that never shifts, so the port's ready reaches only load
+enables. A response is pushed in the cycle in which its redirect is pushed.
+host_req_ready is a register, computed for the next cycle, and is asserted
+only when all of the following hold.
 
 * CTRL.enable is set, and neither the init sweep nor a BIST run is active.
 * The next edge is even.
 * A wait-buffer entry can be reserved (parked plus in pipeline below 16).
-* Each output queue has room for the host operations in the pipeline plus one.
+* Each output queue has room for its entries, the host operations in the
+  pipeline, a wait-buffer release in the same cycle and the new request, which
+  must add up to at most five.
 * No anti-starvation rule withholds the slot (sections 3.2 and 4.3).
 * The main domain is out of reset.
+
+The depth of five follows from the phases. Host pushes fall in every other
+cycle, so releases use the cycles between them, which are the cycles that
+decide the next accept. An entry waiting at a port, two host operations in the
+pipeline, a release and the new request add up to five. With four entries
+every release in a busy stream cost an accept slot, and test=workload
+measured a lookup interval of 2.010 cycles before commit 535fcc5 and 2.000
+after it.
 
 
 5 Migrations
@@ -419,19 +458,34 @@ dirty lines have been released, the context waits until the page is not busy,
 returns its ceil(popcount(presence)/4) block pointers to the allocator and is
 freed.
 
-5.5 AXI errors
---------------
+5.5 AXI responses and errors
+----------------------------
 
-An error response (SLVERR or DECERR) is logged in ERR_STATUS and ERR_ADDR
-unless an earlier error is still logged. A read or write error of a promotion
-aborts it. The open block is not committed, and the requests parked on its
-lines go to the far tier at the abort. The context then keeps its number, its
-line-buffer slots and its block until every AXI read and write it issued has
-returned, to avoid late beats or responses reaching a new context with the
-same ID. Responses in this drain are dropped, and an error among them is
-logged like any other. After the drain the block and the unused reservations
-return to the allocator and the context is freed. Blocks committed before the
-error stay with the page.
+An R or B beat counts only for a context that has a transfer of that kind
+outstanding on that port. Its ID must be below NUM_MIGRATIONS, and the context
+it names must have a read (for R) or a write (for B) open on the port.
+Responses of one ID return in issue order and a context issues its lines in
+slot order, so a beat belongs to the lowest slot of the context that is still
+reading, and a write response to the lowest slot still writing. The rlast of
+each counted beat is compared with the beat count of its burst.
+
+A beat that no context counts is a stray. It is taken off the bus and dropped,
+so that it cannot move the slots of another context. A burst with rlast on the
+wrong beat still completes by its beat count, and its data and RRESP are used
+as if it were framed correctly. Both are logged as bus faults (section 5.6).
+While the scheduler clock is stopped (no context open and no operation from
+the lookup) the slices still take a stray beat and drop it, but nothing is
+logged.
+
+An error response (SLVERR or DECERR) of a counted beat is logged in the same
+way. A read or write error of a promotion aborts it. The open block is not
+committed, and the requests parked on its lines go to the far tier at the
+abort. The context then keeps its number, its line-buffer slots and its block
+until every AXI read and write it issued has returned, to avoid late beats or
+responses reaching a new context with the same ID. Responses in this drain are
+dropped, and an error among them is logged like any other. After the drain the
+block and the unused reservations return to the allocator and the context is
+freed. Blocks committed before the error stay with the page.
 
 A write error of an eviction marks the line errored. Requests to the line are
 answered with error, and the context keeps its blocks. When software clears
@@ -439,7 +493,27 @@ ERR_STATUS, the errored lines are tried again with a new near read and far
 write. A read error of an eviction is handled in the same way, because the
 near copy is the only good one.
 
-5.6 Block allocator
+5.6 Error log
+-------------
+
+One event is logged at a time, and only while ERR_STATUS.valid is clear. A
+later event is dropped from the log but still has its effect on the context.
+The fields of each event are given in the following table. A bus fault names
+no burst, so it is logged with address 0 and the response code seen on the bus,
+which can be OKAY.
+
+=============================  ======  =========  =============  ===================================
+Event                          Port    Channel    Response       ERR_ADDR
+=============================  ======  =========  =============  ===================================
+promotion read error           far     0 (read)   RRESP          far line address of the burst
+promotion write error          near    1 (write)  BRESP          near address of the burst
+eviction read error            near    0 (read)   RRESP          near address of the burst
+eviction write error           far     1 (write)  BRESP          far line address of the burst
+stray R beat or wrong rlast    either  0 (read)   RRESP of beat  0
+stray B beat                   either  1 (write)  BRESP of beat  0
+=============================  ======  =========  =============  ===================================
+
+5.7 Block allocator
 -------------------
 
 Freed block pointers are kept in a FIFO in two fakeram_256x64 macros, four
@@ -451,16 +525,19 @@ otherwise. The free count is (2048 - fresh) plus the FIFO count, and a reserve
 counter holds the blocks promised to open promotions. Reset and each BIST run
 set the fresh counter to 0 and empty the FIFO.
 
-5.7 Line buffers
+5.8 Line buffers
 ----------------
 
 The four fakeram7_64x256 buffers are single-ported. Four streams use them
 (near read data in, far read data in, near write data out, far write data
-out), with one access per buffer per cycle granted round-robin. Beat b of slot
-4c+j is word {c, b} of buffer j, and the 64-word buffers have room for 32
-contexts. A stream that loses arbitration holds rready low.
+out), with one access per buffer per cycle. Read data is written ahead of any
+drain and the near port ahead of the far port, so near read data is always
+taken, far read data waits only for a near beat to the same buffer, and the two
+drains share the remaining cycles in turn. Beat b of slot 4c+j is word {c, b}
+of buffer j, and the 64-word buffers have room for 32 contexts. Far read data
+that loses arbitration holds rready low.
 
-5.8 AXI use
+5.9 AXI use
 -----------
 
 The transfers of a context are given in the following table. All bursts are
@@ -475,7 +552,25 @@ eviction    near    read     {near_base, ptr[s/4], s[1:0], 6'b0}       context
 eviction    far     write    {tag, set, SLICE, line, 6'b0}             context
 ==========  ======  =======  ========================================  ==========
 
-Each channel has a two-entry register slice at the port.
+Every channel passes a register slice at the port, with the depths in the
+following table. Valid, data and ready on both sides come from the slice
+registers, and valid and ready at the port are held low during main reset.
+
+=======  ==========  ==========  ===================================================
+Channel  Near port   Far port    Consumer
+=======  ==========  ==========  ===================================================
+AW       2           2           tier
+W        3           3           tier, fed one beat a cycle from the line buffer
+AR       2           2           tier
+B        1           1           scheduler, always ready
+R        1           2           line buffer, always ready on the near port and
+                                 arbitrated on the far port
+=======  ==========  ==========  ===================================================
+
+A slice whose consumer is always ready has one entry. A second entry would
+never load, and synthesis gives such a register group a clock gate with a
+constant enable, which leaves its flops unclocked in the timer (run record
+03).
 
 
 6 Memory BIST
@@ -558,21 +653,45 @@ section 7.
 7.3 Clock gating
 ----------------
 
-Clock gating has two levels. A unit gate for each of lookup, directory,
-in-flight check, scheduler, line buffer, both AXI managers, allocator, BIST
-controller and registers sits near the clock root in the middle of the die.
-Each is enabled from registered state while its unit has work, and is forced
-open by the synchronized reset. The second level is inferred by synthesis on
-register groups with a load enable. The S0 request register sits outside
-the lookup unit gate, behind its own fine gate at the west edge that is enabled
-by the accept. This keeps the unit gate enable off the host input path,
-because the 500 ps outside budget leaves too little time to reach a gate in
-the middle of the die. All gates are ICGx1_ASAP7_75t_R cells with their test
-enable on scan_en.
+Clock gating has two levels. The first is a unit gate for each of the units
+in the following table, placed near the clock root in the middle of the die.
+The scheduler gate also clocks the line buffer, both AXI managers and the
+allocator. Every enable is an OR of registered activity terms of its unit, the
+synchronized main reset and the unit reset that ends a BIST run, so the
+synchronous resets take effect behind the gates.
+
+=================  ==============  ==================================================================
+Unit               Gate            Enabled while
+=================  ==============  ==================================================================
+lookup             u_cg_lookup     an operation is in S0 to S4 or PW, a scheduler operation is
+                                   offered, or the scheduler's 16-cycle wait count runs
+directory          u_cg_directory  the lookup is active, or a BIST run, the sweep or its drain is active
+in-flight check    u_cg_inflight   the lookup is active, or a wait-buffer entry is reserved
+scheduler          u_cg_scheduler  the lookup is active, a context, AXI transfer or line-buffer access
+                                   is open, or a BIST run, the sweep or its drain is active
+BIST controller    u_cg_mbist      a start is pending, or a BIST run, the sweep or its drain is active
+=================  ==============  ==================================================================
+
+The collar select is kept out of every gate enable. The mbist mode holds the
+select at 1 by case analysis, and a gate enable held at 1 by case analysis
+passes no clock edge in the timer, which left 2,292 endpoints behind the
+directory gate unconstrained in the mbist report of run 04. The registered BIST
+activity terms cover every cycle in which the select is high, and one of them
+is held for a cycle after the run so that the group stages see the select fall.
+
+lme_regs runs on the free clock, because its crossing synchronizer must see a
+register request while every unit is idle. The S0 request register and the
+output queues are also on the free clock. The second level of gating is
+inferred by synthesis on register groups with a load enable, on the free clock
+and behind the unit gates alike. The S0 register thus sits behind its own fine
+gate at the west edge, enabled by the accept. This keeps a unit gate enable off
+the host input path, because the 500 ps outside budget leaves too little time
+to reach a gate in the middle of the die. All gates are ICGx1_ASAP7_75t_R cells
+with their test enable on scan_en.
 
 At least 90% of the flops are behind a gate. When the host is quiet and no
-migration runs, only the clock trunk up to the unit gates toggles. The idle
-power target is 15% of the full-load standard-cell power.
+migration runs, only the clock trunk and the fine gates on the free clock
+toggle. The idle power target is 15% of the full-load standard-cell power.
 
 7.4 Modes
 ---------
@@ -595,8 +714,9 @@ shift    1        1          free            the 16 scan chains at 100 MHz, both
 8.1 Outline
 -----------
 
-The outline is a 1.6:1 landscape rectangle, fixed at RTL freeze from a
-starting utilization of 53%. The macro area is given in the following table.
+The outline is a 1.6:1 landscape rectangle, sized from the synthesized cell
+area at a starting utilization of 53%. The macro area is given in the
+following table.
 
 ================  =====  ===============  ===============
 Macro             Count  Size (um)        Area (um2)
@@ -607,12 +727,25 @@ fakeram7_64x256   4      33.25 x 46.80    6,224.40
 total             22                      30,100.56
 ================  =====  ===============  ===============
 
-With the planned 7,500 um2 of standard cells including scan, the core is
-(30,101 + 7,500) / 0.53 = 70,945 um2. At 1.6:1 this gives 336.9 x 210.6 um,
-rounded to a planned core of 337 x 211 um. The outline is recomputed from the
-synthesized area before it is frozen. Macros take 42% of the core. Outside
-them the standard cells sit at about 18% density, which leaves room for the
-SRAM buses and the hold buffers.
+Synthesis of commit 74a516d gives 10,874 um2 of standard cells. Swapping all
+its flops but the four of the reset synchronizers for scan flops (13,204)
+raises this to 11,837 um2. The core is
+therefore (30,101 + 11,837) / 0.53 = 79,127 um2. At 1.6:1 its height is
+sqrt(79,127 / 1.6) = 222.4 um, which is rounded up to 824 rows of 0.27 um. The
+floorplan of commit 74a516d gives the outline in the following table. The
+margins keep the 1.6:1 ratio (1.35 um above and below, 2.16 um each side).
+
+=====  ======================  ==========
+Item   Size (um)               Area (um2)
+=====  ======================  ==========
+core   355.968 x 222.480       79,196
+die    360.288 x 225.180       81,130
+=====  ======================  ==========
+
+Macros take 38% of the core. Outside them the standard cells sit at about 24%
+density, which leaves room for the SRAM buses and the hold buffers. The
+plan's figure of 7,500 um2 of cells, which gave a core of 337 x 211 um, is
+replaced by the synthesized area.
 
 8.2 Regions
 -----------
@@ -621,37 +754,50 @@ The regions follow the data flow from the host pins on the west edge through
 the directory to the migration units in the east, as the following table
 gives.
 
-=============================  ==================================================================
-Region                         Contents
-=============================  ==================================================================
-west, x 0 to 215 um, north     tag array, four back-to-back pairs flush with the north edge
-same span, south               location array, the same pairs under their tag ways, flush with
-                               the south edge
-same span, middle band         lookup pipeline, wait buffer and output queues, host pins on the
-                               west edge
-directory channels             collars, compares and SRAM-input hold buffers
-north-east                     line buffers in two columns facing a central channel, near AXI
-                               register slices, near_req output register
-east edge                      far AXI register slices, far_req output register
-centre-east                    scheduler contexts, CAM, AXI managers
-south-east                     allocator pair, AHB interface, registers, BIST controller
-middle of the die              clock root and unit gates
-=============================  ==================================================================
+===============================  ================================================================
+Region                           Contents
+===============================  ================================================================
+west, core x 0 to 224 um, north  tag array, four facing pairs flush with the north edge
+same span, south                 location array, the same pairs under their tag ways, flush
+                                 with the south edge
+same span, middle band           lookup pipeline, wait buffer and output queues, host pins on
+                                 the west edge
+directory channels               collars, compares, bank multiplexers and SRAM-input hold
+                                 buffers
+north-east                       line buffers in two columns back to back, near AXI register
+                                 slices, near_req output register
+east edge                        far AXI register slices, far_req output register
+centre-east                      scheduler contexts, CAM, AXI managers
+south-east                       allocator pair under the west buffer column, AHB interface,
+                                 registers, BIST controller
+middle of the die                clock root and unit gates
+===============================  ================================================================
 
-Way w of each array is a pair. Bank 0 is placed R0 with its pins to the west,
-and bank 1 is placed MY with its pins to the east. The pair stands back to
-back, and each pin edge faces a channel. The line buffers are placed the same
-way, the west column MY and the east column R0. Halos are 2 um or less on the
-pin sides, and the channel mouths carry soft placement blockages. Macros are
-placed by script from queries on their master and instance names.
+Way w of each array is a pair whose two banks face each other across one pin
+channel. Bank 0 is placed MY with its pins to the east, and bank 1 is placed
+R0 with its pins to the west. Neighbouring ways stand back to back, so no read
+data crosses a macro to reach its bank multiplexer. In run 03 the pairs stood
+back to back with their pins outward, and bank 1 read data crossed its own
+pair on M6. That place and the line buffers, whose pins all faced one channel,
+held 15,040 of the 16,382 tracks of global-route overflow (run record 03).
+With facing banks, run 04 left about 150 tracks of overflow over the
+directory, all around way 2 (run record 04). The allocator pair faces inward in the
+same way. The line buffers stand back to back, the west column R0 facing the
+scheduler and the east column MY facing the far port. Halos are 2 um, and the
+mouths of the directory channels carry soft placement blockages 8 um deep.
+Macros are placed by script from queries on their master and instance names.
 
 8.3 Directory rows and channels
 -------------------------------
 
-A pair is 2 x 16.72 = 33.44 um wide, and four pairs leave five pin channels in
-the 215 um span, three shared by two pin edges and one at each end. The
-channels are (215 - 4 x 33.44) / 5 = 16.25 um wide. The two rows are 84 um
-tall and leave a middle band of 211 - 2 x 84 = 43 um.
+The directory keeps the span of 224.48 um from the west edge of the core
+that run 03 used. Each way holds 2 x 16.72 = 33.44 um of macros and one
+channel, so the channels are 224.48 / 4 - 33.44 = 22.68 um wide. The two rows
+are 84 um tall and leave a middle band of 222.48 - 2 x 84 = 54.5 um, of which
+54.4 um remain once the tag row is aligned to the 0.048 um pin grid. East of
+the directory, 355.968 - 224.48 = 131.49 um hold the two line-buffer columns
+of 33.25 um, which leaves two side channels of (131.49 - 2 x 33.25) / 2 =
+32.49 um.
 
 The minimum channel width of 14 um follows from the cells that sit in a
 shared channel. Two macros bring 2 x 138 inputs and 2 x 128 outputs. Their
@@ -659,12 +805,16 @@ collars and compares take about 90 um2, and the hold buffers on the inputs
 (about 50 ps each at every corner, up to 17,000 cells and 1,300 um2 for the
 block) about 105 um2. At a local density of 25%, which leaves the rows open for
 pin access, these 195 um2 need about 9.3 um of the 84 um column. Two halos of
-2 um bring this to 13.3 um, rounded up to 14 um. The vertical routing runs on
-M5 and M7, which pass over the macros because the macros block only M1 to M4.
+2 um bring this to 13.3 um, rounded up to 14 um. The 22.68 um channels leave
+about 8.7 um beyond this minimum for the bank multiplexer of the way and for
+repair buffers. The vertical routing runs on M5 and M7, which pass over the
+macros because the macros block only M1 to M4.
 
-The line-buffer columns use a central channel of the same width. Each buffer
-has 264 inputs and 256 outputs on its pin edge, and two buffers face the
-channel from each side.
+Each line buffer has 264 inputs and 256 outputs on its pin edge. Each side
+channel takes the pin edges of one column, two buffers from one side. Run 04
+found 1,906 of its 2,069 tracks of overflow at the top of the east column and
+its side channel, where the near AXI pins above the buffers reach their
+registers (run record 04).
 
 8.4 Pins
 --------
@@ -683,16 +833,20 @@ south    clk, rst_n (middle), ahb_*, scan_in, scan_out, scan_en,             126
          test_mode, bist_done, bist_fail
 =======  =================================================================  =====
 
-The north and east edges carry 817 pins each on 337 and 211 um, a pitch of
-0.41 and 0.26 um, which the M5 and M4 pitches of 0.048 um take with room to
-spare. The middle of the south edge lies over the location pair of way 3. The
-clk and rst_n pins enter on M5 there and reach the clock root in the middle
-band over the macro.
+The host and far interfaces take the whole west and east edges. The north
+interfaces keep to the part of the north edge east of the directory, die x
+228.64 to 360.29 um, where the line buffers and AXI managers sit, and the
+south interfaces other than clk and rst_n keep to die x 190.14 um and east.
+The north edge thus carries 817 pins on 131.65 um, a pitch of 0.161 um or
+3.4 tracks of M5, and the east edge 817 pins on 225.18 um, a pitch of 0.276
+um on M4. The middle of the south edge lies over L[3][0]. The clk and rst_n
+pins enter on M5 there and reach the clock root in the middle band over the
+macro.
 
 8.5 Power grid and IR
 ---------------------
 
-The grid has M1 and M2 followpin rails, straps on M5 and M6, and a mesh on M8
+The grid has M1 and M2 followpin rails, straps on M5, M6 and M7, and a mesh on M8
 and M9, which carry only power. The SRAM supply pins are horizontal M4
 stripes, reached by M5 straps over each macro. The block is fed over its VDD
 and VSS pins on M9. Static IR drop is limited to 3% on each rail, which is 21
@@ -710,8 +864,8 @@ fakeram7_64x256   4      2.2         8.8
 total                                43.0
 ================  =====  ==========  ==========
 
-The directory rows carry 32 mW in the west 215 um, the densest load of the
-block. The standard-cell load comes from the activity of the full-load workload
+The directory rows carry 32 mW in the west 224 um of the core, the densest
+load of the block. The standard-cell load comes from the activity of the full-load workload
 run. In normal operation a lookup reads only the eight macros of one bank, so
 the all-active case bounds the drop from above.
 
@@ -781,17 +935,18 @@ specification allows.
 ---------------------
 
 March C- makes 10 operations per address, 2,560 cycles over 256 words. The
-clearing sweep adds 256 cycles and draining the group stages a few more. A run
-from start to done takes about 2,820 cycles, well under the limit of 20,000.
+clearing sweep adds 256 cycles and the drain of the group stages 4 more. A run
+therefore takes 2,820 cycles from the start edge to the done edge, the count
+that BIST_CYCLES reads and that test=mbist measures. The limit is 20,000.
 
 9.5 Scan chains
 ---------------
 
 The flops are stitched by location after global placement into 16 chains of
 ceil(F/16) flops, where F is the flop count. Stitching by count keeps the
-chains within one flop of each other, inside the 5% limit. The plan counts
-about 9,000 flops, which gives chains of about 563 flops and 5.6 us per load
-at 100 MHz. A lockup latch is placed where a chain passes between ahb_hclk and
+chains within one flop of each other, inside the 5% limit. The plan counted
+about 9,000 flops. Run 04 stitched 13,204 scan flops into chains of 825 and 826
+flops, which take 8.3 us per load at 100 MHz. A lockup latch is placed where a chain passes between ahb_hclk and
 clk flops, and no chain ends on the first stage of a synchronizer.
 
 
@@ -844,14 +999,14 @@ specification and a bench case.
 =====  ==================================================================  =======  =============
 Case   Failing sequence                                                     Rule     Bench run
 =====  ==================================================================  =======  =============
-M1     an aborted promotion was freed while a read was outstanding, and     5.5      test=errors
+MF-1   an aborted promotion was freed while a read was outstanding, and     5.5      test=errors
        its late beats reached the next context with that ID
-M2     a write released between its probe and S3 went near with its         4.4      test=hazards
+MF-2   a write released between its probe and S3 went near with its         4.4      test=hazards
        dirty bit clear and was lost at the next eviction
-M3     wait-buffer releases took the queue room kept for the pipeline,      4.3      test=hazards
+MF-3   wait-buffer releases took the queue room kept for the pipeline,      4.3      test=hazards
        and a queue overflowed (found by analysis, the model's wait
        buffer is too small to reach it)
-M4     an eviction read error had no specified outcome                      5.5      test=errors
+MF-4   an eviction read error had no specified outcome                      5.5      test=errors
 =====  ==================================================================  =======  =============
 
 Both models leave out resets, BIST, the init sweep, AHB and the registers,
@@ -882,5 +1037,6 @@ test=errors        AXI read and write errors on both ports, error log
 test=mbist         BIST run, refused starts, traffic after BIST
 test=resets        each reset alone in mid-traffic, access right after each reset
 test=regs          register map
+test=victims       victim order, hot-set cut at 16 lines, threshold 0
 test=random        random mix with random back-pressure
 =================  ==========================================================================
