@@ -32,6 +32,11 @@ package lme_ref;
   } request_t;
 
   typedef struct packed {
+    logic [15:0] tag;
+    logic [63:0] addr;
+  } order_t;
+
+  typedef struct packed {
     logic        write;
     logic [2:0]  size;
     logic [11:0] addr;
@@ -104,6 +109,14 @@ package lme_ref;
 
   // far write-backs, by host line
   logic [63:0] far_writes [$];
+
+  // far reads, by line
+  bit          far_read_lines [logic [57:0]];
+
+  // acceptance and near redirect order while order_logging is set
+  bit          order_logging;
+  order_t      accept_log [$];
+  order_t      near_log   [$];
 
   // first error response sent since the log was cleared
   bit          log_valid;
@@ -210,6 +223,8 @@ package lme_ref;
       r.token = r.previous;
     end
     outstanding[tag] = r;
+    if (order_logging)
+      accept_log.push_back({tag, addr});
     accepted++;
     last_progress = cycle;
   endfunction
@@ -294,6 +309,8 @@ package lme_ref;
     r.redirect_seen = 1'b1;
     r.redirect_port = port[0];
     redirects_port[port]++;
+    if (order_logging && port == NEAR)
+      near_log.push_back({tag, r.addr});
     if (r.write) begin
       memory_write(port, addr, r.token);
     end else begin
@@ -378,6 +395,7 @@ package lme_ref;
       rerr_at[p] = '0;
     end
     measure_latency = 1'b0;
+    order_logging = 1'b0;
     ahb_sent = 0;
     ahb_completed = 0;
     version_count = 0;

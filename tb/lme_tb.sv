@@ -940,11 +940,137 @@ module lme_tb;
     wait_idle(10000);
     expect_near_reads(7, 48, 0, 4, "page promoted behind a full far queue");
 
+    // age order of the wait buffer
+    release_order_round(0, 3, 8, 11);
+    release_order_round(1, 0, 5, 9);
+    release_order_round(2, 6, 12, 14);
+    release_order_round(3, 2, 9, 13);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 30;
+    end
+
     reg_read(REG_CNT_PARKED, parked);
     if (parked == 0)
       fail("no request was parked");
     expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
     expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ release order
+  function automatic int pending_on(logic [63:0] page_addr);
+    int n;
+    n = 0;
+    foreach (outstanding[t]) begin
+      if (outstanding[t].addr[63:12] == page_addr[63:12])
+        n++;
+    end
+    return n;
+  endfunction
+
+  task automatic wait_released(input logic [63:0] page_addr, input string what);
+    longint start;
+    start = cycle;
+    while (pending_on(page_addr) > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: request to %h still parked after 2000 cycles", what, page_addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_latency(input int cycles);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = cycles;
+      latency_max[p] = cycles;
+    end
+  endtask
+
+  // Requests parked on one promotion block and released by its commit leave in age order.
+  // Two short promotions hold entries first and second in the middle of the batch, and the
+  // entries they free are taken again before the commit, so ages and entry numbers differ.
+  task automatic release_order_round(input int round, input int first, input int second, input int entries);
+    logic [63:0] page_long, page_short, page_later;
+    int          lines_long;
+    order_t      expected [$];
+    order_t      seen [$];
+    bit          mismatch;
+
+    page_long = addr_of(70 + 3 * round, 301 + 3 * round, 0);
+    page_short = addr_of(71 + 3 * round, 302 + 3 * round, 0);
+    page_later = addr_of(72 + 3 * round, 303 + 3 * round, 0);
+
+    // three promotions with different far read latencies
+    wait_idle(5000);
+    set_latency(600);
+    send_page(70 + 3 * round, 301 + 3 * round, 0, 4, 1'b0);
+    while (reads_open.sum() < 4)
+      @(posedge clk);
+    set_latency(100);
+    send_page(71 + 3 * round, 302 + 3 * round, 0, 4, 1'b0);
+    while (reads_open.sum() < 8)
+      @(posedge clk);
+    set_latency(250);
+    send_page(72 + 3 * round, 303 + 3 * round, 0, 4, 1'b0);
+    while (reads_open.sum() < 12)
+      @(posedge clk);
+    set_latency(60);
+    drain(200);
+    clocks(8);
+
+    // one batch of parked requests, entries 0 to entries - 1
+    order_logging = 1'b1;
+    accept_log.delete();
+    near_log.delete();
+    lines_long = 0;
+    for (int e = 0; e < entries; e++) begin
+      if (e == first) begin
+        send(page_short + 64'(64 * (e % 4)), 1'b0);
+      end else if (e == second) begin
+        send(page_later + 64'(64 * (e % 4)), 1'b1);
+      end else begin
+        send(page_long + 64'(64 * (lines_long % 4)), lines_long % 3 == 1);
+        lines_long++;
+      end
+    end
+
+    // the freed entries are taken again by younger requests on other lines than the youngest
+    while (host_queue.size() > 0 || host_req_valid)
+      @(posedge clk);
+    wait_released(page_short, "short promotion");
+    if (pending_on(page_long) != lines_long)
+      fail($sformatf("release order round %0d: the long promotion committed before the short one", round));
+    send(page_long + 64'(64 * (lines_long % 4)), 1'b0);
+    while (host_queue.size() > 0 || host_req_valid)
+      @(posedge clk);
+    wait_released(page_later, "later promotion");
+    if (pending_on(page_long) != lines_long + 1)
+      fail($sformatf("release order round %0d: the long promotion committed before the later one", round));
+    send(page_long + 64'(64 * ((lines_long + 1) % 4)), 1'b1);
+    wait_idle(5000);
+    order_logging = 1'b0;
+
+    foreach (accept_log[i]) begin
+      if (accept_log[i].addr[63:12] == page_long[63:12])
+        expected.push_back(accept_log[i]);
+    end
+    foreach (near_log[i]) begin
+      if (near_log[i].addr[63:12] == page_long[63:12])
+        seen.push_back(near_log[i]);
+    end
+    mismatch = seen.size() != expected.size();
+    foreach (expected[i]) begin
+      if (i < seen.size() && seen[i] != expected[i])
+        mismatch = 1'b1;
+    end
+    if (mismatch) begin
+      fail($sformatf("release order round %0d: %0d requests released by one commit left out of age order",
+                     round, expected.size()));
+      foreach (expected[i])
+        $display("  accepted %h %h, near %h %h", expected[i].tag, expected[i].addr,
+                 i < seen.size() ? seen[i].tag : 16'hxxxx, i < seen.size() ? seen[i].addr : 64'hx);
+    end
   endtask
 
   // ------------------------------------------------------------ evict
@@ -1569,6 +1695,48 @@ module lme_tb;
     send(addr_of(0, 11, 3), 1'b0);
     drain(2000);
     expect_reg(REG_CNT_LOOKUPS, 32'd25, "CNT_LOOKUPS with requests to another slice");
+
+    // counters past bit 13, with 8,200 one-line promotions
+    promotion_count_run(8200);
+  endtask
+
+  // Threshold 1 promotes a page at its first hit. Each page is installed and hit once in
+  // one of 64 sets, so installs evict promoted pages and the near tier never fills.
+  task automatic promotion_count_run(input int target);
+    logic [31:0] promotions_before;
+    longint      moved_before;
+    int          page;
+
+    cycle_limit = cycle + 200000;
+    reg_write(REG_THRESHOLD, 32'd1);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 2;
+      latency_max[p] = 4;
+    end
+    reg_read(REG_CNT_PROMOTE, promotions_before);
+    moved_before = lines_moved;
+    far_read_lines.delete();
+
+    // Install and hit pairs are offered at about the rate that eight contexts take,
+    // because every install also opens an eviction.
+    page = 0;
+    offer_pct = 25;
+    while (far_read_lines.size() < target) begin
+      for (int i = 0; i < 256; i++) begin
+        send(addr_of(1000 + page / 64, 12 + page % 64, page % 64), 1'b0);
+        send(addr_of(1000 + page / 64, 12 + page % 64, page % 64), 1'b0);
+        page++;
+      end
+      drain(20000);
+    end
+    offer_pct = 100;
+    wait_idle(20000);
+
+    if (lines_moved - moved_before != longint'(far_read_lines.size()))
+      fail($sformatf("%0d lines moved by %0d one-line promotions", lines_moved - moved_before, far_read_lines.size()));
+    expect_reg(REG_CNT_PROMOTE, promotions_before + 32'(far_read_lines.size()), "CNT_PROMOTIONS after one-line promotions");
+    expect_count(REG_CNT_MOVED, lines_moved, "CNT_LINES_MOVED after one-line promotions");
+    expect_count(REG_CNT_LOOKUPS, accepted, "CNT_LOOKUPS after one-line promotions");
   endtask
 
   // ------------------------------------------------------------ victims
@@ -1616,6 +1784,28 @@ module lme_tb;
       send(addr_of(1, 51, sparse[i]), 1'b1);
     expect_far_reads(1, 51, 10, 2, "lines outside a sparse hot set");
     wait_idle(5000);
+
+    // 17 accessed lines with the 16th at line 16 + j, so the cut falls inside lines 16 to 23
+    reg_write(REG_THRESHOLD, 32'd17);
+    for (int j = 1; j < 8; j++) begin
+      for (int l = 0; l < 16; l++) begin
+        if (l != j)
+          send(addr_of(3, 55 + j, l), l % 3 == 0);
+      end
+      send(addr_of(3, 55 + j, 16 + j), 1'b1);
+      send(addr_of(3, 55 + j, 40), 1'b0);
+    end
+    wait_idle(5000);
+    for (int j = 1; j < 8; j++) begin
+      expect_near_reads(3, 55 + j, 0, j, "hot set cut in the third byte");
+      expect_near_reads(3, 55 + j, j + 1, 15 - j, "hot set cut in the third byte");
+      expect_near_reads(3, 55 + j, 16 + j, 1, "16th accessed line");
+      expect_far_reads(3, 55 + j, 40, 1, "17th accessed line");
+      expect_far_reads(3, 55 + j, j, 1, "line never accessed before the promotion");
+      if (j > 1)
+        expect_far_reads(3, 55 + j, 17, 1, "line 17 never accessed before the promotion");
+    end
+    expect_count(REG_CNT_PROMOTE, 10, "promotions after the cut tests");
 
     // a way without present lines goes before an older way with them
     reg_write(REG_THRESHOLD, 32'd4);

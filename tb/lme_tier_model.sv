@@ -210,6 +210,8 @@ module lme_tier_model #(
         end
         reads.push_back(entry);
         reads_open[arid]++;
+        if (PORT == FAR)
+          far_read_lines[key(araddr)] = 1'b1;
       end
       arready <= ready_draw(axi_ready_pct[PORT]);
 
