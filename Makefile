@@ -46,5 +46,11 @@ ci: mutants bist-fault gpl check_floorplan early
 signoff: finish
 	$(SIGNOFF)
 
+handoff: finish
+	for view in physical ss ff; do \
+	    VIEW=$$view $(OPENROAD) flow/8_handoff.tcl > $(FLOW_OUT)/logs/8_handoff_$$view.log 2>&1 \
+	        || { tail -20 $(FLOW_OUT)/logs/8_handoff_$$view.log; exit 1; }; \
+	done
+
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -19,4 +19,5 @@ Run  Record                             Stage reached  WNS func/mbist  TNS func/
 01   01-scan-enable-stall               global place   --              --              --    --        --   --
 02   02-grid-check-before-legalization  global place   --              --              --    --        --   --
 03   03-unloaded-slice-entries          legal place    +12.7 / +12.7   0 / 0           -0.8  16,382    --   12,723
+04   04-facing-banks                    legal place    +19.2 / --      0 / --          +5.1  2,069     --   12,570
 ===  =================================  =============  ==============  ==============  ====  ========  ===  ===========

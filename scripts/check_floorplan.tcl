@@ -132,6 +132,8 @@ verdict [expr {$narrowest >= 14.0}] [format "pin channels at least 14 um (narrow
 # macro's outline or its 2 um halo
 set overlaps 0
 set far_rows 0
+set rows_in_keepout 0
+set legalized [expr {![string match *4_gpl* [file tail $odb]]}]
 foreach inst $macros {
     set box [$inst getBBox]
     set halo 2000
@@ -152,6 +154,17 @@ foreach inst $macros {
         }
     }
     if {$nearest != 1e12 && $nearest > $halo + 54} { incr far_rows }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > $keep_x0 && [$row_box xMin] < $keep_x1 &&
+            [$row_box yMax] > $keep_y0 && [$row_box yMin] < $keep_y1} {
+            incr rows_in_keepout
+        }
+    }
+
+    # Global placement leaves cells off their rows, so only a legalized
+    # database is held to the keep-out cell by cell
+    if {!$legalized} continue
     foreach cell [$block getInsts] {
         if {[[$cell getMaster] isBlock]} continue
         set cell_box [$cell getBBox]
@@ -161,7 +174,12 @@ foreach inst $macros {
         }
     }
 }
-verdict [expr {$overlaps == 0}] "no cell inside a macro keep-out ($overlaps found)"
+verdict [expr {$rows_in_keepout == 0}] "no row inside a macro keep-out ($rows_in_keepout found)"
+if {$legalized} {
+    verdict [expr {$overlaps == 0}] "no cell inside a macro keep-out ($overlaps found)"
+} else {
+    puts "NOTE  cells against keep-outs not judged before legal placement ([file tail $odb])"
+}
 verdict [expr {$far_rows == 0}] "rows within 2 um of every pin edge ($far_rows macros further)"
 
 # ----------------------------------------------------------------------------
