@@ -24,9 +24,9 @@ from the flow's own reports (`build/flow/reports/`), not yet from sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | placed setup WNS +19.2 ps func, hold +5.1 ps at FF (ideal clocks) | flow run 05 (4_place), commit e0ffbb7 |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: setup WNS +16.2 ps func, +16.5 ps mbist, +4,341 ps shift; hold +4.6, +4.6, +7.8 ps at FF; after the first clock tree -443 ps (open) | flow run 05 (4_place, commit 74a516d); CTS record in runs/ |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
-| Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions | signoff --early on 4_gpl.odb, commit e0ffbb7 |
+| Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, commit e0ffbb7 |
 | Lookup interval | at most 2 cycles | 2.000 | bench test=workload, commit 74a516d |
 | Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 | bench test=workload, commit 74a516d |
 | Lookup latency | at most 6 cycles | 4 | bench test=latency, commit 74a516d |
@@ -34,11 +34,11 @@ from the flow's own reports (`build/flow/reports/`), not yet from sign-off.
 | SLVT share | at most 32% of cells | 10.1% | scripts/check_slvt.py on synthesis of 02:25 |
 | Flops behind clock gates | at least 90% | 96.9% | scripts/check_gating.py on synthesis of 02:25 |
 | Idle power | at most 15% of full-load cell power | 12.7% (no parasitics, no clock tree: optimistic) | scripts/check_idle_power.py on synthesis of 02:11 |
-| Scan | 16 chains within 5% | 16 chains of 825 to 826 flops, 3 lockup latches | flow run 05 (4_gpl) |
+| Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 3 lockup latches; shift simulation not yet run on the stitched netlist | flow run 05 (4_gpl) |
 | Static IR drop | at most 3% per rail | not measured | open |
-| Outline | 1.6:1 at 53% starting utilization | 360.3 x 225.2 um die | flow run 05 (2_floorplan) |
-| Coverage | 90% lines and branches | 98.5% lines, 98.3% branches | signoff --only coverage, commit 9082181 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commit 9082181 |
+| Outline | 1.6:1 at 53% starting utilization | die 360.3 x 225.2 um, core 356.0 x 222.5 um, 53.6% after global placement | flow run 05 (2_floorplan, check_floorplan) |
+| Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, commit 5e845bc |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff --only mutants, commit 5e845bc |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
