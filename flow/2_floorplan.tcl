@@ -190,12 +190,16 @@ for {set way 0} {$way < 4} {incr way} {
 # buffer pins between two channels instead of one.
 set buffer_width   33.250
 set buffer_height  46.800
+
+# A strip of 60 rows above the buffers holds the near-side port registers and
+# port buffers under their pins. It is wider than 14 um, so its rows get taps.
+set port_strip     16.200
 set east_width     [expr {$core_right - $directory_end}]
 set side_channel   [expr {($east_width - 2 * $buffer_width) / 2}]
 set buffer_left    [expr {$directory_end + $side_channel}]
 for {set index 0} {$index < 4} {incr index} {
     set inst [dict get $line_buffers $index]
-    set y [expr {floor(($core_top - (1 + $index % 2) * $buffer_height) / $pin_grid) * $pin_grid}]
+    set y [expr {floor(($core_top - $port_strip - (1 + $index % 2) * $buffer_height) / $pin_grid) * $pin_grid}]
     if {$index < 2} {
         place_macro -macro_name [$inst getName] -location [list $buffer_left $y] -orientation R0
     } else {

@@ -9,8 +9,9 @@ Flow runs
 Every run below was made with NUM_MIGRATIONS = 8. Setup slack is at the SS
 corner in the func and mbist modes, and hold slack is at the FF corner, both
 with placement parasitics unless the stage says otherwise. A dash marks a
-figure that the run did not reach. Overflow is the global router's total
-overflow in tracks on M2 to M7. The following table lists the runs.
+figure that the run did not reach, and "flow" marks a figure under the flow
+constraints, which time every mode at once. Overflow is the global router's
+total overflow in tracks on M2 to M7. The following table lists the runs.
 
 ===  =================================  =============  ==============  ==============  ====  ========  ===  ===========
 Run  Record                             Stage reached  WNS func/mbist  TNS func/mbist  Hold  Overflow  DRC  Area
@@ -20,4 +21,5 @@ Run  Record                             Stage reached  WNS func/mbist  TNS func/
 02   02-grid-check-before-legalization  global place   --              --              --    --        --   --
 03   03-unloaded-slice-entries          legal place    +12.7 / +12.7   0 / 0           -0.8  16,382    --   12,723
 04   04-facing-banks                    legal place    +19.2 / --      0 / --          +5.1  2,069     --   12,570
+05   05-clock-tree-latency              clock tree     -443 (flow)     -249 (flow)     -204  2,699     --   --
 ===  =================================  =============  ==============  ==============  ====  ========  ===  ===========

@@ -145,4 +145,10 @@ if {$sdc_mode eq "flow"} {
     set test_pins [get_ports {scan_en test_mode rst_n}]
     set_multicycle_path 8 -setup -from $test_pins
     set_multicycle_path 7 -hold  -from $test_pins
+
+    # Into the ahb_hclk domain the crossing bound of one clk period would
+    # win over the multicycle, with the latency at the port's reference pin
+    # counted in its input delay (-643 ps at an ICG's SE after the tree).
+    # Bound these paths by the shift period instead.
+    set_max_delay 10000 -from $test_pins -to [get_clocks ahb_hclk]
 }
