@@ -783,7 +783,10 @@ held 15,040 of the 16,382 tracks of global-route overflow (run record 03).
 With facing banks, run 04 left about 150 tracks of overflow over the
 directory, all around way 2 (run record 04). The allocator pair faces inward in the
 same way. The line buffers stand back to back, the west column R0 facing the
-scheduler and the east column MY facing the far port. Halos are 2 um, and the
+scheduler and the east column MY facing the far port. They stand 16.2 um
+below the north edge, so that the near-port registers and port buffers sit in
+a strip of 60 rows under their pins (run 04 had placed the port buffers on the
+buffers, which are flush with that edge in the plan). Halos are 2 um, and the
 mouths of the directory channels carry soft placement blockages 8 um deep.
 Macros are placed by script from queries on their master and instance names.
 

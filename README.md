@@ -51,12 +51,18 @@ Closed: the specification, interface, design review and integration notes
 (`doc/`), two Murphi models of the protocol (`make model`), the full RTL at
 size, the self-checking bench with its reference model (twelve runs), the BIST
 fault-detection test, constraints for func, mbist and shift, and the flow
-through legal placement with timing met at SS.
+through legal placement with timing met at SS in every mode.
 
-Open: clock tree, routing, GDS and the full sign-off run in every mode
-(`make signoff`); static IR drop; gate-level simulation on the final netlist;
-the scan shift simulation on the stitched netlist; idle power with parasitics
-and the clock tree. Every open sign-off item stands in `signoff/pending`.
+Open: the clock tree, routing, GDS and the full sign-off run in every mode
+(`make signoff`). The first tree (run record 05) missed setup by 443 ps: most
+flops sit behind a unit gate and an inferred gate, about 850 ps from the root,
+while the unit gates' own clock pins stay near the root, so paths into their
+enables lose about 670 ps. The unit-gate enables need short register paths and
+the gates need to move toward their flops before the tree can close. Also open:
+static IR drop, gate-level simulation on the final netlist, the scan shift
+simulation on the stitched netlist, idle power with parasitics and the clock
+tree, and the hand-off views (`make handoff`, written but not yet run). Every
+open sign-off item stands in `signoff/pending`.
 
 ## Building and testing
 
