@@ -24,7 +24,7 @@ from the flow's own reports (`build/flow/reports/`), not yet from sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: setup WNS +16.2 ps func, +16.5 ps mbist, +4,341 ps shift; hold +4.6, +4.6, +7.8 ps at FF; after the first clock tree -443 ps (open) | flow run 05 (4_place, commit 74a516d); CTS record in runs/ |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: setup WNS +16.2 ps func, +16.5 ps mbist, +4,341 ps shift; hold +4.6, +4.6, +7.8 ps at FF; after the first clock tree -443 ps (open) | placement of commit 74a516d, the start of run record 05 (mode reports of flow/report.tcl) |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, commit e0ffbb7 |
 | Lookup interval | at most 2 cycles | 2.000 | bench test=workload, commit 74a516d |
