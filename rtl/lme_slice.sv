@@ -191,14 +191,20 @@ module lme_slice #(
     end
   end
 
-  // Every enable is built from registers and forced on in reset. The collar
-  // select itself stays out of them: mbist timing holds it by case analysis,
-  // and a gate enable held at 1 passes no clock edge in the timer.
-  assign lookup_en    = rst | unit_reset | lookup_busy;
-  assign directory_en = rst | unit_reset | lookup_busy | bist_active_q | bist_busy | init_busy;
-  assign inflight_en  = rst | unit_reset | lookup_busy | ~inflight_empty;
-  assign sched_en     = rst | unit_reset | lookup_busy | ~sched_idle | bist_active_q | bist_busy | init_busy;
-  assign mbist_en     = rst | unit_reset | bist_active_q | bist_busy | init_busy | bist_start;
+  // The enables reach the gates near the clock root from registers alone,
+  // because the gates' clock pins arrive about 600 ps ahead of the flops that
+  // launch their enables. Reset and the unit reset after BIST come in through
+  // bist_active_q, which reset sets and the following sweep holds, so every
+  // gate opens from the second reset cycle. The unit reset pulse always
+  // follows a sweep cycle, which sets bist_active_q on the same edge. The
+  // collar select itself stays
+  // out of them: mbist timing holds it by case analysis, and a gate enable
+  // held at 1 passes no clock edge in the timer.
+  assign lookup_en    = bist_active_q | lookup_busy;
+  assign directory_en = bist_active_q | lookup_busy | bist_busy | init_busy;
+  assign inflight_en  = bist_active_q | lookup_busy | ~inflight_empty;
+  assign sched_en     = bist_active_q | lookup_busy | ~sched_idle | bist_busy | init_busy;
+  assign mbist_en     = bist_active_q | bist_busy | init_busy | bist_start;
 
   lme_clock_gate u_cg_lookup (
     .clk     (clk),
