@@ -851,9 +851,24 @@ macro.
 
 The grid has M1 and M2 followpin rails, straps on M5, M6 and M7, and a mesh on M8
 and M9, which carry only power. The SRAM supply pins are horizontal M4
-stripes, reached by M5 straps over each macro. The block is fed over its VDD
-and VSS pins on M9. Static IR drop is limited to 3% on each rail, which is 21
-mV at the 0.7 V typical supply.
+stripes, reached by M5 straps over each macro. Static IR drop is limited to
+3% on each rail, which is 21 mV at the 0.7 V typical supply.
+
+The analysis does not feed the grid over all its M9 straps, which would stand
+for an ideal supply above the block and show almost no drop. The expander die
+is taken as flip-chip, with the power bumps of each rail on a 100 um square
+pitch and the two rails offset by half a pitch, and each bump lands on the M9
+strap of its rail nearest the bump centre. The grid is fed at three points on
+that strap, 6 um apart along it, under the 16 um bump pad. The feed points are
+given in the following table.
+
+====  ============================  ==============================
+Rail  Bump centres (x, y in um)     Feed points on M9 (x in um)
+====  ============================  ==============================
+VDD   x 30, 130, 230, 330; y 40,    x 28.96, 136.96, 223.36, 331.36
+      140
+VSS   x 80, 180, 280; y 90, 190     x 90.56, 176.96, 284.96
+====  ============================  ==============================
 
 The macro loads for the analysis are given in the following table, with all
 macros taken as active. These powers are estimates.
