@@ -43,8 +43,17 @@ ci: mutants bist-fault gpl check_floorplan early
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The project's own checks run on the final netlist and database even when
+# the sign-off command fails, so that every miss of the run is known
+FINAL_CHECKS := CHECK_NETLIST=$(FLOW_OUT)/7_final.v XPROP_NETLIST=$(FLOW_OUT)/7_final.v \
+                SCAN_DB=$(FLOW_OUT)/7_final.odb LAYOUT_DB=$(FLOW_OUT)/7_final.odb \
+                POWER_NETLIST=$(FLOW_OUT)/7_final.v POWER_SPEF=$(FLOW_OUT)/7_final.spef
+
 signoff: finish
-	$(SIGNOFF)
+	status=0; \
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/lme_slice || status=1; \
+	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 handoff: finish
 	for view in physical ss ff; do \

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 
 # The SRAM clock pins leave the tree builder, which would give them a macro
 # tree of their own that arrives well ahead of the flops beside them. Each
-# is hung on the register tree at the buffer nearest its clock pin instead.
+# gets a buffer of its own, driven from the node of its gated tree that
+# brings it nearest the flops' latency.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -25,46 +26,102 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-foreach {name net} $sram_clocks {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] macro_x macro_y
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
 
-    # Buffers that the tree put below the SRAM's own net, so that its clock
-    # gate still applies
-    set leaves {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        set drives_flops 0
-        foreach iterm [$current getITerms] {
-            set load [$iterm getInst]
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-            if {[string match clkbuf* [$load getName]]} {
-                lappend queue [[$load findITerm Y] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$load getMaster] getName]]} {
-                set drives_flops 1
-            }
-        }
-        if {$drives_flops} { lappend leaves $current }
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
     }
-
-    set best $net
-    set best_distance 1e18
-    foreach leaf $leaves {
-        foreach iterm [$leaf getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
-            lassign [[$iterm getInst] getLocation] x y
-            set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-            if {$distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-    }
-    [$inst findITerm clk] connect $best
+    return ""
 }
 
+proc pin_latency {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+# Nets of the tree below a gated clock, through buffers only, so that the
+# SRAM stays behind its own clock gate. Dummy loads of the tree builder
+# drive nothing.
+proc tree_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        lappend nets $current
+        foreach iterm [$current getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            if {![string match BUF* [[$load getMaster] getName]]} continue
+            set output [[$load findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend queue $output }
+        }
+    }
+    return $nets
+}
+
+# Median latency of the flops on clk
+set flop_latencies {}
+foreach pin [all_registers -edge_triggered -clock clk -clock_pins] {
+    lappend flop_latencies [get_property $pin arrival_max_rise]
+}
+set flop_latencies [lsort -real $flop_latencies]
+set median_latency [lindex $flop_latencies [expr {[llength $flop_latencies] / 2}]]
+
+# The SRAMs arrive 30 ps ahead of the median, because their read paths are
+# the longer side. A wire from a tree node to the SRAM is taken at 0.35 ps
+# a micron once repair_clock_nets has buffered it, and the SRAM's own
+# buffer at 30 ps.
+set sram_target [expr {$median_latency - 30.0}]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach {name net} $sram_clocks {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+    set best ""
+    set best_error 1e18
+    foreach node [tree_nets $net] {
+        set driver [net_driver $node]
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set estimate [expr {[pin_latency $driver] + 30.0 + 0.35 * $distance}]
+        set error [expr {abs($estimate - $sram_target)}]
+        if {$error < $best_error} {
+            set best $node
+            set best_error $error
+            set best_estimate $estimate
+        }
+    }
+
+    # The buffer sits just off the macro's pin edge and is legalized with
+    # the rest after repair
+    set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+    set buffer_net [odb::dbNet_create $block sram_clk_$index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_pin connect $buffer_net
+    set inst_box [$inst getBBox]
+    if {$pin_x - [$inst_box xMin] < [$inst_box xMax] - $pin_x} {
+        set buffer_x [expr {[$inst_box xMin] - [ord::microns_to_dbu 2.0]}]
+    } else {
+        set buffer_x [expr {[$inst_box xMax] + [ord::microns_to_dbu 0.5]}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock %-50s from %-28s estimate %.0f ps, target %.0f ps" $name [$best getName] $best_estimate $sram_target]
+    incr index
+}
+
+# The connections above changed nets that already had estimates
+estimate_parasitics -placement
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -81,7 +138,13 @@ read_constraints $root/sdc/flow.sdc
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# Hold repair may use the RVT delay cells, which the blanket ban on xp sizes
+# keeps out elsewhere. With BUFx2 alone, 9,407 buffers left the scan hops
+# between the in-flight unit's late branch and its neighbours 188 ps short.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

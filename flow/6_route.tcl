@@ -12,10 +12,17 @@ load_checkpoint $out_dir/5_cts.odb $root/sdc/flow.sdc
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# The placed overflow sat one or two tracks over on M2, M4 and M6 in the band
+# that carries the lookup's traffic east to the in-flight unit, with no layer
+# above 36% used, so the layers above M2 keep a smaller reserve
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.15
+
 # Timing-aware routing estimates every net again at each rip-up pass, which
-# took over 25 minutes at placement, so the timing is repaired before this
-global_route -critical_nets_percentage 0 -verbose \
+# took over 25 minutes at placement, so the timing is repaired before this.
+# A remaining overflow is reported and left to the detailed router.
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 30 -verbose \
     -congestion_report_file $out_dir/reports/6_route_congestion.rpt
 
 # No timing repair at this point: after a badly missed clock the
@@ -37,6 +44,7 @@ foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
 }
 filler_placement $fill_cells
 global_connect
+save_checkpoint 6_grt
 
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
     -output_drc $out_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
