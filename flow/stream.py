@@ -4,9 +4,9 @@
 
 import pya
 
-tech = pya.Technology()
-tech.load(globals()["tech"])
-options = tech.load_layout_options
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split(",")
 options.lefdef_config.macro_resolution_mode = 1
 

@@ -16,6 +16,10 @@ CHAINS = 16
 BALANCE = 5.0
 PATTERN = 256
 
+# Repair buffers on a long hop between two chain stages, so that a chain that
+# ends far from its port still traces
+MAX_BUFFERS = 32
+
 path = netlist.netlist_path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/4_place.odb", NAME)
 try:
     design = netlist.Netlist(path)
@@ -35,7 +39,7 @@ def next_stage(net, chain):
     """Scan input, lockup latch or scan output that a chain net reaches."""
     found = []
     frontier = [(net, 0)]
-    for _ in range(4):
+    for _ in range(MAX_BUFFERS + 1):
         following = []
         for current, inversions in frontier:
             if current == design.net(f"scan_out[{chain}]"):
