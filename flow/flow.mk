@@ -60,7 +60,11 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(call stamps,flow/5_cts.tcl $(FL
 	$(OPENROAD) flow/5_cts.tcl > $(FLOW_OUT)/logs/5_cts.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/5_cts.log; exit 1)
 
-$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb $(call stamps,flow/6_route.tcl $(FLOW_SHARE))
+$(FLOW_OUT)/5_hold.odb: $(FLOW_OUT)/5_cts.odb $(call stamps,flow/5_hold.tcl $(FLOW_SHARE) $(SDC_FILES))
+	$(OPENROAD) flow/5_hold.tcl > $(FLOW_OUT)/logs/5_hold.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/5_hold.log; exit 1)
+
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_hold.odb $(call stamps,flow/6_route.tcl $(FLOW_SHARE))
 	$(OPENROAD) flow/6_route.tcl > $(FLOW_OUT)/logs/6_route.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/6_route.log; exit 1)
 
@@ -90,7 +94,7 @@ $(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl flow/checks
 check_floorplan: $(FLOW_OUT)/4_gpl.odb
 	ODB=$(FLOW_OUT)/4_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn gpl place cts route finish check_floorplan FORCE
+.PHONY: synth floorplan pdn gpl place cts hold route finish check_floorplan FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -98,5 +102,6 @@ pdn:       $(FLOW_OUT)/3_pdn.odb
 gpl:       $(FLOW_OUT)/4_gpl.odb $(FLOW_OUT)/reports/4_gpl_summary.rpt
 place:     $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/reports/4_place_summary.rpt
 cts:       $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/reports/5_cts_summary.rpt
+hold:      $(FLOW_OUT)/5_hold.odb $(FLOW_OUT)/reports/5_hold_summary.rpt
 route:     $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/reports/6_route_summary.rpt
 finish:    $(FLOW_OUT)/7_final.odb $(FLOW_OUT)/reports/7_final_summary.rpt

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(STAGE)
 set mode  $::env(MODE)
-if {$stage in {5_cts 6_route 7_final}} { set ::clock_tree_built 1 }
+if {$stage in {5_cts 5_hold 6_route 7_final}} { set ::clock_tree_built 1 }
 
 load_checkpoint $out_dir/$stage.odb $root/sdc/$mode.sdc
 check_constrained $mode
