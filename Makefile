@@ -9,7 +9,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all bench mutants early bist-fault ci signoff handoff clean
+.PHONY: all bench mutants early bist-fault bad-inputs ci signoff handoff clean
 
 all: place
 
@@ -26,6 +26,11 @@ mutants:
 bist-fault:
 	bash tests/bist_fault/run.sh
 
+# The project's checks on faulty copies of the synthesized netlist, the RTL
+# and the placed database, each of which must fail
+bad-inputs: $(FLOW_OUT)/4_gpl.odb
+	bash tests/checks/run.sh
+
 # ----------------------------------------------------------------------------
 # Layout checks on the placed database
 # ----------------------------------------------------------------------------
@@ -37,7 +42,7 @@ early: $(FLOW_OUT)/4_gpl.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: mutants bist-fault gpl check_floorplan early
+ci: mutants bist-fault gpl check_floorplan early bad-inputs
 
 # ----------------------------------------------------------------------------
 # Sign-off

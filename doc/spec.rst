@@ -656,9 +656,11 @@ section 7.
 Clock gating has two levels. The first is a unit gate for each of the units
 in the following table, placed near the clock root in the middle of the die.
 The scheduler gate also clocks the line buffer, both AXI managers and the
-allocator. Every enable is an OR of registered activity terms of its unit, the
-synchronized main reset and the unit reset that ends a BIST run, so the
-synchronous resets take effect behind the gates.
+allocator. Every enable is an OR of registered activity terms of its unit and
+bist_active_q. That register is set by the synchronized main reset and held
+through the sweep after reset or BIST, which every unit reset falls inside, so
+the synchronous resets take effect behind the gates while no enable depends on
+the reset tree itself.
 
 =================  ==============  ==================================================================
 Unit               Gate            Enabled while
@@ -707,6 +709,24 @@ mbist    0        0          1 (BIST)        the March C- and sweep paths at 800
 shift    1        1          free            the 16 scan chains at 100 MHz, both clocks
 =======  =======  =========  ==============  ==============================================
 
+7.5 Clock trees
+---------------
+
+The tree of clk is built by the tree builder from the root at the middle of
+the south edge, with the unit gates as its first branch points. The SRAM clock
+pins are taken out of the tree builder, which would put them on a macro tree
+of their own that arrives well ahead of the flops. Each SRAM instead gets a
+buffer of its own at its pin edge, fed from the node of its gated tree whose
+latency, with 0.35 ps a micron of wire, comes nearest 30 ps ahead of the median
+flop. The read path is the longer side of the SRAMs, so they are clocked early
+rather than late.
+
+ahb_hclk is asynchronous to clk in the functional modes, but in the shift mode
+both come from one tester source. Its own tree is only a few buffers deep
+(175 ps at SS against a median of 757 ps on clk), so a chain of BUFx12 at its
+root brings the fabric flops to about 40 ps behind the median of clk. The
+ahb_* budgets count from the tree's mean arrival, so the functional modes do
+not see the chain.
 
 8 Floorplan
 ===========
@@ -727,13 +747,13 @@ fakeram7_64x256   4      33.25 x 46.80    6,224.40
 total             22                      30,100.56
 ================  =====  ===============  ===============
 
-Synthesis of commit 74a516d gives 10,874 um2 of standard cells. Swapping all
-its flops but the four of the reset synchronizers for scan flops (13,204)
-raises this to 11,837 um2. The core is
-therefore (30,101 + 11,837) / 0.53 = 79,127 um2. At 1.6:1 its height is
-sqrt(79,127 / 1.6) = 222.4 um, which is rounded up to 824 rows of 0.27 um. The
-floorplan of commit 74a516d gives the outline in the following table. The
-margins keep the 1.6:1 ratio (1.35 um above and below, 2.16 um each side).
+The outline was fixed at RTL freeze, at commit ed78b81, whose synthesis gives
+10,883 um2 of standard cells. Swapping all its flops but the four of the reset
+synchronizers for scan flops (13,204) raises this to 11,846 um2. The core is
+therefore (30,101 + 11,846) / 0.53 = 79,144 um2. At 1.6:1 its height is
+sqrt(79,144 / 1.6) = 222.4 um, which is rounded up to 824 rows of 0.27 um. The
+floorplan gives the outline in the following table. The margins keep the
+1.6:1 ratio (1.35 um above and below, 2.16 um each side).
 
 =====  ======================  ==========
 Item   Size (um)               Area (um2)

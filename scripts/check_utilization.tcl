@@ -4,6 +4,8 @@
 
 set name    utilization
 set start   53.0
+set ceiling 65.0
+set aspect  1.6
 set odb     [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/4_place.odb"}]
 
 if {![file readable $odb] || [catch {read_db $odb} message]} {
@@ -54,7 +56,15 @@ puts [format "read %s: core %.2f x %.2f um = %.1f um2" $odb \
 puts [format "counted %d standard cells %.1f um2, taps %.1f um2, %d macros %.1f um2" \
     $cells $cell_area $tap_area $macros $macro_area]
 puts "not counted: $skipped fill and decap cells"
-puts "report only until the outline is frozen, against the starting figure"
 
+# The frozen outline was sized at the starting figure, and cells only join
+# after that, so a lower figure means a core drawn too large. The ceiling is
+# the density that the placement band of the floorplan check allows.
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-puts [format "CHECK %s PASS %.1f%% %.0f%%" $name $utilization $start]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+puts [format "core aspect %.3f:1 (%.1f:1 within 1%%), utilization %.1f%% (%.0f to %.0f%%)" \
+    $ratio $aspect $utilization $start $ceiling]
+
+set passed [expr {$utilization >= $start && $utilization <= $ceiling && abs($ratio / $aspect - 1.0) <= 0.01}]
+puts [format "CHECK %s %s %.1f%% %.0f%%" $name [expr {$passed ? "PASS" : "FAIL"}] $utilization $start]
+exit [expr {$passed ? 0 : 1}]

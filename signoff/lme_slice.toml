@@ -37,6 +37,20 @@ model = ["tb/models/fakeram_256x64.sv"]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# ---------------------------------------------------------------- scan
+# The RTL declares the scan ports with scan_out tied low, and the flow
+# stitches the chains after placement
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the 16 chains are stitched by location after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to another"
+
 # ---------------------------------------------------------------- power
 # Feed points under the chip's power bumps, three on the M9 strap nearest
 # each bump (100 um pitch per rail, rails offset by half a pitch)
