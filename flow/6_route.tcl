@@ -15,14 +15,27 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The placed overflow sat one or two tracks over on M2, M4 and M6 in the band
 # that carries the lookup's traffic east to the in-flight unit, with no layer
-# above 36% used, so the layers above M2 keep a smaller reserve
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-M7 0.15
+# above 36% used. A reserve of 0.25 on M2 and 0.15 above left 234 tracks of
+# overflow after ten passes, and 0.10 on every layer 65, at most one track
+# in any cell, so every layer keeps the smaller reserve.
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# The tree builder gives its nets double spacing. With 3,100 clock nets the
+# global router spent 30 rip-up passes, then took the rule off one net and
+# began again, twice in 85 minutes, so the rule is taken off before.
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr clock_nets
+    }
+}
+puts "Clock nets without the spacing rule: $clock_nets"
 
 # Timing-aware routing estimates every net again at each rip-up pass, which
 # took over 25 minutes at placement, so the timing is repaired before this.
 # A remaining overflow is reported and left to the detailed router.
-global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 30 -verbose \
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose \
     -congestion_report_file $out_dir/reports/6_route_congestion.rpt
 
 # No timing repair at this point: after a badly missed clock the
