@@ -64,7 +64,11 @@ $(FLOW_OUT)/5_hold.odb: $(FLOW_OUT)/5_cts.odb $(call stamps,flow/5_hold.tcl $(FL
 	$(OPENROAD) flow/5_hold.tcl > $(FLOW_OUT)/logs/5_hold.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/5_hold.log; exit 1)
 
-$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_hold.odb $(call stamps,flow/6_route.tcl $(FLOW_SHARE))
+$(FLOW_OUT)/6_grt.odb: $(FLOW_OUT)/5_hold.odb $(call stamps,flow/6_grt.tcl $(FLOW_SHARE))
+	$(OPENROAD) flow/6_grt.tcl > $(FLOW_OUT)/logs/6_grt.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/6_grt.log; exit 1)
+
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_grt.odb $(call stamps,flow/6_route.tcl $(FLOW_SHARE))
 	$(OPENROAD) flow/6_route.tcl > $(FLOW_OUT)/logs/6_route.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/6_route.log; exit 1)
 
@@ -94,7 +98,7 @@ $(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl flow/checks
 check_floorplan: $(FLOW_OUT)/4_gpl.odb
 	ODB=$(FLOW_OUT)/4_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn gpl place cts hold route finish check_floorplan FORCE
+.PHONY: synth floorplan pdn gpl place cts hold grt route finish check_floorplan FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -103,5 +107,6 @@ gpl:       $(FLOW_OUT)/4_gpl.odb $(FLOW_OUT)/reports/4_gpl_summary.rpt
 place:     $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/reports/4_place_summary.rpt
 cts:       $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/reports/5_cts_summary.rpt
 hold:      $(FLOW_OUT)/5_hold.odb $(FLOW_OUT)/reports/5_hold_summary.rpt
+grt:       $(FLOW_OUT)/6_grt.odb
 route:     $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/reports/6_route_summary.rpt
 finish:    $(FLOW_OUT)/7_final.odb $(FLOW_OUT)/reports/7_final_summary.rpt
