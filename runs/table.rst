@@ -23,4 +23,5 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 04   04-facing-banks                      legal place    +19.2 / --      0 / --          +5.1  2,069     --   12,570
 05   05-clock-tree-latency                clock tree     -443 (flow)     -249 (flow)     -204  2,699     --   --
 06   06-register-enables-and-sram-clocks  clock tree     -51.1 / -51.1   -0.33 / -0.33   -153  739       --   14,245
+07   07-first-full-pass                   global route   -76.9 / -76.9   -2.30 / -2.30   +8.8  65        --   14,474
 ===  ===================================  =============  ==============  ==============  ====  ========  ===  ===========

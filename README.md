@@ -9,60 +9,74 @@ two AXI4 manager ports. Four 64x256 line buffers and a free-block FIFO in two
 on every macro input, full scan and two levels of clock gating. Configuration
 and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
 
-![Placed lme_slice: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_place.png)
+![lme_slice after the clock trees and hold repair: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_tree.png)
 
-The picture is the placed database of the run given in the table below
-(die 360 x 225 um). The design is **not signed off**: it has been carried
-through placement with timing met, and the clock tree, routing and the full
-sign-off run are the open work listed below.
+The picture is the database of run 07 after its hold stage (die 360 x 225 um),
+the last one written before detailed routing.
+
+**The design is not signed off.** Run 07 has taken the frozen RTL through
+scan, both clock trees, hold repair and global routing. Its detailed route,
+final views and the whole sign-off run are the open work, and setup misses by
+76.9 ps at SS after the tree.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Bench figures come from
-`signoff run signoff/lme_slice.toml --only lock,design,bench`; layout figures
-from the flow's own reports (`build/flow/reports/`), not yet from sign-off.
+Each figure names the run that gave it. Run 07 is the first full pass of the
+flow, from synthesis of the frozen RTL to GDS (record `runs/07-first-full-pass.rst`).
+Bench figures come from `signoff run signoff/lme_slice.toml --only
+lock,design,bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: setup WNS +16.2 ps func, +16.5 ps mbist, +4,341 ps shift; hold +4.6, +4.6, +7.8 ps at FF; after the first clock tree -443 ps (open) | placement of commit 74a516d, the start of run record 05 (mode reports of flow/report.tcl) |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | after the tree and hold stage, placement parasitics: setup WNS -76.9 ps, TNS -2.30 ns in func and mbist, +4,040 ps in shift (open) | run 07, hold stage (flow/report.tcl for each mode) |
+| Hold | at SS and FF | +10.9 ps func, +10.9 ps mbist, +8.8 ps shift at FF | run 07, hold stage |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
-| Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, commit e0ffbb7 |
-| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, commit 74a516d |
-| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 | bench test=workload, commit 74a516d |
-| Lookup latency | at most 6 cycles | 4 | bench test=latency, commit 74a516d |
-| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles, 22 result bits over AHB | bench test=mbist, commit 74a516d |
-| SLVT share | at most 32% of cells | 10.1% | scripts/check_slvt.py on synthesis of 02:25 |
-| Flops behind clock gates | at least 90% | 96.9% | scripts/check_gating.py on synthesis of 02:25 |
-| Idle power | at most 15% of full-load cell power | 12.7% (no parasitics, no clock tree: optimistic) | scripts/check_idle_power.py on synthesis of 02:11 |
-| Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 3 lockup latches; shift simulation not yet run on the stitched netlist | flow run 05 (4_gpl) |
+| Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb of the freeze commit |
+| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
+| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
+| Lookup latency | at most 6 cycles | 4 | bench test=latency, `make ci` run on commit 5c362c7 (frozen RTL) |
+| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles, 22 result bits over AHB | bench test=mbist, `make ci` run on commit 5c362c7 (frozen RTL) |
+| SLVT share | at most 32% of cells | 9.8% after synthesis, 3.5% after the hold stage | scripts/check_slvt.py on run 07 (1_synth.v, 5_hold.odb) |
+| Flops behind clock gates | at least 90% | 95.0% | scripts/check_gating.py on run 07 (1_synth.v, 5_hold.odb) |
+| Idle power | at most 15% of full-load cell power | 12.7% (no parasitics, no clock tree: optimistic) | scripts/check_idle_power.py on an earlier synthesis |
+| Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 4 lockup latches, shift simulation passes on every chain | scripts/check_scan.py on run 07 (4_place.odb) |
 | Static IR drop | at most 3% per rail | not measured | open |
-| Outline | 1.6:1 at 53% starting utilization | die 360.3 x 225.2 um, core 356.0 x 222.5 um, 53.6% after global placement | flow run 05 (2_floorplan, check_floorplan) |
-| Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, commit 5e845bc |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff --only mutants, commit 5e845bc |
+| Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% after the hold stage | run 07 (scripts/check_utilization.tcl on 5_hold.odb) |
+| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route running | run 07 (6_grt) |
+| Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30 (90%), 16 of 20 (80%); the seven survivors still need better tests | signoff --only mutants, `make ci` run on commit 5c362c7 (frozen RTL) |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
-and 85,460 at 8 (first synthesis), and 87,067 cells (10,874 um2) at 8 for
-commit 74a516d. Each context costs about 3,150 cells against the plan's 900.
+and 85,460 at 8 (first synthesis), and 87,181 cells (10,883 um2) at 8 for the
+frozen RTL. Each context costs about 3,150 cells against the plan's 900.
+
+## RTL freeze
+
+The RTL is frozen at commit ed78b81 (the last change to `rtl/`). Its synthesis
+gives 10,883 um2 of standard cells, 11,846 um2 once the flops are swapped for
+scan flops, and with the 30,101 um2 of macros at a starting utilization of 53%
+and a 1.6:1 shape the outline is a core of 355.968 x 222.480 um (824 rows) in
+a die of 360.288 x 225.180 um (specification, section 8.1). Every RTL change
+from here on needs a reason from a report, a review or a failing test, and
+coverage runs in CI.
 
 ## Closed and open
 
 Closed: the specification, interface, design review and integration notes
 (`doc/`), two Murphi models of the protocol (`make model`), the full RTL at
-size, the self-checking bench with its reference model (twelve runs), the BIST
-fault-detection test, constraints for func, mbist and shift, and the flow
-through legal placement with timing met at SS in every mode.
+size, the self-checking bench with its reference model, the BIST
+fault-detection test, constraints for func, mbist and shift, and the flow from
+synthesis through GDS with scan, clock trees, hold repair and routing.
 
-Open: the clock tree, routing, GDS and the full sign-off run in every mode
-(`make signoff`). The first tree (run record 05) missed setup by 443 ps: most
-flops sit behind a unit gate and an inferred gate, about 850 ps from the root,
-while the unit gates' own clock pins stay near the root, so paths into their
-enables lose about 670 ps. The unit-gate enables need short register paths and
-the gates need to move toward their flops before the tree can close. Also open:
-static IR drop, gate-level simulation on the final netlist, the scan shift
-simulation on the stitched netlist, idle power with parasitics and the clock
-tree, and the hand-off views (`make handoff`, written but not yet run). Every
-open sign-off item stands in `signoff/pending`.
+Open: detailed routing, the final database, netlist, SPEF and GDS, the whole
+sign-off run in every mode (`make signoff`), static IR drop, gate-level
+simulation and the project's checks on the final netlist, the hand-off views
+(`make handoff`), and the setup misses after the tree. These are the far AXI
+read data entering port_r_data through three delay cells that hold repair
+placed for the FF corner, the enables of the scheduler's fine gates, and the
+32-bit event counters of the register file (run record 07). Every open sign-off item stands with its figure in
+`signoff/pending`.
 
 ## Building and testing
 
@@ -74,12 +88,14 @@ installs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage under `signoff`, the BIST fault test, the flow through global placement with its checks, the floorplan check and `signoff --early` |
-| `make bench` | the twelve bench runs under `signoff` |
+| `make ci` | the test command: bench, mutants and coverage under `signoff`, the BIST fault test, the flow through global placement with its checks, the floorplan check, `signoff --early`, and the project's checks on faulty inputs |
+| `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
-| `make finish` | on to clock tree, routing, final database, netlist, SPEF and GDS |
-| `make signoff` | the whole flow and `signoff run signoff/lme_slice.toml` |
+| `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
+| `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views |
 | `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization) |
+| `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
+| `make handoff` | the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS) in `build/handoff/` |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` is where every result goes; it may be a link to a larger disk.
