@@ -67,7 +67,7 @@
       "+test=evict",
       "+test=hold",
       "+test=errors",
-      "+test=mbist",
+      "+test=mbist +fault_macro=8 +fault_word=255 +fault_bit=77",
       "+test=resets",
       "+test=regs",
       "+test=victims",

@@ -69,6 +69,14 @@ package lme_ref;
   int          inject_berr   [2];
   logic [63:0] rerr_at       [2];
   bit          rerr_first    [2];
+  bit          resp_hold     [2];
+  int          resp_release  [2];
+  logic [4:0]  release_id    [2];
+  logic [1:0]  bresp_plan    [2][$];
+  int          stray_r       [2];
+  int          stray_b       [2];
+  logic [4:0]  stray_id      [2];
+  logic [1:0]  stray_resp    [2];
   bit          measure_latency;
 
   // ------------------------------------------------------------ queues
@@ -393,6 +401,14 @@ package lme_ref;
       inject_berr[p] = 0;
       rerr_first[p] = 1'b0;
       rerr_at[p] = '0;
+      resp_hold[p] = 1'b0;
+      resp_release[p] = 0;
+      release_id[p] = '0;
+      bresp_plan[p].delete();
+      stray_r[p] = 0;
+      stray_b[p] = 0;
+      stray_id[p] = '0;
+      stray_resp[p] = '0;
     end
     measure_latency = 1'b0;
     order_logging = 1'b0;

@@ -1329,13 +1329,186 @@ module lme_tb;
       clear_log("far read error on the first beat");
     end
     rerr_first[FAR] = 1'b0;
+
+    slot_write_errors();
+    bus_faults();
+  endtask
+
+  // ------------------------------------------------------------ write errors by slot
+  task automatic release_writes(input int context_number, input int count);
+    release_id[NEAR] = 5'(context_number);
+    resp_release[NEAR] = count;
+    while (resp_release[NEAR] > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic open_held_promotion(input int context_number, input int page, input string what);
+    longint start;
+    send_page(page, 240 + page % 64, 0, 4, 1'b0);
+    drain(2000);
+    start = cycle;
+    while (u_near.held_responses(5'(context_number)) < 4) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: no four near writes with ID %0d", what, context_number));
+        return;
+      end
+    end
+  endtask
+
+  // Near write responses are held, so each slot's error can be the first after a clear, with
+  // or without another response of its context in the next cycle. Contexts below the one
+  // under test stay busy with promotions whose responses are held to the end.
+  task automatic slot_write_errors();
+    string what;
+
+    set_latency(10);
+    resp_hold[NEAR] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      what = $sformatf("write errors of context %0d", k);
+
+      // slots 0 and 2 with a response right behind
+      bresp_plan[NEAR] = '{2'd2, 2'd3, 2'd2, 2'd3};
+      open_held_promotion(k, 3 * k, what);
+      release_writes(k, 2);
+      check_log({what, ", slot 0"});
+      clear_log(what);
+      release_writes(k, 2);
+      check_log({what, ", slot 2"});
+      clear_log(what);
+
+      // slots 0 and 3 alone, slot 1 with a response right behind
+      bresp_plan[NEAR] = '{2'd2, 2'd2, 2'd3, 2'd2};
+      open_held_promotion(k, 3 * k + 1, what);
+      release_writes(k, 1);
+      check_log({what, ", slot 0 alone"});
+      clear_log(what);
+      release_writes(k, 2);
+      check_log({what, ", slot 1"});
+      clear_log(what);
+      release_writes(k, 1);
+      check_log({what, ", slot 3 alone"});
+      clear_log(what);
+
+      // keeps context k busy for the next round
+      open_held_promotion(k, 3 * k + 2, what);
+    end
+    resp_hold[NEAR] = 1'b0;
+    wait_idle(10000);
+    for (int k = 0; k < 8; k++)
+      expect_near_reads(3 * k + 2, 240 + 3 * k + 2, 0, 4, "promotion committed after its responses were held");
+  endtask
+
+  // ------------------------------------------------------------ bus faults
+  task automatic send_strays(input int port, input int bursts, input int beats,
+                             input logic [4:0] id, input logic [1:0] resp);
+    longint start;
+    stray_id[port] = id;
+    stray_resp[port] = resp;
+    stray_r[port] = bursts;
+    stray_b[port] = beats;
+    start = cycle;
+    while (stray_r[port] > 0 || stray_b[port] > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s port took no stray beat in 2000 cycles", port == NEAR ? "near" : "far"));
+        stray_r[port] = 0;
+        stray_b[port] = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_fault(input int port, input bit channel, input logic [1:0] resp, input string what);
+    logic [31:0] status;
+    int          tries;
+    tries = 0;
+    forever begin
+      reg_read(REG_ERR_STATUS, status);
+      if (status[0] || tries > 20)
+        break;
+      tries++;
+      clocks(20);
+    end
+    if (status != {27'd0, resp, channel, port[0], 1'b1})
+      fail($sformatf("%s: ERR_STATUS %h, expected %h", what, status, {27'd0, resp, channel, port[0], 1'b1}));
+    expect_reg(REG_ERR_ADDR_LO, 32'd0, what);
+    expect_reg(REG_ERR_ADDR_HI, 32'd0, what);
+    reg_write(REG_ERR_STATUS, 32'd1);
+    expect_reg(REG_ERR_STATUS, 32'd0, {what, ", cleared"});
+  endtask
+
+  task automatic bus_faults();
+    logic [31:0] status;
+    bit          logged [2];
+
+    // with the scheduler clock stopped, strays are taken and not logged
+    set_latency(20);
+    wait_idle(5000);
+    expect_reg(REG_ERR_STATUS, 32'd0, "log before strays at idle");
+    for (int p = 0; p < 2; p++) begin
+      send_strays(p, 2, 2, 5'(3 + p), 2'd2);
+      send_strays(p, 1, 1, 5'd17, 2'd3);
+    end
+    clocks(40);
+    expect_reg(REG_ERR_STATUS, 32'd0, "strays while idle");
+    expect_reg(REG_STATUS, 32'd1, "STATUS after strays while idle");
+
+    // a slow promotion in context 0 keeps the clock running
+    set_latency(3000);
+    send_page(40, 270, 0, 4, 1'b0);
+    drain(2000);
+    while (reads_open[0] < 4)
+      @(posedge clk);
+    send_strays(FAR, 0, 1, 5'd0, 2'd0);
+    expect_fault(FAR, 1'b1, 2'd0, "stray B on the far port");
+    send_strays(NEAR, 1, 0, 5'd0, 2'd3);
+    expect_fault(NEAR, 1'b0, 2'd3, "stray R on the near port");
+    send_strays(NEAR, 0, 1, 5'd0, 2'd2);
+    expect_fault(NEAR, 1'b1, 2'd2, "stray B on the near port");
+    send_strays(FAR, 1, 0, 5'd9, 2'd0);
+    expect_fault(FAR, 1'b0, 2'd0, "stray R with an ID above the contexts");
+
+    // Strays on both ports in every cycle, each log clear at another clk phase of the
+    // fabric clock. The far fault waits one cycle behind the near one and must still reach
+    // the log at some phase.
+    logged = '{1'b0, 1'b0};
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge ahb_hclk);
+      clocks(phase);
+      stray_id = '{5'd0, 5'd11};
+      stray_resp = '{2'd0, 2'd0};
+      stray_b = '{1000, 1000};
+      repeat (3) @(posedge ahb_hclk);
+      reg_write(REG_ERR_STATUS, 32'd1);
+      reg_read(REG_ERR_STATUS, status);
+      stray_b = '{0, 0};
+      if (status[4:2] != 3'b001 || !status[0])
+        fail($sformatf("ERR_STATUS %h with stray B beats on both ports", status));
+      logged[status[1]] = 1'b1;
+      clocks(10);
+    end
+    if (!logged[NEAR] || !logged[FAR])
+      fail($sformatf("strays on both ports logged the near port %b and the far port %b", logged[NEAR], logged[FAR]));
+    reg_write(REG_ERR_STATUS, 32'd1);
+    expect_reg(REG_ERR_STATUS, 32'd0, "log cleared after the strays");
+    set_latency(20);
+    wait_idle(5000);
+    expect_near_reads(40, 270, 0, 4, "promotion open during the strays");
   endtask
 
   // ------------------------------------------------------------ mbist
   task automatic test_mbist();
     logic [31:0] data, bist_cycles;
+    logic [31:0] result;
     longint      start_cycle, measured;
     bit          busy_seen;
+    int          faulty_macro;
+
+    // a macro model given +fault_macro reads one bit stuck at 0
+    result = 32'd0;
+    if ($value$plusargs("fault_macro=%d", faulty_macro))
+      result[faulty_macro] = 1'b1;
 
     cycle_limit = 40000;
     configure(3'd0, 64'h0000_0000_0400_0000, 4);
@@ -1389,10 +1562,10 @@ module lme_tb;
     measured = cycle - start_cycle;
     if (!busy_seen)
       fail("BIST_STATUS.busy never seen during the run");
-    expect_reg(REG_BIST_STATUS, 32'd1, "BIST status after a clean run");
-    expect_reg(REG_BIST_RESULT, 32'd0, "BIST result of fault-free macros");
-    if (!bist_done || bist_fail)
-      fail($sformatf("bist_done=%b bist_fail=%b after a clean run", bist_done, bist_fail));
+    expect_reg(REG_BIST_STATUS, {30'd0, result != 0, 1'b1}, "BIST status after the run");
+    expect_reg(REG_BIST_RESULT, result, "BIST result");
+    if (!bist_done || bist_fail != (result != 0))
+      fail($sformatf("bist_done=%b bist_fail=%b after a run with result %h", bist_done, bist_fail, result));
     reg_read(REG_BIST_CYCLES, bist_cycles);
     $display("FIGURE mbist_cycles %0d", bist_cycles);
     if (bist_cycles == 0 || bist_cycles > 19999 || bist_cycles > measured + 50)

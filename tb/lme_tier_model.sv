@@ -78,8 +78,10 @@ module lme_tier_model #(
   pending_t     read_burst;
   bit           read_active;
   bit           read_beat;
+  bit           read_stray;
   pending_t     write_response;
   bit           response_active;
+  bit           response_stray;
 
   // previous sample of every handshake, for the stability rules
   logic         req_valid_q, req_ready_q, req_write_q;
@@ -95,7 +97,9 @@ module lme_tier_model #(
   initial begin
     name = PORT == NEAR ? "near" : "far";
     read_active = 1'b0;
+    read_stray = 1'b0;
     response_active = 1'b0;
+    response_stray = 1'b0;
     second_beat = 1'b0;
     running_q = 1'b0;
   end
@@ -136,6 +140,14 @@ module lme_tier_model #(
     return -1;
   endfunction
 
+  function automatic int oldest_of(ref pending_t list [$], input logic [4:0] id);
+    foreach (list[i]) begin
+      if (list[i].id == id)
+        return i;
+    end
+    return -1;
+  endfunction
+
   // ------------------------------------------------------------ model
   always @(posedge clk) begin
     int          index;
@@ -163,7 +175,9 @@ module lme_tier_model #(
       write_bursts.delete();
       second_beat = 1'b0;
       read_active = 1'b0;
+      read_stray = 1'b0;
       response_active = 1'b0;
+      response_stray = 1'b0;
       running_q <= 1'b0;
     end else begin
       running_q <= 1'b1;
@@ -217,7 +231,12 @@ module lme_tier_model #(
 
       // read data, one burst at a time
       if (read_active && rvalid && rready) begin
-        if (read_beat) begin
+        if (read_beat && read_stray) begin
+          read_active = 1'b0;
+          read_stray = 1'b0;
+          if (stray_r[PORT] > 0)
+            stray_r[PORT]--;
+        end else if (read_beat) begin
           read_active = 1'b0;
           reads_open[read_burst.id]--;
           if (read_burst.resp == 2'd0)
@@ -236,6 +255,17 @@ module lme_tier_model #(
           read_active = 1'b1;
           read_beat = 1'b0;
         end
+      end
+
+      // stray bursts, for IDs with no read open
+      if (!read_active && stray_r[PORT] > 0) begin
+        read_burst.id = stray_id[PORT];
+        read_burst.addr = '0;
+        read_burst.token = token_of('0, 32'd0);
+        read_burst.resp = stray_resp[PORT];
+        read_active = 1'b1;
+        read_stray = 1'b1;
+        read_beat = 1'b0;
       end
       rvalid <= read_active;
       rid <= read_burst.id;
@@ -291,9 +321,13 @@ module lme_tier_model #(
         entry.token = first;
         entry.due = cycle + longint'(delay());
         entry.resp = 2'd0;
-        if (inject_berr[PORT] > 0) begin
+        if (bresp_plan[PORT].size() > 0) begin
+          entry.resp = bresp_plan[PORT].pop_front();
+        end else if (inject_berr[PORT] > 0) begin
           inject_berr[PORT]--;
           entry.resp = 2'd2;
+        end
+        if (entry.resp != 2'd0) begin
           if (PORT == FAR)
             error_allowed[key(aw.addr)] = 1'b1;
         end else begin
@@ -304,8 +338,13 @@ module lme_tier_model #(
         responses.push_back(entry);
       end
 
-      // write response
-      if (response_active && bvalid && bready) begin
+      // write response, held back while resp_hold is set except for released ones
+      if (response_active && bvalid && bready && response_stray) begin
+        response_active = 1'b0;
+        response_stray = 1'b0;
+        if (stray_b[PORT] > 0)
+          stray_b[PORT]--;
+      end else if (response_active && bvalid && bready) begin
         response_active = 1'b0;
         writes_open[write_response.id]--;
         if (write_response.resp == 2'd0) begin
@@ -315,13 +354,22 @@ module lme_tier_model #(
           error_sent(PORT, 1, write_response.resp, write_response.addr);
         end
       end
-      if (!response_active) begin
-        index = pick(responses);
+      if (!response_active && (!resp_hold[PORT] || resp_release[PORT] > 0)) begin
+        index = resp_hold[PORT] ? oldest_of(responses, release_id[PORT]) : pick(responses);
         if (index >= 0) begin
           write_response = responses[index];
           responses.delete(index);
           response_active = 1'b1;
+          if (resp_hold[PORT])
+            resp_release[PORT]--;
         end
+      end
+      if (!response_active && stray_b[PORT] > 0) begin
+        write_response.id = stray_id[PORT];
+        write_response.addr = '0;
+        write_response.resp = stray_resp[PORT];
+        response_active = 1'b1;
+        response_stray = 1'b1;
       end
       bvalid <= response_active;
       bid <= write_response.id;
@@ -346,6 +394,16 @@ module lme_tier_model #(
     w_data_q <= wdata;
     w_last_q <= wlast;
   end
+
+  function automatic int held_responses(logic [4:0] id);
+    int n;
+    n = 0;
+    foreach (responses[i]) begin
+      if (responses[i].id == id)
+        n++;
+    end
+    return n;
+  endfunction
 
   function automatic bit quiet();
     return reads.size() == 0 && responses.size() == 0 && write_addresses.size() == 0 &&

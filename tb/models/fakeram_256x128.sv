@@ -13,6 +13,43 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
+  // ------------------------------------------------------------ stuck-at-0 fault
+  // +fault_macro=N names a directory macro by its BIST result bit (tag 0 to 7,
+  // location 8 to 15), found from the instance path, which keeps its generate
+  // names in RTL and in the flattened netlist alike.
+  bit faulty;
+  int fault_word;
+  int fault_bit;
+
+  function automatic int number_after(string path, string text);
+    for (int i = 0; i + text.len() < path.len(); i++) begin
+      if (path.substr(i, i + text.len() - 1) == text)
+        return path.getc(i + text.len()) - "0";
+    end
+    return -1;
+  endfunction
+
+  function automatic bit has(string path, string text);
+    for (int i = 0; i + text.len() <= path.len(); i++) begin
+      if (path.substr(i, i + text.len() - 1) == text)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    int    macro;
+    int    index;
+    path = $sformatf("%m");
+    index = 2 * number_after(path, "g_way[") + number_after(path, "g_bank[") + (has(path, "u_loc") ? 8 : 0);
+    faulty = $value$plusargs("fault_macro=%d", macro) && macro == index;
+    fault_word = 0;
+    fault_bit = 0;
+    void'($value$plusargs("fault_word=%d", fault_word));
+    void'($value$plusargs("fault_bit=%d", fault_bit));
+  end
+
   // Read returns the old word on a write, as the macro does
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -20,6 +57,9 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+      if (faulty && int'(addr_in) == fault_word) begin
+        rd_out[fault_bit] <= 1'b0;
+      end
     end
   end
 
