@@ -107,7 +107,23 @@ Design area (um2)                  42,646           44,375           44,575
 Utilization of the core            53.8%            --               56.3%
 =================================  ===============  ===============  ===============
 
-5 Not checked
+5 Bench
+=======
+
+The mutant run on the frozen RTL left seven survivors (27 of 30 and 16 of 20
+caught). The bench now holds write responses back and releases them by ID in
+every context and slot, sends stray read and write beats while the
+scheduler's clock is stopped, and runs BIST with a stuck read bit in location
+macro 8 (word 255, bit 77), whose result must read back as 0x100 with
+bist_fail set. Four survivors are caught, and 29 of 30 and 18 of 20 now are.
+Two of the three left change no outcome at the ports or registers. One narrows the
+write-address lead over write data from three to two, which the
+specification does not bound. One delays a clean-line release of an eviction
+by a few cycles, with the same lines, blocks and data. The third loses a
+near-port bus fault only when software clears the error log in exactly the
+cycle after a context's own error report, which no short run can arrange.
+
+6 Not checked
 =============
 
 Detailed routing, extraction, the final netlist and GDS, and the sign-off

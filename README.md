@@ -35,7 +35,7 @@ lock,design,bench`.
 | Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Lookup latency | at most 6 cycles | 4 | bench test=latency, `make ci` run on commit 5c362c7 (frozen RTL) |
-| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles, 22 result bits over AHB | bench test=mbist, `make ci` run on commit 5c362c7 (frozen RTL) |
+| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles, 22 result bits over AHB, a stuck read bit in location macro 8 read back as result 0x100 | bench test=mbist, `make ci` run on commit 5c362c7 (cycles); signoff --only bench on commit 65117e0 (fault) |
 | SLVT share | at most 32% of cells | 9.8% after synthesis, 3.5% after the hold stage | scripts/check_slvt.py on run 07 (1_synth.v, 5_hold.odb) |
 | Flops behind clock gates | at least 90% | 95.0% | scripts/check_gating.py on run 07 (1_synth.v, 5_hold.odb) |
 | Idle power | at most 15% of full-load cell power | 12.7% (no parasitics, no clock tree: optimistic) | scripts/check_idle_power.py on an earlier synthesis |
@@ -44,7 +44,7 @@ lock,design,bench`.
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% after the hold stage | run 07 (scripts/check_utilization.tcl on 5_hold.odb) |
 | Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route running | run 07 (6_grt) |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30 (90%), 16 of 20 (80%); the seven survivors still need better tests | signoff --only mutants, `make ci` run on commit 5c362c7 (frozen RTL) |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%); two of the three survivors change only timing or queue depth, and the third shows only in a one-cycle window of the error log (run record 07, section 5) | signoff --only mutants on the bench of commit 65117e0 |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
