@@ -24,7 +24,7 @@ module fakeram_256x128 (
   function automatic int number_after(string path, string text);
     for (int i = 0; i + text.len() < path.len(); i++) begin
       if (path.substr(i, i + text.len() - 1) == text)
-        return path.getc(i + text.len()) - "0";
+        return int'(path[i + text.len()]) - 48;
     end
     return -1;
   endfunction
