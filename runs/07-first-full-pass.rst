@@ -15,9 +15,8 @@ detailed routing and the final views. Synthesis and placement repeated run 06
 exactly (10,883 um2 of cells, func setup +15.0 ps at placement).
 Hold was closed in every mode after the tree, and setup was left 76.9 ps
 short at SS. Global routing ended with 65 tracks of overflow, at most one
-track over in any cell. Detailed routing was still running when this record
-was written, so the routed figures, the final views and the sign-off run are
-not part of it.
+track over in any cell. Detailed routing was started and stopped unfinished,
+so the final views and the sign-off run are not part of this record.
 
 2 Clock tree and hold
 =====================
@@ -88,6 +87,21 @@ every flavour's fill is offered now, and detailed_route no longer takes
 The global route, antenna check and fill now end in their own database
 (6_grt.odb), from which detailed routing restarts.
 
+The first pass of the detailed router took 62 minutes on 8 threads and left
+the violations below, most of them end-of-line keep-outs and shorts on M2.
+Its memory peaked at 39.5 GB of the machine's 47, so nothing large can run
+beside it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 80646.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   4669      0   1832      0   1060      0    105
+   Metal Spacing      232      0   2309      0   4273      0   1292      0    135
+   Short                0      1   9904    470   3507     74   2464     61    574
+   eolKeepOut           0      0  21298      0   5926      0   5538      0    634
+   [INFO DRT-0267] cpu time = 07:39:12, elapsed time = 01:01:41, memory = 36485.68 (MB), peak = 39516.30 (MB)
+
 4 Figures
 =========
 
@@ -126,8 +140,9 @@ cycle after a context's own error report, which no short run can arrange.
 6 Not checked
 =============
 
-Detailed routing, extraction, the final netlist and GDS, and the sign-off
-run were not reached in this record. The setup misses after the tree were
+Detailed routing was stopped during its second pass (68,254 violations at
+40% of it), so extraction, the final netlist and GDS, and the sign-off run
+were not reached. The setup misses after the tree were
 read but not repaired. The worst runs from far_axi_rdata through three HB4
 delay cells, which hold repair placed against the FF corner, into
 port_r_data, and the others are enables of the scheduler's fine gates and

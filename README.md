@@ -15,9 +15,10 @@ The picture is the database of run 07 after its hold stage (die 360 x 225 um),
 the last one written before detailed routing.
 
 **The design is not signed off.** Run 07 has taken the frozen RTL through
-scan, both clock trees, hold repair and global routing. Its detailed route,
-final views and the whole sign-off run are the open work, and setup misses by
-76.9 ps at SS after the tree.
+scan, both clock trees, hold repair and global routing. Its detailed route was
+started and stopped unfinished (80,646 violations after the first of its
+passes), so the final views and the whole sign-off run are the open work, and
+setup misses by 76.9 ps at SS after the tree.
 
 ## Targets and measured results
 
@@ -42,7 +43,7 @@ lock,design,bench`.
 | Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 4 lockup latches, shift simulation passes on every chain | scripts/check_scan.py on run 07 (4_place.odb) |
 | Static IR drop | at most 3% per rail | not measured | open |
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% after the hold stage | run 07 (scripts/check_utilization.tcl on 5_hold.odb) |
-| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route running | run 07 (6_grt) |
+| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route stopped unfinished, 80,646 violations after its first pass (62 minutes on 8 threads, 39.5 GB) | run 07 (6_grt, 6_route) |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%); two of the three survivors change only timing or queue depth, and the third shows only in a one-cycle window of the error log (run record 07, section 5) | signoff --only mutants on the bench of commit 65117e0 |
 
