@@ -68,7 +68,10 @@ Closed: the specification, interface, design review and integration notes
 (`doc/`), two Murphi models of the protocol (`make model`), the full RTL at
 size, the self-checking bench with its reference model, the BIST
 fault-detection test, constraints for func, mbist and shift, and the flow from
-synthesis through GDS with scan, clock trees, hold repair and routing.
+synthesis through global routing with scan, clock trees and hold repair. The
+detailed-route and final-view scripts exist, but they have not yet run to
+completion on the design. GDS streaming has only been tried on the placed
+database.
 
 Open: detailed routing, the final database, netlist, SPEF and GDS, the whole
 sign-off run in every mode (`make signoff`), static IR drop, gate-level
