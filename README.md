@@ -22,8 +22,9 @@ setup misses by 76.9 ps at SS after the tree.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Run 07 is the first full pass of the
-flow, from synthesis of the frozen RTL to GDS (record `runs/07-first-full-pass.rst`).
+Each figure names the run that gave it. Run 07 is the first pass of the flow
+from synthesis of the frozen RTL towards GDS, and it reached detailed routing
+(record `runs/07-first-full-pass.rst`).
 Bench figures come from `signoff run signoff/lme_slice.toml --only
 lock,design,bench`.
 
@@ -32,7 +33,7 @@ lock,design,bench`.
 | Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | after the tree and hold stage, placement parasitics: setup WNS -76.9 ps, TNS -2.30 ns in func and mbist, +4,040 ps in shift (open) | run 07, hold stage (flow/report.tcl for each mode) |
 | Hold | at SS and FF | +10.9 ps func, +10.9 ps mbist, +8.8 ps shift at FF | run 07, hold stage |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
-| Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb of the freeze commit |
+| Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 5c362c7 |
 | Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Lookup latency | at most 6 cycles | 4 | bench test=latency, `make ci` run on commit 5c362c7 (frozen RTL) |
