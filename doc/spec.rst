@@ -1071,8 +1071,10 @@ test=latency       uncontended hits and misses on both tiers, lookup latency
 test=hazards       back-to-back lookups, victim access, commits, full wait buffer, one bank
 test=evict         dirty write-back, near tier used up
 test=hold          request ports and host response held back during migrations
-test=errors        AXI read and write errors on both ports, error log
-test=mbist         BIST run, refused starts, traffic after BIST
+test=errors        AXI read and write errors on both ports in every context and slot, responses
+                   held and released by ID, stray beats while idle and while busy, error log
+test=mbist         BIST run with a stuck read bit in location macro 8 (result 0x100), refused
+                   starts, traffic after BIST
 test=resets        each reset alone in mid-traffic, access right after each reset
 test=regs          register map
 test=victims       victim order, hot-set cut at 16 lines, threshold 0
