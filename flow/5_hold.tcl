@@ -48,7 +48,8 @@ proc extend_chain {count} {
     for {set index 0} {$index < $count} {incr index} {
         set name fabric_clkdelay_$chain_length
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        # Verilog keeps instances and nets in one name space
+        set net [odb::dbNet_create $block fabric_clkdelay_net_$chain_length]
         $net setSigType CLOCK
         foreach iterm $loads { $iterm disconnect }
         [$buffer findITerm A] connect $chain_end
