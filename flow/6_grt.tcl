@@ -45,20 +45,5 @@ global_route -allow_congestion -critical_nets_percentage 0 -congestion_iteration
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
 
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Cells and decaps fill the rows before detailed routing, so that their
-# pins are seen by the router. A gap takes fill of its neighbours' threshold
-# implant, so every flavour's fill is offered (LVT fill alone stopped the
-# placer with DPL-0050 on RVTN).
-set fill_cells {}
-foreach tag $vt_tags {
-    foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${pattern}_ASAP7_75t_$tag
-    }
-}
-filler_placement $fill_cells
 global_connect
 save_checkpoint 6_grt

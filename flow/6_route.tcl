@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 set ::clock_tree_built 1
 load_checkpoint $out_dir/6_grt.odb $root/sdc/flow.sdc
@@ -13,6 +14,12 @@ load_checkpoint $out_dir/6_grt.odb $root/sdc/flow.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $out_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+place_fill
 
 # ----------------------------------------------------------------------------
 # Checkpoint

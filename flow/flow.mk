@@ -68,11 +68,15 @@ $(FLOW_OUT)/6_grt.odb: $(FLOW_OUT)/5_hold.odb $(call stamps,flow/6_grt.tcl $(FLO
 	$(OPENROAD) flow/6_grt.tcl > $(FLOW_OUT)/logs/6_grt.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/6_grt.log; exit 1)
 
-$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_grt.odb $(call stamps,flow/6_route.tcl $(FLOW_SHARE))
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_grt.odb $(call stamps,flow/6_route.tcl flow/fill.tcl $(FLOW_SHARE))
 	$(OPENROAD) flow/6_route.tcl > $(FLOW_OUT)/logs/6_route.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/6_route.log; exit 1)
 
-$(FLOW_OUT)/7_final.odb: $(FLOW_OUT)/6_route.odb $(call stamps,flow/7_finish.tcl flow/stream.py $(FLOW_SHARE))
+$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_route.odb $(call stamps,flow/6_eco.tcl flow/fill.tcl $(FLOW_SHARE) $(SDC_FILES))
+	$(OPENROAD) flow/6_eco.tcl > $(FLOW_OUT)/logs/6_eco.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/6_eco.log; exit 1)
+
+$(FLOW_OUT)/7_final.odb: $(FLOW_OUT)/6_eco.odb $(call stamps,flow/7_finish.tcl flow/stream.py $(FLOW_SHARE))
 	$(OPENROAD) flow/7_finish.tcl > $(FLOW_OUT)/logs/7_finish.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/7_finish.log; exit 1)
 
@@ -98,7 +102,7 @@ $(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl flow/checks
 check_floorplan: $(FLOW_OUT)/4_gpl.odb
 	ODB=$(FLOW_OUT)/4_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn gpl place cts hold grt route finish check_floorplan FORCE
+.PHONY: synth floorplan pdn gpl place cts hold grt route eco finish check_floorplan FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -109,4 +113,5 @@ cts:       $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/reports/5_cts_summary.rpt
 hold:      $(FLOW_OUT)/5_hold.odb $(FLOW_OUT)/reports/5_hold_summary.rpt
 grt:       $(FLOW_OUT)/6_grt.odb
 route:     $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/reports/6_route_summary.rpt
+eco:       $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/reports/6_eco_summary.rpt
 finish:    $(FLOW_OUT)/7_final.odb $(FLOW_OUT)/reports/7_final_summary.rpt
