@@ -51,6 +51,64 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock tree to another"
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["near_axi_arburst", "near_axi_awburst", "near_axi_arlen", "near_axi_awlen",
+          "near_axi_arsize", "near_axi_awsize", "near_axi_wstrb",
+          "far_axi_arburst", "far_axi_awburst", "far_axi_arlen", "far_axi_awlen",
+          "far_axi_arsize", "far_axi_awsize", "far_axi_wstrb"]
+reason = "every burst is INCR of two 32-byte beats with all bytes written"
+
+[[allow]]
+what   = "constant_output"
+names  = ["near_axi_araddr[0]", "near_axi_araddr[1]", "near_axi_araddr[2]",
+          "near_axi_araddr[3]", "near_axi_araddr[4]", "near_axi_araddr[5]",
+          "near_axi_awaddr[0]", "near_axi_awaddr[1]", "near_axi_awaddr[2]",
+          "near_axi_awaddr[3]", "near_axi_awaddr[4]", "near_axi_awaddr[5]",
+          "far_axi_araddr[0]", "far_axi_araddr[1]", "far_axi_araddr[2]",
+          "far_axi_araddr[3]", "far_axi_araddr[4]", "far_axi_araddr[5]",
+          "far_axi_awaddr[0]", "far_axi_awaddr[1]", "far_axi_awaddr[2]",
+          "far_axi_awaddr[3]", "far_axi_awaddr[4]", "far_axi_awaddr[5]",
+          "near_req_addr[0]", "near_req_addr[1]", "near_req_addr[2]",
+          "near_req_addr[3]", "near_req_addr[4]", "near_req_addr[5]"]
+reason = "line moves and near-tier redirects address whole 64-byte lines"
+
+[[allow]]
+what   = "constant_output"
+names  = ["near_axi_arid[3]", "near_axi_arid[4]", "near_axi_awid[3]", "near_axi_awid[4]",
+          "far_axi_arid[3]", "far_axi_arid[4]", "far_axi_awid[3]", "far_axi_awid[4]"]
+reason = "an ID is its context number, below 8 with NUM_MIGRATIONS = 8"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer from IDLE and BUSY"
+
+# ---------------------------------------------------------------- crossings
+# Scan outputs first, so that chain ends in the fabric domain do not take
+# the handshake entries below
+[[crossing]]
+scheme = "other"
+from   = ["ahb_hrdata[*]_reg", "u_ahb_if.*_reg"]
+to     = ["scan_out"]
+reason = "scan_out is read only in shift mode, where both clocks come from one tester source"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_if.xreq_reg", "u_ahb_if.xack_reg", "main_ready_reg"]
+reason = "request and acknowledge of the register handshake, and the main domain's out-of-reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_if.xwrite_reg", "u_ahb_if.xaddr[*]_reg", "u_ahb_if.xwdata[*]_reg"]
+reason = "held from the request's toggle to its acknowledge, and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_if.xrdata[*]_reg", "u_ahb_if.xerror_reg"]
+reason = "held from the acknowledge's toggle to the next request, and loaded on the synchronized acknowledge"
+
 # ---------------------------------------------------------------- power
 # Feed points under the chip's power bumps, three on the M9 strap nearest
 # each bump (100 um pitch per rail, rails offset by half a pitch)
