@@ -48,16 +48,20 @@ ci: mutants bist-fault gpl check_floorplan early bad-inputs
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own checks run on the final netlist and database even when
-# the sign-off command fails, so that every miss of the run is known
+# The project's own checks run on the final netlist and database beside the
+# sign-off command, and even when it fails, so that every miss of the run is
+# known
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW_OUT)/7_final.v XPROP_NETLIST=$(FLOW_OUT)/7_final.v \
                 SCAN_DB=$(FLOW_OUT)/7_final.odb LAYOUT_DB=$(FLOW_OUT)/7_final.odb \
                 POWER_NETLIST=$(FLOW_OUT)/7_final.v POWER_SPEF=$(FLOW_OUT)/7_final.spef
 
 signoff: finish
+	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/lme_slice || status=1; \
-	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k checks $(FINAL_CHECKS) > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) --record -j 6 --out $(SIGNOFF_OUT)/lme_slice || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/checks.log; \
 	exit $$status
 
 handoff: finish
