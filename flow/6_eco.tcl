@@ -1,0 +1,120 @@
+# ============================================================================
+# 6_eco.tcl  Timing repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fill.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint $out_dir/6_route.odb $root/sdc/flow.sdc
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_route.spef
+read_spef -corner ss $out_dir/6_route.spef
+read_spef -corner ff $out_dir/6_route.spef
+report_stage 6_route_extracted
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [net_signature $net]
+}
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] [instance_state $inst]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.10
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Hold is repaired with the same delay cells as in the hold stage
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+
+# Only new and resized cells may move during legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [instance_state $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# A net whose pins changed or whose cells moved is routed again from scratch
+set changed_insts 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [instance_state $inst]} {
+        incr changed_insts
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict get $insts_before [$inst getName]] ne [instance_state $inst]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: $changed_insts cells new, resized or moved, $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $out_dir/reports/6_eco_congestion.rpt
+detailed_route -output_drc $out_dir/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+place_fill
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+save_checkpoint 6_eco
+estimate_parasitics -global_routing
+report_stage 6_eco
