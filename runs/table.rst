@@ -12,17 +12,20 @@ with placement parasitics unless the stage says otherwise. A dash marks a
 figure that the run did not reach, and "flow" marks a figure under the flow
 constraints, which time every mode at once. Overflow is the global router's
 total overflow in tracks on M2 to M7, and DRC is the detailed router's
-violation count after its last pass. The following table lists the runs.
+violation count after its last pass. Run 08 gives slack on global-route
+parasitics, with hold under the flow constraints too. The following table
+lists the runs.
 
-===  ===================================  =============  ==============  ==============  ====  ========  ======  ===========
-Run  Record                               Stage reached  WNS func/mbist  TNS func/mbist  Hold  Overflow  DRC     Area
-                                                         (ps)            (ns)            (ps)  (GRT)             (um2 cells)
-===  ===================================  =============  ==============  ==============  ====  ========  ======  ===========
-01   01-scan-enable-stall                 global place   --              --              --    --        --      --
-02   02-grid-check-before-legalization    global place   --              --              --    --        --      --
-03   03-unloaded-slice-entries            legal place    +12.7 / +12.7   0 / 0           -0.8  16,382    --      12,723
-04   04-facing-banks                      legal place    +19.2 / --      0 / --          +5.1  2,069     --      12,570
-05   05-clock-tree-latency                clock tree     -443 (flow)     -249 (flow)     -204  2,699     --      --
-06   06-register-enables-and-sram-clocks  clock tree     -51.1 / -51.1   -0.33 / -0.33   -153  739       --      14,245
-07   07-first-full-pass                   detail route   -76.9 / -76.9   -2.30 / -2.30   +8.8  65        80,646  14,474
-===  ===================================  =============  ==============  ==============  ====  ========  ======  ===========
+===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
+Run  Record                               Stage reached  WNS func/mbist  TNS func/mbist  Hold   Overflow  DRC     Area
+                                                         (ps)            (ns)            (ps)   (GRT)             (um2 cells)
+===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
+01   01-scan-enable-stall                 global place   --              --              --     --        --      --
+02   02-grid-check-before-legalization    global place   --              --              --     --        --      --
+03   03-unloaded-slice-entries            legal place    +12.7 / +12.7   0 / 0           -0.8   16,382    --      12,723
+04   04-facing-banks                      legal place    +19.2 / --      0 / --          +5.1   2,069     --      12,570
+05   05-clock-tree-latency                clock tree     -443 (flow)     -249 (flow)     -204   2,699     --      --
+06   06-register-enables-and-sram-clocks  clock tree     -51.1 / -51.1   -0.33 / -0.33   -153   739       --      14,245
+07   07-first-full-pass                   detail route   -76.9 / -76.9   -2.30 / -2.30   +8.8   65        80,646  14,474
+08   08-routed-timing                     detail route   -227.2 (flow)   -42.3 (flow)    -82.0  65        33,907  14,474
+===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
