@@ -12,26 +12,29 @@ and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
 ![lme_slice after the clock trees and hold repair: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_tree.png)
 
 The picture is the database of run 07 after its hold stage (die 360 x 225 um),
-the last one written before detailed routing.
+the last one written before detailed routing. Run 08 rebuilt the same
+database to the last figure.
 
-**The design is not signed off.** Run 07 has taken the frozen RTL through
-scan, both clock trees, hold repair and global routing. Its detailed route was
-started and stopped unfinished (80,646 violations after the first of its
-passes), so the final views and the whole sign-off run are the open work, and
-setup misses by 76.9 ps at SS after the tree.
+**The design is not signed off.** Runs 07 and 08 have taken the frozen RTL
+through scan, both clock trees, hold repair and global routing. The detailed
+route of run 08 finished two passes (33,907 violations after the second) and
+was stopped in the third, so the final views and the whole sign-off run are
+the open work. Timed on global-route parasitics, setup misses by 227.2 ps and
+hold by 82.0 ps, because every repair so far used the platform's average wire
+parasitics (run record `runs/08-routed-timing.rst`).
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Run 07 is the first pass of the flow
-from synthesis of the frozen RTL towards GDS, and it reached detailed routing
-(record `runs/07-first-full-pass.rst`).
+Each figure names the run that gave it. Runs 07 and 08 are passes of the flow
+from synthesis of the frozen RTL towards GDS, and both reached detailed
+routing (records `runs/07-first-full-pass.rst` and `runs/08-routed-timing.rst`).
 Bench figures come from `signoff run signoff/lme_slice.toml --only
 lock,design,bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | after the tree and hold stage, placement parasitics: setup WNS -76.9 ps, TNS -2.30 ns in func and mbist, +4,040 ps in shift (open) | run 07, hold stage (flow/report.tcl for each mode) |
-| Hold | at SS and FF | +10.9 ps func, +10.9 ps mbist, +8.8 ps shift at FF | run 07, hold stage |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | after the tree and hold stage, placement parasitics: setup WNS -76.9 ps, TNS -2.30 ns in func and mbist, +4,040 ps in shift; on global-route parasitics under the flow constraints: -227.2 ps, TNS -42.3 ns (open) | run 07, hold stage (flow/report.tcl for each mode); run 08, 6_grt.odb |
+| Hold | at SS and FF | placement parasitics: +10.9 ps func, +10.9 ps mbist, +8.8 ps shift at FF; global-route parasitics: -82.0 ps (open) | run 07, hold stage; run 08, 6_grt.odb |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 5c362c7 |
 | Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
@@ -44,7 +47,8 @@ lock,design,bench`.
 | Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 4 lockup latches, shift simulation passes on every chain | scripts/check_scan.py on run 07 (4_place.odb) |
 | Static IR drop | at most 3% per rail | not measured | open |
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% after the hold stage | run 07 (scripts/check_utilization.tcl on 5_hold.odb) |
-| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route stopped unfinished, 80,646 violations after its first pass (62 minutes on 8 threads, 39.5 GB) | run 07 (6_grt, 6_route) |
+| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route stopped in its third pass, 33,907 violations after the second (67 and 78 minutes on 8 threads, 38.1 GB) | run 08 (6_grt, 6_route) |
+| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the netlist of the global-routed database; not yet run on the final netlist | run 08, signoff --only on 6_grt.odb |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%); two of the three survivors change only timing or queue depth, and the third shows only in a one-cycle window of the error log (run record 07, section 5) | signoff --only mutants on the bench of commit 65117e0 |
 
@@ -75,13 +79,15 @@ completion on the design. GDS streaming has only been tried on the placed
 database.
 
 Open: detailed routing, the final database, netlist, SPEF and GDS, the whole
-sign-off run in every mode (`make signoff`), static IR drop, gate-level
-simulation and the project's checks on the final netlist, the hand-off views
-(`make handoff`), and the setup misses after the tree. These are the far AXI
-read data entering port_r_data through three delay cells that hold repair
-placed for the FF corner, the enables of the scheduler's fine gates, and the
-32-bit event counters of the register file (run record 07). Every open sign-off item stands with its figure in
-`signoff/pending`.
+sign-off run in every mode (`make signoff`), static IR drop, the project's
+checks on the final netlist, the hand-off views (`make handoff`), and timing.
+On global-route parasitics the worst setup paths end at the write data of
+the location macros and line buffers, at fine-gate enables and at the output
+registers, each after a small cell that drives a long wire (run record 08).
+Repair on those parasitics is the next step of the flow. The ECO stage
+(`make eco`, repair and incremental routing on the routed database) is
+written but not yet part of the chain, and has not run to its end. Every
+open sign-off item stands with its figure in `signoff/pending`.
 
 ## Building and testing
 
@@ -97,6 +103,7 @@ installs Debian's `rumur`.
 | `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
 | `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
+| `make eco` | timing repair and incremental routing on the routed database (`build/flow/6_eco.odb`) |
 | `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views |
 | `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization) |
 | `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
