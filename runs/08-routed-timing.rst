@@ -91,10 +91,10 @@ far larger misses than the hold stage.
 
 .. code-block:: text
 
-   6_route_extracted: tns max -42336.7, wns max -227.2, worst slack max -227.2
-   before repair: setup -227.17 tns -42336.7 hold -82.0
+   before repair: setup -227.17139371587746 tns -42336.65879246766 hold -82.00190559374597
 
-The following table groups the 400 worst setup endpoints in func mode.
+Slack is in ps. The following table gives the largest groups among the 400
+worst setup endpoints in func mode.
 
 =====  ========  =======================================================
 Count  Worst     Endpoints
@@ -120,22 +120,41 @@ through the clock wires.
 6 Repair at global route
 ========================
 
-A trial of repair_design and repair_timing on the global-route parasitics
-of 6_grt.odb (5 threads) gave the figures below.
+A trial repaired 6_grt.odb on its own global-route parasitics (repair_design,
+then repair_timing -setup with a margin of 10 ps, 5 threads), legalized it,
+and routed it globally again from scratch. It gave the figures below under
+the flow constraints.
 
-=============================  ============  ============
-Step                           Setup WNS     Setup TNS
-                               (ps)          (ns)
-=============================  ============  ============
-Before repair                  -227.2        -42.3
-After repair_design            -160.7        -33.4
-=============================  ============  ============
+======================  =========  =========  =========  ========
+Step                    Setup WNS  Setup TNS  Hold WNS   Overflow
+                        (ps)       (ns)       (ps)       (tracks)
+======================  =========  =========  =========  ========
+Before repair           -227.2     -42.3      -82.0      65
+After repair_design     -160.7     -33.4      --         --
+After repair_timing     -26.3      -0.03      -113.8     --
+After the second route  -75.7      -2.68      -73.1      10
+======================  =========  =========  =========  ========
 
 repair_design mended 252 slew and 3 capacitance misses with 385 buffers and
-93 resized cells.
+93 resized cells. repair_timing resized 431 cells (330 of them to another
+threshold flavour) and removed 47 buffers, and left two endpoints failing,
+both fine-gate enables. The whole trial took under an hour.
 
-A trial of the same repair in the new ECO stage, on the incremental global
-route, stopped OpenROAD after six passes.
+.. code-block:: text
+
+       final |      47 |     431 |        9 |      1 |    10 |    -0.0% |  -26.262 |    -3359.3 |      -26.6 |      2 | _152508_/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The repair estimated the nets that it changed from the platform's averages,
+so the second route found 49 ps more on the worst path. Hold was not
+repaired in the trial. The repair belongs in the global-route stage, with a
+second round after the new route and a hold repair with the delay cells of
+the hold stage, ahead of the next detailed route. The fine-gate enables stay
+the worst paths. On the worst of them the gate takes the clock 178 ps before
+the flop that launches its enable, and the ICG setup at SS is 130 ps.
+
+The same repair in the new ECO stage, on the incremental global route,
+stopped OpenROAD after six passes.
 
 .. code-block:: text
 

@@ -84,7 +84,9 @@ checks on the final netlist, the hand-off views (`make handoff`), and timing.
 On global-route parasitics the worst setup paths end at the write data of
 the location macros and line buffers, at fine-gate enables and at the output
 registers, each after a small cell that drives a long wire (run record 08).
-Repair on those parasitics is the next step of the flow. The ECO stage
+Repair on those parasitics is the next step of the flow: in a trial it
+took setup to -75.7 ps (TNS -2.68 ns) after a second global route, with hold
+still to repair. The ECO stage
 (`make eco`, repair and incremental routing on the routed database) is
 written but not yet part of the chain, and has not run to its end. Every
 open sign-off item stands with its figure in `signoff/pending`.
