@@ -14,8 +14,8 @@ on a new machine, with two changes to the flow. The hold stage now names the
 fabric clock's delay nets fabric_clkdelay_net_N, and fill is placed after
 detailed routing. Synthesis, placement, both clock trees, the hold stage and
 global routing repeated run 07 to the last figure (setup -76.9 ps after the
-hold stage, 65 tracks of overflow). Detailed routing finished two of its
-passes and was stopped in the third, so the final views and the whole
+hold stage, 65 tracks of overflow). Detailed routing finished three of its
+passes and was stopped in the fourth, so the final views and the whole
 sign-off run are again not part of this record. The logic checks of the
 sign-off command were run on the netlist of the global-routed database, and
 the design was timed on global-route parasitics for the first time.
@@ -74,10 +74,22 @@ Pass                   Violations      Time            Peak memory
 Run 07, first          80,646          62 min          39.5 GB
 Run 08, first          80,924          67 min          36.7 GB
 Run 08, second         33,907          78 min          38.1 GB
+Run 08, third          32,167          56 min          38.1 GB
 =====================  ==============  ==============  ==============
 
-At over an hour a pass on 8 threads, with the memory leaving no room for
-more threads, three passes alone take close to four hours. The power grid is
+The third pass removed only 1,740 violations. End-of-line keep-outs and
+shorts on M2 to M4 make up most of what is left.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32167.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2785    219   1715     33   1789     38    260      3    155      4      7
+   eolKeepOut           0   6510      0   3060      0   4413      0    852      0    216      0     12
+
+At about an hour a pass on 8 threads, with the memory leaving no room for
+more threads, and with the count barely falling in the third pass, the
+router cannot finish after a rebuild within one working session. The power grid is
 one candidate cause that has not been tested: straps on M5 at a pitch of
 5.4 um, each joined to the M2 rail of every row by a via stack, put tens of
 thousands of V2 to V4 stacks among the cell pins.

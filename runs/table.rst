@@ -27,5 +27,5 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 05   05-clock-tree-latency                clock tree     -443 (flow)     -249 (flow)     -204   2,699     --      --
 06   06-register-enables-and-sram-clocks  clock tree     -51.1 / -51.1   -0.33 / -0.33   -153   739       --      14,245
 07   07-first-full-pass                   detail route   -76.9 / -76.9   -2.30 / -2.30   +8.8   65        80,646  14,474
-08   08-routed-timing                     detail route   -227.2 (flow)   -42.3 (flow)    -82.0  65        33,907  14,474
+08   08-routed-timing                     detail route   -227.2 (flow)   -42.3 (flow)    -82.0  65        32,167  14,474
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========

@@ -17,8 +17,8 @@ database to the last figure.
 
 **The design is not signed off.** Runs 07 and 08 have taken the frozen RTL
 through scan, both clock trees, hold repair and global routing. The detailed
-route of run 08 finished two passes (33,907 violations after the second) and
-was stopped in the third, so the final views and the whole sign-off run are
+route of run 08 finished three passes (32,167 violations after the third) and
+was stopped in the fourth, so the final views and the whole sign-off run are
 the open work. Timed on global-route parasitics, setup misses by 227.2 ps and
 hold by 82.0 ps, because every repair so far used the platform's average wire
 parasitics (run record `runs/08-routed-timing.rst`).
@@ -47,7 +47,7 @@ lock,design,bench`.
 | Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 4 lockup latches, shift simulation passes on every chain | scripts/check_scan.py on run 07 (4_place.odb) |
 | Static IR drop | at most 3% per rail | not measured | open |
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% after the hold stage | run 07 (scripts/check_utilization.tcl on 5_hold.odb) |
-| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route stopped in its third pass, 33,907 violations after the second (67 and 78 minutes on 8 threads, 38.1 GB) | run 08 (6_grt, 6_route) |
+| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route stopped in its fourth pass, 32,167 violations after the third (67, 78 and 56 minutes on 8 threads, 38.1 GB) | run 08 (6_grt, 6_route) |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the netlist of the global-routed database; not yet run on the final netlist | run 08, signoff --only on 6_grt.odb |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%); two of the three survivors change only timing or queue depth, and the third shows only in a one-cycle window of the error log (run record 07, section 5) | signoff --only mutants on the bench of commit 65117e0 |
