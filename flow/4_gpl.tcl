@@ -11,9 +11,13 @@ check_macros
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Cells fill about a third of the free core, so a moderate target density
-# keeps each unit compact without crowding the channel mouths
-set density 0.60
+# Cells fill under a third of the free core. At a target density of 0.60
+# the logic packed into the middle band and the north-east at 60 to 80%,
+# and the router stalled at 32,000 violations (run 08). At 0.45 the same
+# netlist spreads into the west end of the band and the south-east, and the
+# placed overflow at a 0.25 reserve fell from 739 to 138 tracks for 2 ps of
+# setup slack.
+set density 0.45
 
 global_placement -skip_io -density $density
 place_pins -hor_layers M4 -ver_layers M5

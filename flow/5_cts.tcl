@@ -141,9 +141,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold repair may use the RVT delay cells, which the blanket ban on xp sizes
 # keeps out elsewhere. With BUFx2 alone, 9,407 buffers left the scan hops
 # between the in-flight unit's late branch and its neighbours 188 ps short.
+# A scan hop has about 30 ps of clock to QN at FF against 12 ps of SI hold
+# and 8 ps of uncertainty, so a margin of 15 ps put a delay cell on nearly
+# every hop (7,282 of 11,568 delay cells drove an SI pin). The margin is
+# 5 ps, and the global-route stage repairs hold again on routed estimates.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -82,21 +82,7 @@ puts [format "Fabric clock: %d buffers of %.1f ps, median latency %.0f ps to %.0
 # output registers, whose branch arrives up to 190 ps after their
 # neighbours at FF, still short. A second pass starts from those endpoints
 # alone and stacks further delay cells on them.
-# Shift mode times the crossings between the two clocks for hold, which
-# the flow constraints leave out for the functional modes. They are put
-# back for this repair, since both trees now arrive together.
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ahb_hclk]
-unset_path_exceptions -hold -from [get_clocks ahb_hclk] -to [get_clocks clk]
-
-# The test pins' hold multicycle would count in ahb_hclk periods on these
-# paths (-26 ns), so their hold into the fabric domain stays out, as in
-# the tree stage
-set_false_path -hold -from [get_ports {scan_en test_mode rst_n}] -to [get_clocks ahb_hclk]
-
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-set_dont_use $delay_cells
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

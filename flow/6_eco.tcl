@@ -49,16 +49,12 @@ foreach inst [$block getInsts] {
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# Hold is repaired with the same delay cells as in the hold stage
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_hold 5
 
 # Only new and resized cells may move during legalization
 set locked {}

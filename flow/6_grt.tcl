@@ -1,5 +1,5 @@
 # ============================================================================
-# 6_grt.tcl  Global route, antennas and fill
+# 6_grt.tcl  Global route, repair on its parasitics and antennas
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -13,12 +13,10 @@ load_checkpoint $out_dir/5_hold.odb $root/sdc/flow.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The placed overflow sat one or two tracks over on M2, M4 and M6 in the band
-# that carries the lookup's traffic east to the in-flight unit, with no layer
-# above 36% used. A reserve of 0.25 on M2 and 0.15 above left 234 tracks of
-# overflow after ten passes, and 0.10 on every layer 65, at most one track
-# in any cell, so every layer keeps the smaller reserve.
-set_global_routing_layer_adjustment M2-M7 0.10
+# With a reserve of 0.10 the route showed 65 tracks of overflow, but the
+# detailed router stalled at 32,000 violations on M2 to M4 in run 08, so
+# the global router now keeps the platform's reserve of 0.25
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # The tree builder gives its nets double spacing. With 3,100 clock nets the
 # global router spent 30 rip-up passes, then took the rule off one net and
@@ -33,13 +31,33 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Clock nets without the spacing rule: $clock_nets"
 
 # Timing-aware routing estimates every net again at each rip-up pass, which
-# took over 25 minutes at placement, so the timing is repaired before this.
-# A remaining overflow is reported and left to the detailed router.
+# took over 25 minutes at placement, so the timing is repaired between two
+# plain routes instead
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose \
+    -congestion_report_file $out_dir/reports/6_grt_first_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# The platform's average wire gave 754 ps of slew and -227 ps of setup on
+# the first route of run 08, where placement had read -77 ps. Long nets from
+# small drivers into the macro write data, the fine-gate enables and the
+# output registers run on M2 to M4, whose resistance the average understates.
+estimate_parasitics -global_routing
+report_stage 6_grt_first
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_hold 5
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Second global route
+# ----------------------------------------------------------------------------
+
 global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose \
     -congestion_report_file $out_dir/reports/6_route_congestion.rpt
-
-# No timing repair at this point: after a badly missed clock the
-# incremental reroute stops the detailed router (DRT-9419)
 
 # ASAP7 defines no antenna rules, so repair and check only confirm that
 repair_antennas -iterations 5 -ratio_margin 30
@@ -47,3 +65,6 @@ check_antennas
 
 global_connect
 save_checkpoint 6_grt
+estimate_parasitics -global_routing
+report_stage 6_grt
+save_picture 6_grt_congestion congestion

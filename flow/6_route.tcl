@@ -13,7 +13,9 @@ load_checkpoint $out_dir/6_grt.odb $root/sdc/flow.sdc
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $out_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+# A report after every pass shows where a stalled count sits
+detailed_route -output_drc $out_dir/reports/6_route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -127,6 +127,26 @@ proc report_stage {stage} {
     close $handle
 }
 
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Shift mode times the crossings between the two clocks for hold, which the
+# flow constraints leave out for the functional modes. Once the fabric tree
+# has been delayed to meet the main tree they are put back for the repair.
+# The test pins' hold multicycle would count in ahb_hclk periods into the
+# fabric domain (-26 ns), so that hold stays out.
+proc repair_hold {margin} {
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ahb_hclk]
+    unset_path_exceptions -hold -from [get_clocks ahb_hclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_ports {scan_en test_mode rst_n}] -to [get_clocks ahb_hclk]
+
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+    set_dont_use $delay_cells
+}
+
 # Pictures are drawn by the GUI, which runs the script given to gui::show
 # and returns, so nothing else waits on it
 proc save_picture {name {view placement}} {

@@ -64,7 +64,7 @@ $(FLOW_OUT)/5_hold.odb: $(FLOW_OUT)/5_cts.odb $(call stamps,flow/5_hold.tcl $(FL
 	$(OPENROAD) flow/5_hold.tcl > $(FLOW_OUT)/logs/5_hold.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/5_hold.log; exit 1)
 
-$(FLOW_OUT)/6_grt.odb: $(FLOW_OUT)/5_hold.odb $(call stamps,flow/6_grt.tcl $(FLOW_SHARE))
+$(FLOW_OUT)/6_grt.odb: $(FLOW_OUT)/5_hold.odb $(call stamps,flow/6_grt.tcl $(FLOW_SHARE) $(SDC_FILES))
 	$(OPENROAD) flow/6_grt.tcl > $(FLOW_OUT)/logs/6_grt.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/6_grt.log; exit 1)
 
