@@ -31,8 +31,8 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Clock nets without the spacing rule: $clock_nets"
 
 # Timing-aware routing estimates every net again at each rip-up pass, which
-# took over 25 minutes at placement, so the timing is repaired between two
-# plain routes instead
+# took over 25 minutes at placement, so the timing is repaired after a
+# plain route instead
 global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose \
     -congestion_report_file $out_dir/reports/6_grt_first_congestion.rpt
 
@@ -56,6 +56,9 @@ check_placement -verbose
 # Second global route
 # ----------------------------------------------------------------------------
 
+# The repaired cells are routed again from scratch. An incremental route
+# after legalization ran for over 25 minutes on one thread in a trial on
+# run 08's crowded placement without ending.
 global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose \
     -congestion_report_file $out_dir/reports/6_route_congestion.rpt
 
