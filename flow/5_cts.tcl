@@ -8,6 +8,26 @@ load_checkpoint $out_dir/4_place.odb $root/sdc/flow.sdc
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Unit clock gates
+# ----------------------------------------------------------------------------
+
+# The unit gates sit near the clock root, and each drives the trunk of its
+# unit across the die. On global-route parasitics the ICGx1 of the in-flight
+# unit drove 25.8 fF with 404 ps of slew and 184 ps of delay, which the tree
+# builder had not seen, so the unit's flops launched 396 ps after the
+# registers they feed (run 09). The unit gates are sized up before the tree
+# is built around them.
+set unit_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set unit_gates 0
+foreach inst [$block getInsts] {
+    if {![string match u_cg_*.u_icg [$inst getName]]} continue
+    $inst swapMaster $unit_gate_master
+    incr unit_gates
+}
+puts "Unit clock gates sized to ICGx4: $unit_gates"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
