@@ -688,8 +688,10 @@ inferred by synthesis on register groups with a load enable, on the free clock
 and behind the unit gates alike. The S0 register thus sits behind its own fine
 gate at the west edge, enabled by the accept. This keeps a unit gate enable off
 the host input path, because the 500 ps outside budget leaves too little time
-to reach a gate in the middle of the die. All gates are ICGx1_ASAP7_75t_R cells
-with their test enable on scan_en.
+to reach a gate in the middle of the die. The fine gates are ICGx1_ASAP7_75t_R
+cells. The five unit gates are sized to ICGx4_ASAP7_75t_R before the tree is
+built, because each drives its unit's trunk across the die. Every gate has its
+test enable on scan_en.
 
 At least 90% of the flops are behind a gate. When the host is quiet and no
 migration runs, only the clock trunk and the fine gates on the free clock

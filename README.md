@@ -11,30 +11,33 @@ and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
 
 ![lme_slice after the clock trees and hold repair: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_tree.png)
 
-The picture is the database of run 07 after its hold stage (die 360 x 225 um),
-the last one written before detailed routing. Run 08 rebuilt the same
-database to the last figure.
+The picture is the database of run 09 after its hold stage (die 360 x 225
+um), with the logic placed at a density of 0.45. No routed database has
+been written yet.
 
-**The design is not signed off.** Runs 07 and 08 have taken the frozen RTL
-through scan, both clock trees, hold repair and global routing. The detailed
-route of run 08 finished three passes (32,167 violations after the third) and
-was stopped in the fourth, so the final views and the whole sign-off run are
-the open work. Timed on global-route parasitics, setup misses by 227.2 ps and
-hold by 82.0 ps, because every repair so far used the platform's average wire
-parasitics (run record `runs/08-routed-timing.rst`).
+**The design is not signed off.** Runs 07 to 09 have taken the frozen RTL
+through scan, both clock trees, hold repair and global routing, but no
+detailed route has finished, so the final views and the whole sign-off run
+are the open work. Run 08's router stalled at 32,167 violations on a
+crowded placement. Run 09 spread the placement and cut the hold cells,
+and a detailed-route trial on its global route left 52,974 violations after
+the first pass, against 80,924. On global-route parasitics setup still
+misses by about 380 ps, mostly on nets that the global router takes around
+the line buffers (run record `runs/09-spread-placement.rst`).
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Runs 07 and 08 are passes of the flow
-from synthesis of the frozen RTL towards GDS, and both reached detailed
-routing (records `runs/07-first-full-pass.rst` and `runs/08-routed-timing.rst`).
+Each figure names the run that gave it. Runs 07 to 09 are passes of the flow
+from synthesis of the frozen RTL towards GDS (records
+`runs/07-first-full-pass.rst`, `runs/08-routed-timing.rst` and
+`runs/09-spread-placement.rst`).
 Bench figures come from `signoff run signoff/lme_slice.toml --only
 lock,design,bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | after the tree and hold stage, placement parasitics: setup WNS -76.9 ps, TNS -2.30 ns in func and mbist, +4,040 ps in shift; on global-route parasitics under the flow constraints: -227.2 ps, TNS -42.3 ns (open) | run 07, hold stage (flow/report.tcl for each mode); run 08, 6_grt.odb |
-| Hold | at SS and FF | placement parasitics: +10.9 ps func, +10.9 ps mbist, +8.8 ps shift at FF; global-route parasitics: -82.0 ps (open) | run 07, hold stage; run 08, 6_grt.odb |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | after the hold stage, placement parasitics, flow constraints: setup WNS -30.5 ps, TNS -0.33 ns; +4.5 ps in a trial with the unit gates sized to ICGx4; on the first global route: -379.4 ps, TNS -134.1 ns in that trial (open) | run 09, hold stage and unit-gate trial |
+| Hold | at SS and FF | placement parasitics: met at the 5 ps repair margin at FF; first global route of the unit-gate trial: -161.8 ps at FF (open) | run 09, hold stage and unit-gate trial |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 5c362c7 |
 | Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
@@ -47,7 +50,7 @@ lock,design,bench`.
 | Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 4 lockup latches, shift simulation passes on every chain | scripts/check_scan.py on run 07 (4_place.odb) |
 | Static IR drop | at most 3% per rail | not measured | open |
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% after the hold stage | run 07 (scripts/check_utilization.tcl on 5_hold.odb) |
-| Routing | M1 to M7, power on M8 and M9 | global route 65 tracks of overflow, at most one over in any cell; detailed route stopped in its fourth pass, 32,167 violations after the third (67, 78 and 56 minutes on 8 threads, 38.1 GB) | run 08 (6_grt, 6_route) |
+| Routing | M1 to M7, power on M8 and M9 | first global route 312 tracks of overflow; a detailed-route trial on it left 52,974 violations after its first pass (58 min on 8 threads, 36.5 GB); no detailed route has finished (open) | run 09 (6_grt first route, trial of 6_route) |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the netlist of the global-routed database; not yet run on the final netlist | run 08, signoff --only on 6_grt.odb |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%); two of the three survivors change only timing or queue depth, and the third shows only in a one-cycle window of the error log (run record 07, section 5) | signoff --only mutants on the bench of commit 65117e0 |
@@ -81,15 +84,15 @@ database.
 Open: detailed routing, the final database, netlist, SPEF and GDS, the whole
 sign-off run in every mode (`make signoff`), static IR drop, the project's
 checks on the final netlist, the hand-off views (`make handoff`), and timing.
-On global-route parasitics the worst setup paths end at the write data of
-the location macros and line buffers, at fine-gate enables and at the output
-registers, each after a small cell that drives a long wire (run record 08).
-Repair on those parasitics is the next step of the flow: in a trial it
-took setup to -75.7 ps (TNS -2.68 ns) after a second global route, with hold
-still to repair. The ECO stage
-(`make eco`, repair and incremental routing on the routed database) is
-written but not yet part of the chain, and has not run to its end. Every
-open sign-off item stands with its figure in `signoff/pending`.
+On global-route parasitics the worst setup paths run from the line buffers'
+read select to near_axi_wdata and the near write entries, through nets that
+the global router takes around the line buffers, where only M6 runs east to
+west over the macros (run record 09). The global-route stage now repairs on
+its own parasitics, but that repair has not run to its end: it took 25
+minutes for slew alone on run 09, and its setup pass did not finish. The
+ECO stage (`make eco`, repair and incremental routing on the routed
+database) is written but not yet part of the chain, and has not run to its
+end. Every open sign-off item stands with its figure in `signoff/pending`.
 
 ## Building and testing
 
