@@ -165,6 +165,12 @@ because the macros block M1 to M4, and M6 carried 74 tracks of overflow. The
 worst slews in the design (up to 1,319 ps on a scan-enable branch beside the
 line buffers) sit in the same region.
 
+The guides of run 09's own first route show that net's path. From the
+OA21x2 at x = 256 um it runs west to x = 233 um, south on M3 and M5 to
+y = 119 um below the line buffers, east on M6 to x = 350 um, and back north
+on M2 and M3 to the AO21x1. The straight path at y = 153 um would cross the
+line buffers, and the router found no room for it on M6 there.
+
 6 Detailed route on the spread placement
 ========================================
 
@@ -204,9 +210,11 @@ a database with 312 tracks of overflow and 2,997 failing endpoints.
 
 The next steps follow from the figures above.
 
-* The nets that the global router takes around the line buffers, and the
-  scan-enable branches beside them, must be seen before routing. Repair on
-  placement parasitics does not see them.
+* East-west nets cannot cross the line buffers except on M6, which is full
+  there. The floorplan of the north-east (the line buffers' spacing, or a
+  channel through them) or the placement of the logic on either side has
+  to change, since repair on placement parasitics does not see the
+  detours.
 * The detailed router still leaves about 53,000 violations after its first
   pass, most of them end-of-line keep-outs on M2. Whether its later passes
   converge on the spread placement was not seen in this run.
