@@ -808,7 +808,10 @@ same way. The line buffers stand back to back, the west column R0 facing the
 scheduler and the east column MY facing the far port. They stand 16.2 um
 below the north edge, so that the near-port registers and port buffers sit in
 a strip of 60 rows under their pins (run 04 had placed the port buffers on the
-buffers, which are flush with that edge in the plan). Halos are 2 um, and the
+buffers, which are flush with that edge in the plan). A channel of 14.04 um
+(52 rows) separates the upper and lower buffers of each column, because the
+macros block M1 to M4 and a solid block left only M6 for the east-west nets
+around it (run record 09). Halos are 2 um, and the
 mouths of the directory channels carry soft placement blockages 8 um deep.
 Macros are placed by script from queries on their master and instance names.
 

@@ -196,10 +196,16 @@ set buffer_height  46.800
 set port_strip     16.200
 set east_width     [expr {$core_right - $directory_end}]
 set side_channel   [expr {($east_width - 2 * $buffer_width) / 2}]
+
+# The macros block M1 to M4, so over a solid block of four buffers only M6
+# runs east to west, and the global router took nets some 300 um around it
+# (run 09). A channel of 52 rows between the upper and lower buffers lets
+# that traffic through on M2 and M4.
+set buffer_gap     14.040
 set buffer_left    [expr {$directory_end + $side_channel}]
 for {set index 0} {$index < 4} {incr index} {
     set inst [dict get $line_buffers $index]
-    set y [expr {floor(($core_top - $port_strip - (1 + $index % 2) * $buffer_height) / $pin_grid) * $pin_grid}]
+    set y [expr {floor(($core_top - $port_strip - (1 + $index % 2) * $buffer_height - ($index % 2) * $buffer_gap) / $pin_grid) * $pin_grid}]
     if {$index < 2} {
         place_macro -macro_name [$inst getName] -location [list $buffer_left $y] -orientation R0
     } else {

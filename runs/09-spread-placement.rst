@@ -198,11 +198,31 @@ end-of-line keep-outs and shorts on M2 still the largest part.
 The trial shared the machine with the tree-stage trial and a timing session
 for part of its first pass, so its time is not a clean figure.
 
+A last trial moved the lower line buffers 14.04 um down, which opens a
+channel of 52 rows through both buffer columns, and placed the design
+again from the same synthesis (6 threads). The following table compares the
+placed overflow at a reserve of 0.25 with the trial at a density of 0.45.
+
+==========  ==========  ==========
+Layer       No channel  Channel
+==========  ==========  ==========
+M2          36          27
+M4          63          51
+M5          0           1
+M6          39          31
+Total       138         110
+==========  ==========  ==========
+
+Setup slack at placement was +11.9 ps against +13.1 ps, and the floorplan
+check and the early sign-off run passed on the new placement. The channel
+is now part of the floorplan. Its effect on the global route's detours and
+on timing at global route has not been measured.
+
 7 State of the flow and next steps
 ==================================
 
-The committed flow places at a density of 0.45, sizes the unit gates before
-the tree, repairs hold with a 5 ps margin, and at global route repairs slew,
+The committed flow opens a channel through the line buffers, places at a
+density of 0.45, sizes the unit gates before the tree, repairs hold with a 5 ps margin, and at global route repairs slew,
 setup and hold on global-route parasitics before a second full route. That
 last stage has not run to its end. Its repair took about 25 minutes for slew
 alone, and the setup repair had not finished one pass after 21 minutes, on
@@ -210,11 +230,10 @@ a database with 312 tracks of overflow and 2,997 failing endpoints.
 
 The next steps follow from the figures above.
 
-* East-west nets cannot cross the line buffers except on M6, which is full
-  there. The floorplan of the north-east (the line buffers' spacing, or a
-  channel through them) or the placement of the logic on either side has
-  to change, since repair on placement parasitics does not see the
-  detours.
+* East-west nets could cross the line buffers only on M6, which was full
+  there. The channel through the buffers is a first change, and the global
+  route of the new floorplan must show whether the detours are gone, since
+  repair on placement parasitics does not see them.
 * The detailed router still leaves about 53,000 violations after its first
   pass, most of them end-of-line keep-outs on M2. Whether its later passes
   converge on the spread placement was not seen in this run.
