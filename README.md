@@ -87,7 +87,9 @@ checks on the final netlist, the hand-off views (`make handoff`), and timing.
 On global-route parasitics the worst setup paths run from the line buffers'
 read select to near_axi_wdata and the near write entries, through nets that
 the global router takes around the line buffers, where only M6 runs east to
-west over the macros (run record 09). The global-route stage now repairs on
+west over the macros (run record 09). The floorplan now opens a channel of
+52 rows through the line buffers, which cut the placed overflow from 138 to
+110 tracks but has not yet been routed. The global-route stage now repairs on
 its own parasitics, but that repair has not run to its end: it took 25
 minutes for slew alone on run 09, and its setup pass did not finish. The
 ECO stage (`make eco`, repair and incremental routing on the routed
