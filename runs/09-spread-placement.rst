@@ -182,11 +182,14 @@ gate change, no repair at global route, 8 threads).
 Pass                   Violations      Time            Peak memory
 =====================  ==============  ==============  ==============
 Run 08, first          80,924          67 min          36.7 GB
+Run 08, second         33,907          78 min          38.1 GB
 Run 09 trial, first    52,974          58 min          36.5 GB
+Run 09 trial, second   12,121          59 min          37.7 GB
 =====================  ==============  ==============  ==============
 
-The first pass left a third fewer violations, but the kind is the same, with
-end-of-line keep-outs and shorts on M2 still the largest part.
+The first pass left a third fewer violations than run 08's, and the second
+pass cut them to 12,121, against 33,907 in run 08. End-of-line keep-outs and
+shorts on M2 are still the largest part.
 
 .. code-block:: text
 
@@ -195,8 +198,15 @@ end-of-line keep-outs and shorts on M2 still the largest part.
    Short                0      1   5249    209   1437     40   1116     26    228     30    373     10     10
    eolKeepOut           0      0  16677      0   2606      0   2364      0    144      0     81      0      0
 
-The trial shared the machine with the tree-stage trial and a timing session
-for part of its first pass, so its time is not a clean figure.
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12121.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Short                0    843     32    373      2    375      6     19      0      3      0
+   eolKeepOut           0   3831      0    834      0   1094      0    140      0     24      0
+
+The trial shared the machine with other trials for most of its two passes,
+so its times are not clean figures. It was stopped in its third pass.
 
 A last trial moved the lower line buffers 14.04 um down, which opens a
 channel of 52 rows through both buffer columns, and placed the design
@@ -234,9 +244,9 @@ The next steps follow from the figures above.
   there. The channel through the buffers is a first change, and the global
   route of the new floorplan must show whether the detours are gone, since
   repair on placement parasitics does not see them.
-* The detailed router still leaves about 53,000 violations after its first
-  pass, most of them end-of-line keep-outs on M2. Whether its later passes
-  converge on the spread placement was not seen in this run.
+* The detailed router left 12,121 violations after its second pass on the
+  spread placement, most of them end-of-line keep-outs on M2. Whether its
+  later passes reach zero was not seen in this run.
 * The repair at global route needs a bounded form, or a database that
   reaches it with far fewer failing endpoints.
 

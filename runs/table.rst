@@ -14,7 +14,7 @@ constraints, which time every mode at once. Overflow is the global router's
 total overflow in tracks on M2 to M7, and DRC is the detailed router's
 violation count after its last pass. Run 08 gives slack on global-route
 parasitics, with hold under the flow constraints too. Run 09 gives slack
-after its hold stage, the overflow of its first global route and the first
+after its hold stage, the overflow of its first global route and the second
 pass of a detailed-route trial on that route. Its global-route repair was
 stopped, and a trial of its tree and hold stages with larger unit gates
 gave +4.5 ps of setup (run record, section 5). The following table
@@ -32,5 +32,5 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 06   06-register-enables-and-sram-clocks  clock tree     -51.1 / -51.1   -0.33 / -0.33   -153   739       --      14,245
 07   07-first-full-pass                   detail route   -76.9 / -76.9   -2.30 / -2.30   +8.8   65        80,646  14,474
 08   08-routed-timing                     detail route   -227.2 (flow)   -42.3 (flow)    -82.0  65        32,167  14,474
-09   09-spread-placement                  global route   -30.5 (flow)    -0.33 (flow)    +5.0   312       52,974  13,982
+09   09-spread-placement                  global route   -30.5 (flow)    -0.33 (flow)    +5.0   312       12,121  13,982
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========

@@ -20,8 +20,8 @@ through scan, both clock trees, hold repair and global routing, but no
 detailed route has finished, so the final views and the whole sign-off run
 are the open work. Run 08's router stalled at 32,167 violations on a
 crowded placement. Run 09 spread the placement and cut the hold cells,
-and a detailed-route trial on its global route left 52,974 violations after
-the first pass, against 80,924. On global-route parasitics setup still
+and a detailed-route trial on its global route left 12,121 violations after
+the second pass, against 33,907. On global-route parasitics setup still
 misses by about 380 ps, mostly on nets that the global router takes around
 the line buffers (run record `runs/09-spread-placement.rst`).
 
@@ -50,7 +50,7 @@ lock,design,bench`.
 | Scan | 16 chains within 5% | 16 chains of 825 to 826 flops (13,204 scan flops), 4 lockup latches, shift simulation passes on every chain | scripts/check_scan.py on run 07 (4_place.odb) |
 | Static IR drop | at most 3% per rail | not measured | open |
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% after the hold stage | run 07 (scripts/check_utilization.tcl on 5_hold.odb) |
-| Routing | M1 to M7, power on M8 and M9 | first global route 312 tracks of overflow; a detailed-route trial on it left 52,974 violations after its first pass (58 min on 8 threads, 36.5 GB); no detailed route has finished (open) | run 09 (6_grt first route, trial of 6_route) |
+| Routing | M1 to M7, power on M8 and M9 | first global route 312 tracks of overflow; a detailed-route trial on it left 52,974 violations after its first pass and 12,121 after its second (58 and 59 min on 8 threads, 37.7 GB); no detailed route has finished (open) | run 09 (6_grt first route, trial of 6_route) |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the netlist of the global-routed database; not yet run on the final netlist | run 08, signoff --only on 6_grt.odb |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%); two of the three survivors change only timing or queue depth, and the third shows only in a one-cycle window of the error log (run record 07, section 5) | signoff --only mutants on the bench of commit 65117e0 |
