@@ -49,7 +49,8 @@ proc buffer_groups {source_net groups master prefix} {
     foreach group $groups {
         set name ${prefix}_$index
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        # Verilog keeps instances and nets in one name space
+        set net [odb::dbNet_create $block ${prefix}_net_$index]
         set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
         set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
         $buffer setLocation $x $y
