@@ -228,6 +228,22 @@ check and the early sign-off run passed on the new placement. The channel
 is now part of the floorplan. Its effect on the global route's detours and
 on timing at global route has not been measured.
 
+A clean-checkout run of the test command on the new floorplan failed in
+the project's checks on faulty inputs.
+
+.. code-block:: text
+
+   BAD-INPUT scan MISSED (exit 2, CHECK scan FAIL n/a n/a (iverilog failed:
+   build/checks_bad/scan_open_si.v:390249: error: 'scan_en_branch_0' has
+   already been declared in this scope.
+
+The scan-enable buffers of the global-placement stage gave their output
+nets their own names, which a database allows and Verilog does not. On the
+earlier floorplan those buffers had not reached the netlist under these
+names, so the clash had not shown. The nets are now named
+scan_en_leaf_net_N and scan_en_branch_net_N, and the checks on faulty
+inputs passed 5 of 5 on the new placement with its nets renamed so.
+
 7 State of the flow and next steps
 ==================================
 
