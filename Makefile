@@ -50,7 +50,8 @@ ci: mutants bist-fault gpl check_floorplan early bad-inputs
 
 # The project's own checks run on the final netlist and database beside the
 # sign-off command, and even when it fails, so that every miss of the run is
-# known
+# known. The M4 spacing markers of the DRC are then matched against the SRAM
+# abstracts, whose pins stand 24 nm from their own supply stripes.
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW_OUT)/7_final.v XPROP_NETLIST=$(FLOW_OUT)/7_final.v \
                 SCAN_DB=$(FLOW_OUT)/7_final.odb LAYOUT_DB=$(FLOW_OUT)/7_final.odb \
                 POWER_NETLIST=$(FLOW_OUT)/7_final.v POWER_SPEF=$(FLOW_OUT)/7_final.spef
@@ -62,6 +63,7 @@ signoff: finish
 	$(SIGNOFF) --record -j 6 --out $(SIGNOFF_OUT)/lme_slice || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \
+	python3 scripts/check_macro_spacing.py $(SIGNOFF_OUT)/lme_slice/drc/violations.txt $(FLOW_OUT)/7_final.def || status=1; \
 	exit $$status
 
 handoff: finish

@@ -15,7 +15,7 @@ work=build/checks_bad
 mkdir -p "$work" || exit 2
 
 # Idle power builds the netlist in Verilator and took 69 minutes
-fast_checks=(slvt gating xprop utilization scan)
+fast_checks=(slvt gating xprop utilization scan macro-spacing)
 checks=("${@:-${fast_checks[@]}}")
 [ "${checks[*]}" = all ] && checks=("${fast_checks[@]}" idle-power)
 
@@ -67,6 +67,11 @@ case_scan() {
     [ -f "$good" ] || return 3
     python3 tests/checks/faults.py scan "$good" "$bad" || return 3
     python3 scripts/check_scan.py "$bad"
+}
+
+# M4 spacing marker away from any SRAM pin
+case_macro_spacing() {
+    python3 scripts/check_macro_spacing.py tests/cases/macro_spacing/violations.txt tests/cases/macro_spacing/placement.def
 }
 
 # Every clock gate bypassed, enables kept as multiplexers
