@@ -730,6 +730,20 @@ delay buffers and the leaf buffers are BUFx4, and the tree has no dummy loads.
 The delay buffers on the free clock and the trunk above the unit gates switch
 in idle, so their size counts against the idle power target.
 
+Port budgets count from the mean clock arrival at the registers, so the
+registers on port paths must stand within 62.5 ps (5% of the period) of that
+mean. The tree builder balances each gated tree by a chain of delay buffers
+ahead of its gate, which leaves whole groups of port registers early or late.
+After the tree is built, the tree stage finds the port registers by tracing
+the logic from every host_, near_, far_ and bist_ port, and takes delay
+buffers out above a late group as far as the earliest port register below
+each buffer allows. A group of early port registers on one leaf net gets a
+chain of BUFx4 of its own, one for about 25 ps. Two rounds are made on
+placement estimates. On run 13's placement they took the port registers
+from 100 ps early and 188 ps late (1,095 beyond the limit) to 49 ps early
+and 65 ps late (21 beyond), and the setup slack after the tree stage from
+-76.9 to -36.6 ps.
+
 ahb_hclk is asynchronous to clk in the functional modes, but in the shift mode
 both come from one tester source. Its own tree is only a few buffers deep
 (175 ps at SS against a median of 757 ps on clk), so a chain of BUFx4 at its

@@ -151,6 +151,18 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Run 12's tree left 1,096 of 1,945 port registers more than 40 ps from the
+# mean arrival (109 ps early to 156 ps late). Two rounds of the step below
+# left 152, 28 of them beyond the 62.5 ps limit, on placement estimates.
+balance_port_registers 40.0
+estimate_parasitics -placement
+balance_port_registers 40.0
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 
@@ -186,4 +198,5 @@ save_checkpoint 5_cts
 estimate_parasitics -placement
 report_stage 5_cts
 report_clock_skew -digits 1 >> $out_dir/reports/5_cts.rpt
+report_clock_pins 62.5 60.0
 save_picture 5_cts

@@ -147,6 +147,293 @@ proc repair_hold {margin} {
     set_dont_use $delay_cells
 }
 
+# ----------------------------------------------------------------------------
+# Clock leaf nets
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some branch buffers at their H-tree points, up to
+# 85 um from the registers they drive, and in run 12 that gave 360 clock
+# pins over the 60 ps slew limit at typical (up to 252 ps). On a clock net
+# whose slowest sink is over the limit, the sinks more than 20 um from the
+# driver get a buffer at the middle of each group of them, since the long
+# wire sets the slew at every corner. Slew is read at the slowest corner
+# loaded, which is never faster than typical.
+proc buffer_far_clock_sinks {slew_limit} {
+    set block [ord::get_db_block]
+    set near_limit [ord::microns_to_dbu 20.0]
+    set group_span [ord::microns_to_dbu 24.0]
+
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_net_driver $net]
+        if {$driver eq ""} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$worst > $slew_limit} { lappend slow_nets $net }
+    }
+
+    set buffers 0
+    foreach net $slow_nets {
+        lassign [[clock_net_driver $net] getAvgXY] found driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $near_limit} { lappend far [list $iterm $x $y $distance] }
+        }
+
+        # Groups grow from the sink farthest from the driver
+        set far [lsort -real -decreasing -index 3 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed seed_x seed_y
+            set group {}
+            set rest {}
+            set sum_x 0
+            set sum_y 0
+            foreach sink $far {
+                lassign $sink iterm x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
+                    lappend group [get_pins [iterm_name $iterm]]
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set far $rest
+            set count [llength $group]
+            set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $group \
+                -location $location -buffer_name clkbuf_far -net_name clknet_far]
+            set buffer [$block findInst [get_full_name $buffer]]
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            incr buffers
+        }
+    }
+    puts "Clock leaf nets over $slew_limit ps: [llength $slow_nets], buffers added for far sinks: $buffers"
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    return ""
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that an input port reaches or that reach an output port through
+# logic alone, on the interfaces timed against clk
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(host_|near_|far_|bist_)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list $net]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            if {[dict exists $seen [$current getName]]} continue
+            dict set seen [$current getName] 1
+            foreach iterm [$current getITerms] {
+                set direction [[$iterm getMTerm] getIoType]
+                if {$forward ? $direction ne "INPUT" : $direction ne "OUTPUT"} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    set pin [[$iterm getMTerm] getName]
+                    if {![string match ICG* [$master getName]] && $pin ne "SI"} {
+                        dict set registers [$inst getName] $inst
+                    }
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    set next_net [$next getNet]
+                    if {$next_net eq "NULL" || [$next_net getSigType] in {POWER GROUND}} continue
+                    set next_direction [[$next getMTerm] getIoType]
+                    if {$forward ? $next_direction eq "OUTPUT" : $next_direction eq "INPUT"} {
+                        lappend queue $next_net
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+proc clock_arrival {inst} {
+    return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# Instances on the clock path above a register, nearest first
+proc clock_ancestors {inst} {
+    set path {}
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver [clock_net_driver $net]
+        if {$driver eq ""} break
+        set parent [$driver getInst]
+        lappend path $parent
+        set iterm [$parent findITerm A]
+        if {$iterm eq "NULL"} { set iterm [$parent findITerm CLK] }
+        if {$iterm eq "NULL"} break
+    }
+    return $path
+}
+
+proc load_count {inst} {
+    set output [[$inst findITerm Y] getNet]
+    return [expr {[llength [$output getITerms]] - 1}]
+}
+
+# A buffer taken out of the tree. An empty or unmatched list would strip
+# every buffer of the design, the clock tree too, so exactly one is named.
+proc remove_one_buffer {inst} {
+    set cells [get_cells [$inst getName]]
+    if {[llength $cells] != 1} { error "buffer [$inst getName] not found" }
+    rsz::remove_buffers_cmd $cells
+}
+
+# Port budgets count from the mean clock arrival at the registers, and the
+# registers on port paths must stand within 62.5 ps of it. The tree builder
+# balances a gated tree by a chain of delay buffers ahead of its gate, and in
+# run 12 the chain ahead of the S0 fine gate left the host request registers
+# 150 ps late while other port registers came up to 150 ps early. A late
+# group loses buffers from the lowest delay chain above it, as far as its
+# earliest port register allows, and an early group on one leaf net gets a
+# chain of buffers of its own. With remove set to 0 only buffers are added.
+proc balance_port_registers {window {remove 1}} {
+    set block [ord::get_db_block]
+    set clock_pins [all_registers -edge_triggered -clock clk -clock_pins]
+    set sum 0.0
+    foreach pin $clock_pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    set mean [expr {$sum / [llength $clock_pins]}]
+
+    set registers [port_registers]
+    set deviation [dict create]
+    set ancestors [dict create]
+    set below [dict create]
+    set outside 0
+    foreach inst $registers {
+        set name [$inst getName]
+        dict set deviation $name [expr {[clock_arrival $inst] - $mean}]
+        if {abs([dict get $deviation $name]) > $window} { incr outside }
+        set path {}
+        foreach parent [clock_ancestors $inst] {
+            if {![string match delaybuf_* [$parent getName]]} continue
+            lappend path $parent
+            dict lappend below [$parent getName] $name
+        }
+        dict set ancestors $name $path
+    }
+    set values [dict values $deviation]
+    puts [format "Port registers: %d, mean arrival %.1f ps, %.1f to %.1f ps from it, %d beyond %.0f ps" [llength $registers] \
+        $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside $window]
+
+    # A delay buffer goes only while every port register below it stays
+    # inside the window
+    set removed [dict create]
+    set late {}
+    foreach name [dict keys $deviation] { lappend late [list $name [dict get $deviation $name]] }
+    foreach item [lsort -real -decreasing -index 1 $late] {
+        if {!$remove} break
+        set name [lindex $item 0]
+        foreach parent [dict get $ancestors $name] {
+            if {[dict get $deviation $name] <= $window / 2.0} break
+            set parent_name [$parent getName]
+            if {[dict exists $removed $parent_name]} continue
+            set step [expr {[get_property [get_pins $parent_name/Y] arrival_max_rise] - [get_property [get_pins $parent_name/A] arrival_max_rise]}]
+            set lowest 1e9
+            foreach member [dict get $below $parent_name] { set lowest [expr {min($lowest, [dict get $deviation $member])}] }
+            if {$lowest - $step < -$window / 2.0} continue
+            dict set removed $parent_name $step
+            foreach member [dict get $below $parent_name] { dict set deviation $member [expr {[dict get $deviation $member] - $step}] }
+        }
+    }
+    foreach parent_name [dict keys $removed] { remove_one_buffer [$block findInst $parent_name] }
+
+    # Early registers by leaf net, with the deviations left after the above
+    set early [dict create]
+    foreach inst $registers {
+        set value [dict get $deviation [$inst getName]]
+        if {$value < -$window} {
+            dict lappend early [[[$inst findITerm CLK] getNet] getName] [list $inst $value]
+        }
+    }
+
+    set added 0
+    dict for {net_name members} $early {
+        set deviations {}
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member inst deviation
+            lappend deviations $deviation
+            lappend pins [get_pins [$inst getName]/CLK]
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set low [tcl::mathfunc::min {*}$deviations]
+        set high [tcl::mathfunc::max {*}$deviations]
+        set shift [expr {min(-($low + $high) / 2.0, $window - $high)}]
+        set count [expr {int($shift / 25.0 + 0.5)}]
+        if {$count < 1} continue
+        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+        for {set index 0} {$index < $count} {incr index} {
+            set net [get_nets -of_objects [lindex $pins 0]]
+            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+                -location $location -buffer_name clkbuf_port -net_name clknet_port]
+            set buffer [$block findInst [get_full_name $buffer]]
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+        }
+        incr added $count
+    }
+    puts "Port registers: [dict size $removed] delay buffers taken out, $added buffers added ahead of early groups"
+}
+
+# Spread of the port registers about the mean arrival, and clock pins over
+# the slew limit at the slowest corner loaded
+proc report_clock_pins {window slew_limit} {
+    set clock_pins [all_registers -edge_triggered -clock clk -clock_pins]
+    set sum 0.0
+    set slow 0
+    foreach pin $clock_pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        if {[get_property $pin slew_max] > $slew_limit} { incr slow }
+    }
+    set mean [expr {$sum / [llength $clock_pins]}]
+    set deviations {}
+    set outside 0
+    foreach inst [port_registers] {
+        set deviation [expr {[clock_arrival $inst] - $mean}]
+        lappend deviations $deviation
+        if {abs($deviation) > $window} { incr outside }
+    }
+    puts [format "Clock pins: %d port registers %.1f to %.1f ps from the mean of %.1f ps, %d beyond %.1f ps; %d of %d clock pins over %.0f ps of slew" \
+        [llength $deviations] [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations] $mean $outside $window \
+        $slow [llength $clock_pins] $slew_limit]
+}
+
 # Pictures are drawn by the GUI, which runs the script given to gui::show
 # and returns, so nothing else waits on it
 proc save_picture {name {view placement}} {
