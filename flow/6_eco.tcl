@@ -1,5 +1,5 @@
 # ============================================================================
-# 6_eco.tcl  Timing repair on the routed database
+# 6_eco.tcl  Repair on extracted parasitics of the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -14,15 +14,22 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
+proc extract_and_read {name} {
+    global out_dir platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/$name.spef
+    read_spef -corner ss $out_dir/$name.spef
+    read_spef -corner ff $out_dir/$name.spef
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/6_route.spef
-read_spef -corner ss $out_dir/6_route.spef
-read_spef -corner ff $out_dir/6_route.spef
+extract_and_read 6_route
 report_stage 6_route_extracted
+report_worst_slack -min -digits 1
+report_clock_pins 62.5 60.0
 
 # ----------------------------------------------------------------------------
-# Repair
+# Snapshot
 # ----------------------------------------------------------------------------
 
 proc net_signature {net} {
@@ -53,8 +60,38 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Placement estimates go in after the incremental route has started and
+# before the extracted parasitics are read again, so that the nets that
+# repair changes are estimated from placement while every other net keeps
+# its extracted values. Without them the changed nets fell back to wire
+# load models (EST-0027), which ASAP7 does not have, and in the other order
+# the first edit stopped with EST-0104.
+estimate_parasitics -placement
+read_spef -corner ss $out_dir/6_route.spef
+read_spef -corner ff $out_dir/6_route.spef
 
+# ----------------------------------------------------------------------------
+# Clock leaf nets
+# ----------------------------------------------------------------------------
+
+# Slew at the slow corner is never below typical, where the limit of 60 ps
+# applies, so every clock net that can break it is split
+buffer_far_clock_sinks 60.0
+
+# Delay buffers are taken out only in the tree stage: a removal under the
+# incremental route stopped with GRT-0703
+balance_port_registers 40.0 0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Changed nets are estimated from placement, and the rest keep their
+# extracted parasitics
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+# A removed buffer stopped the incremental route with GRT-0703, so repair
+# only sizes, inserts and swaps here
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1500 -skip_last_gasp -skip_buffer_removal -verbose
 repair_hold 5
 
 # Only new and resized cells may move during legalization
@@ -70,6 +107,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route again
+# ----------------------------------------------------------------------------
 
 # A net whose pins changed or whose cells moved is routed again from scratch
 set changed_insts 0
@@ -100,18 +141,20 @@ foreach net [$block getNets] {
 puts "ECO: $changed_insts cells new, resized or moved, $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $out_dir/reports/6_eco_congestion.rpt
+# The first pass visits the whole die even for a few thousand nets, and on
+# run 12's database it had grown past 26 GB within four minutes, so this
+# stage must run alone
 detailed_route -output_drc $out_dir/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------
-# Fill
+# Fill and checkpoint
 # ----------------------------------------------------------------------------
 
 place_fill
-
-# ----------------------------------------------------------------------------
-# Checkpoint
-# ----------------------------------------------------------------------------
-
+global_connect
 save_checkpoint 6_eco
-estimate_parasitics -global_routing
+
+extract_and_read 6_eco
 report_stage 6_eco
+report_worst_slack -min -digits 1
+report_clock_pins 62.5 60.0
