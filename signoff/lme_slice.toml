@@ -87,10 +87,11 @@ reason = "htrans[1] alone tells a transfer from IDLE and BUSY"
 
 # ---------------------------------------------------------------- crossings
 # Scan outputs first, so that chain ends in the fabric domain do not take
-# the handshake entries below
+# the handshake entries below. The names are the fabric flops that end a
+# chain in the stitch of run 14's placement (chains 8 to 10).
 [[crossing]]
 scheme = "other"
-from   = ["ahb_hrdata[*]_reg", "u_ahb_if.*_reg"]
+from   = ["ahb_hrdata[*]_reg", "ahb_hresp_reg"]
 to     = ["scan_out"]
 reason = "scan_out is read only in shift mode, where both clocks come from one tester source"
 
