@@ -22,8 +22,10 @@ extracted parasitics after a detailed route of one pass, and the overflow
 of its second global route. Run 11 gives slack and overflow on the fresh
 route at the end of its global-route stage, and hold at FF from the hold
 repair of that stage. Run 12 gives slack from the whole sign-off run on
-its final views and the overflow of its second global route, and run 13 gives slack after its hold stage and the overflow of its
-first global route, whose stage was stopped. The following table
+its final views and the overflow of its second global route, run 13 gives slack after its hold stage and the overflow of its
+first global route, whose stage was stopped, and run 14 gives slack from
+the whole sign-off run that `make signoff` made on its final views and the
+overflow of its second global route. The following table
 lists the runs.
 
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
@@ -43,4 +45,5 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 11   11-padded-placement                  global route   -109.2 (flow)   -14.6 (flow)    -29.3  105       --      --
 12   12-idle-clock-tree                   GDS            -128.5/-128.5   -34.5 / -17.9   -41.8  190       0       14,089
 13   13-reset-enable-gating               clock tree     -39.6 / -39.6   -0.86 / -0.69   +4.9   35       --      --
+14   14-whole-make-signoff                GDS            -231.4/-165.8   -29.6 / -25.7   -47.4  33       0       13,959
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
