@@ -29,13 +29,14 @@ idle power at 7.9% among them.
 The DRC row is a fault of the sign-off command as it serves this design:
 all 272 markers of its one rule beyond a stock block's (M4.S.2) lie between
 a signal pin and a supply stripe 24 nm apart inside the kit's own SRAM
-abstracts, which no stock block that the command was tuned on uses.
+abstracts, which the design cannot change.
 `scripts/check_macro_spacing.py` stands in for that rule and fails on any
 marker elsewhere; the row stays open with a `tool:` reason.
 
 Since run 14 started, the tree stage balances the port registers about the
-mean clock arrival (on run 13's placement, 21 beyond the limit against
-1,095, and -36.6 ps of setup against -76.9 ps at the tree stage), and the
+mean clock arrival (on run 13's placement and placement estimates, 21 port
+registers beyond the limit against 1,095, and -36.6 ps of setup against
+-76.9 ps at the tree stage), and the
 ECO stage repairs on extracted parasitics. The ECO stage has not yet
 completed a detailed route and is not in the make chain.
 
