@@ -45,12 +45,16 @@ foreach inst [$block getInsts] {
 }
 
 # Most of the idle power of run 10 went to the part of clk that no gate
-# stops: 46 latency-balancing delay buffers, which the tree builder makes
-# from the root buffer, 90 BUFx8 leaf buffers and 87 dummy loads. In idle
-# power's own setting, BUFx4 for the first two and no dummy loads took the
-# idle share from 17.7% to 13.9%, so the tree is built from them.
-clock_tree_synthesis -root_buf BUFx4_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_buffer BUFx4_ASAP7_75t_L -balance_levels -dont_use_dummy_load
+# stops: 46 latency-balancing delay buffers, 90 BUFx8 leaf buffers and 87
+# dummy loads, so the tree has no dummy loads. The root buffer is a BUFx12
+# and the leaf buffers BUFx8. On run 14's placement that took the mean
+# arrival at the flops of clk from 817 to 717 ps and the latest from 1,064
+# to 862 ps, clock pins over 60 ps of slew at SS from 747 to 362, and
+# setup before repair from -229.1 ps (-25.6 ns) to -162.0 ps (-8.5 ns).
+# The BUFx4 root had to drive the wire from the south-edge pin and the
+# first branches of a 360 um die.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_buffer BUFx8_ASAP7_75t_L -balance_levels -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
