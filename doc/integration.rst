@@ -6,53 +6,151 @@
 lme_slice integration notes
 ===========================
 
-The lme_slice block is a hard macro with one main clock, one fabric clock and
-22 SRAMs inside. Eight instances make the migration engine of the expander,
-one for each value of address bits [14:12]. Ports, registers and transaction
-rules are given in the lme_slice interface document, and the design in the
-lme_slice specification.
+The lme_slice block is a hard macro of 360.288 x 225.180 um with one main
+clock, one fabric clock and 22 SRAMs inside. Eight instances make the
+migration engine of the expander, one for each value of address bits [14:12].
+Ports, registers and transaction rules are given in the lme_slice interface
+document, and the design in the lme_slice specification.
+
+Figures that name run 14 come from `make signoff` on a clean checkout of
+commit c2108aa (run record 14). The block is not signed off. Setup, hold,
+port-register skew, clock slew, slew and DRC are open in that run, and the
+hand-off views have not been built from it.
 
 
 1 Clocks
 ========
 
-The clocks at the boundary are given in the following table.
+The clocks at the boundary are given in the following table. The last three
+columns are the mean clock arrival at the block's registers, in ps from the
+pin, at each corner of run 14 (sign-off clocks check).
 
-==========  ==========  ===============  =================================================
-Clock       Frequency   Pin              Notes
-==========  ==========  ===============  =================================================
-clk         800 MHz     south, middle    all ports except AHB-Lite are timed on it
-ahb_hclk    200 MHz     south            fabric clock of the AHB-Lite port, asynchronous
-clk, shift  100 MHz     south, middle    scan shift, same tester source as ahb_hclk
-==========  ==========  ===============  =================================================
+==========  =========  =============  ========================================  ====  ====  ====
+Clock       Frequency  Pin            Use                                       SS    TT    FF
+==========  =========  =============  ========================================  ====  ====  ====
+clk         800 MHz    south, middle  main clock, all ports except AHB-Lite     822   596   467
+ahb_hclk    200 MHz    south          AHB-Lite port, asynchronous to clk        812   597   468
+both        100 MHz    as above       scan shift, from one tester source
+==========  =========  =============  ========================================  ====  ====  ====
 
-The AHB-Lite port gets its own clock at the boundary, and no divided or
-derived clock crosses into the block. The Liberty model carries the block's
-clock insertion delay, and the chip clock tree must be balanced to it.
-In the shift mode clk and ahb_hclk must come from one source, because chains
-pass between the domains through lockup latches.
+Each clock gets its own pin, and no divided or derived clock crosses into the
+block. The Liberty models carry the block's clock insertion delay, and the
+chip clock tree must be balanced to it. The block is timed with 25 ps of setup
+and 8 ps of hold uncertainty on both clocks, which must cover the jitter of
+the clocks that the chip delivers. In the shift mode clk and ahb_hclk must come
+from one source and be in phase at the pins, because chains pass from clk to
+ahb_hclk flops through lockup latches.
 
 
 2 Resets and sequencing
 =======================
 
-rst_n resets the main domain and ahb_hresetn the AHB-Lite interface. Both are
-active low, may be asserted at any time, and must be held for at least four
-cycles of their clock with the clock running.
+The two resets are given in the following table.
 
-rst_n must be asserted together with the resets of the host-side owner of the
-request ports, both tier controllers and both AXI subordinates, because a
-reset of the slice alone cuts AXI bursts short. The partners may leave reset in
-any order, and the slice sends nothing until software enables it. ahb_hresetn
-may be asserted alone at any time. It leaves the configuration, the traffic and
-a running BIST untouched.
+===========  ========  =================  ==============================================  =======================
+Reset        Domain    Low for at least   Asserted together with                          Clears
+===========  ========  =================  ==============================================  =======================
+rst_n        clk       4 clk cycles       the host-side owner of the request ports, both  the main domain
+                                          tier controllers and both AXI subordinates
+ahb_hresetn  ahb_hclk  4 ahb_hclk cycles  nothing, it may be asserted alone at any time   lme_ahb_if only
+===========  ========  =================  ==============================================  =======================
+
+Both resets are active low, asserted asynchronously at the pin and released
+through a two-flop synchronizer in their own domain, with the clock running.
+The release may therefore come from any source. The SDC gives rst_n the budget
+of clk and ahb_hresetn that of ahb_hclk (section 3), so a release launched by
+a register of that clock is timed like any other input. Run 14 met recovery on
+rst_n by 253 ps at SS and removal on ahb_hresetn by 25 ps at FF.
+
+rst_n must be asserted together with its partners because a reset of the
+slice alone cuts AXI bursts short. The partners may leave reset in any order,
+and the slice sends nothing until software enables it. ahb_hresetn leaves the
+configuration, the traffic and a running BIST untouched.
 
 A main reset and a BIST run both clear the directory. The slice has no flush,
 and lines whose newest copy is in the near tier are lost. BIST is therefore
 run at power-on or when the memory contents may be discarded.
 
 
-3 Configuration
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+Every port except the two clocks has the budget in the following table as
+its maximum input or output delay outside the block, and 0 as its minimum.
+The budgets are set by sdc/lme_slice.sdc and bound by the limits of the
+sign-off configuration.
+
+======================================  ========  ================  ==========
+Ports                                   Clock     func, mbist (ps)  shift (ps)
+======================================  ========  ================  ==========
+host_req_*, host_rsp_*                  clk       500               2,500
+near_req_*, near_axi_*                  clk       560               2,500
+far_req_*, far_axi_*                    clk       680               2,500
+bist_done, bist_fail                    clk       500               2,500
+scan_in, scan_out, scan_en, test_mode   clk       500               2,500
+rst_n                                   clk       500               2,500
+ahb_* (ahb_hresetn included)            ahb_hclk  2,500             2,500
+======================================  ========  ================  ==========
+
+Each budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The SDC takes this reference from
+at_mean_arrival of the sign-off command's sdc.tcl. Before the clock tree it is
+the ideal clock edge. After the tree the SDC names as reference pin the
+register clock pin whose arrival lies nearest the mean at every corner, so the
+outside delay starts at that register's clock arrival. For an input, the chip
+has the budget after that edge to bring the signal to the pin, and the block
+has the rest of the period. For an output, the block drives the pin by the
+period less the budget, and the chip has the budget to capture it. The
+minimum of 0 means that an input must not change before that edge, and an
+output does not change before it.
+
+3.2 Chip side
+-------------
+
+The chip must meet the conditions in the following table at the block's pins.
+
+=====================  ===================================================================
+Item                   Condition
+=====================  ===================================================================
+clock edge             registers of the chip that drive or capture the block's ports are
+                       clocked at the block's mean arrival (section 1), or are timed
+                       against the hand-off Liberty models, which carry it
+inputs                 at the pin within the budget after that edge, and not before it
+outputs                captured by the chip within the budget, with a hold need of at
+                       most 0 after that edge
+drive                  every input driven at least as strongly as a BUFx4_ASAP7_75t_R
+load                   at most 5 fF on every output
+shift mode             both clocks at 10 ns from one source, every port within 2,500 ps
+=====================  ===================================================================
+
+3.3 Results
+-----------
+
+The budgets hold only when the port registers stand within 5% of the clock
+period of the mean arrival, which the sign-off clocks check measures. Run 14
+gave the port results in the following table.
+
+==================================  ==================  =========  =====================================
+Figure                              Run 14              Limit      Worst place
+==================================  ==================  =========  =====================================
+port-register skew, clk             223.7 ps at SS,     62.5 ps    a location collar compare register,
+                                    141.8 at TT, 96.2              1,046 ps against a mean of 822 ps
+                                    at FF (open)                   (1,146 of 1,926 over at SS)
+port-register skew, ahb_hclk        7.3 ps at SS        250 ps     ahb_hresp_reg
+output setup slack                  +71.6 ps at SS      0          far_req_addr[63]
+output hold slack                   +6.1 ps at FF       0          far_axi_araddr[30]
+==================================  ==================  =========  =====================================
+
+Until the port-register skew of clk is closed, a port register can clock up
+to 223.7 ps away from the reference, and the budgets are not yet met at every
+port register. The tree stage that balances them has run on run 13's
+placement only (run record 14, section 6).
+
+
+4 Configuration
 ===============
 
 After a main reset the block is brought up in the order of the following
@@ -77,72 +175,200 @@ wait for STATUS.idle. Errors are read from ERR_STATUS and ERR_ADDR, and an
 eviction that met an error waits until software clears ERR_STATUS.
 
 
-4 Tier controllers
+5 Tier controllers
 ==================
 
-The near-tier and far-tier controllers must meet the ordering rule of the
-lme_slice interface, section 6. The slice holds back a migration's AXI
-transfers while a request to the same page is still inside it, but it cannot
-see a request that a controller has accepted and not yet carried out. Without
-the rule, a promotion could copy a line before an older host write reaches it.
+Each tier controller serves two ports of the slice, the request port
+(near_req or far_req) and an AXI4 subordinate port with 5-bit IDs and
+two-beat bursts. The controllers must keep the order in the following table
+(lme_slice interface, sections 4.3 and 6, and the lme_slice specification,
+sections 5.2 and 5.5).
 
-Each controller serves two ports of the slice, the request port and an AXI4
-subordinate port with 5-bit IDs and two-beat bursts. Its near-tier window of
-512 KB per slice is set by NEAR_BASE, and the windows of the eight slices must
-not overlap.
+====  =====================================================================  =======================================
+Rule  Order                                                                  Ports
+====  =====================================================================  =======================================
+1     a request accepted on the request port is completed before any later   near_req and near_axi, far_req and
+      AXI request to the same line                                           far_axi
+2     a read returns data that includes every write accepted before it, on   both ports of one tier
+      either port
+3     a write is visible to every later AXI read                             both ports of one tier
+4     the responses of one ID return in issue order, as AXI4 requires        near_axi, far_axi
+5     none between the two tiers, and none between requests to different     all
+      lines
+====  =====================================================================  =======================================
 
+The slice holds back a migration's AXI transfers while a request to the same
+page is still inside it, but it cannot see a request that a controller has
+accepted and not yet carried out. Without rule 1, a promotion could copy a
+line before an older host write reaches it. Rule 4 lets the slice assign each
+R and B beat to the lowest slot of its context that is still waiting.
 
-5 Scan and BIST
-===============
-
-The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], stitched
-by location and balanced within 5%. In the shift mode scan_en and test_mode are
-1. scan_en opens all clock gates and selects the scan path, and test_mode
-passes rst_n and ahb_hresetn straight through the reset synchronizers to give
-the tester control of both resets. In functional use scan_en and test_mode are tied
-to 0.
-
-Memory BIST is started and read over AHB-Lite, as the lme_slice interface
-gives in sections 3 and 8. bist_done and bist_fail follow the BIST status and
-can be wired to a chip test controller. A run takes 2,820 clk cycles.
+The near-tier window of each slice is 512 KB at its NEAR_BASE, and the windows
+of the eight slices must not overlap.
 
 
 6 Power
 =======
 
-VDD and VSS are pins on the M9 mesh, and the chip grid connects to them from
-above. M8 and M9 inside the block carry power only, and signals stay on M1 to
-M7. The macro loads used for the IR analysis are listed in the lme_slice
-specification, section 8.5. The largest load is the 32 mW of the directory
-macros in the west 224 um of the core. The chip feeds over that part should
-be at least as dense as elsewhere.
+6.1 Grid and feed points
+------------------------
 
-The block's static drop of at most 3% per rail is measured with an ideal
-supply at its M9 pins. The drops of the chip grid and the block add, and the
-chip must keep its drop to those pins within the share that its budget
-gives to the chip level.
+VDD and VSS end in a mesh of M8 and M9 straps, 1.760 um wide at a pitch of
+6.00 um for each rail (lme_slice specification, section 8.5). M8 and M9 carry
+power only, and signals stay on M1 to M7. The chip connects to the M9 straps
+from above.
+
+The IR analysis takes the expander die as flip-chip. The power bumps of each
+rail are on a 100 um square pitch, with the two rails offset by half a pitch,
+and each bump feeds the M9 strap of its rail nearest the bump centre at three
+points 6 um apart. These are the [power] sources of signoff/lme_slice.toml,
+given in die coordinates in the following table. Every x of a rail is paired
+with every y.
+
+====  =====  ==============================  ============================  ======
+Rail  Bumps  Feed points x on M9 (um)        Feed points y (um)            Points
+====  =====  ==============================  ============================  ======
+VDD   8      31.16, 127.16, 229.16, 331.16   34, 40, 46, 134, 140, 146     24
+VSS   6      82.16, 178.16, 280.16           84, 90, 96, 184, 190, 196     18
+====  =====  ==============================  ============================  ======
+
+6.2 IR drop and the chip's share
+--------------------------------
+
+The analysis of run 14 loads the grid with the power of the bench run
+test=workload at TT, 97.7 mW, of which 88.1 mW is in the macros. The macro
+power is the fakeram Liberty power plus the active loads of
+signoff/lme_slice.limits.toml (43.0 mW for the 22 macros, 32 mW of it in the
+directory macros in the west 224 um of the core). At the 0.7 V typical supply
+the limit of 3% per rail is 21.0 mV. The results are given in the following
+table.
+
+====  =========  ======  =================================================  ================
+Rail  Drop       Share   Worst place                                        Left to the chip
+====  =========  ======  =================================================  ================
+VSS   18.9 mV    2.70%   location macro L[0][0], at x 10.5 um, y 43.3 um    2.1 mV (0.30%)
+VDD   16.8 mV    2.40%   SRAM clock buffer sram_clkbuf_11, at x 151.4 um,   4.2 mV (0.60%)
+                         y 223.6 um by the north edge
+====  =========  ======  =================================================  ================
+
+The drops of the chip grid and the block add, and the 3% per rail is shared
+between them. The chip must therefore keep its own static drop, from its
+supply to the feed points, within 2.1 mV on VSS and 4.2 mV on VDD at this
+load, and must feed the block at the points of section 6.1. A different bump
+pitch or a different placement of the block under the bumps moves the feed
+points. The block must then be analysed again with the new points as
+sources.
 
 
-7 Hand-off views
+7 Test
+======
+
+7.1 Scan
+--------
+
+The block has 16 scan chains, chain k running from scan_in[k] to scan_out[k].
+They are stitched by placed location after global placement. Run 14 stitched
+13,204 scan flops into chains of 825 and 826 flops with three lockup latches,
+where chains 8 to 10 pass from clk to ahb_hclk flops. A load takes 826 shift
+cycles, 8.26 us at 100 MHz. A scan test runs in the steps of the following
+table.
+
+====  =======  =========  ==========================================================================
+Step  scan_en  test_mode  Action
+====  =======  =========  ==========================================================================
+1     0        1          clk and ahb_hclk from one tester source at 100 MHz, in phase at the pins.
+                          rst_n and ahb_hresetn now drive the resets of their domains directly
+2     1        1          shift 826 cycles. Every clock gate is open and every flop takes its scan
+                          input
+3     0        1          capture
+4     1        1          shift the result out while the next pattern shifts in
+5     0        0          leave test, then assert both resets with the clocks running before
+                          functional use
+====  =======  =========  ==========================================================================
+
+Each hop runs from the QN output of one flop to the SI input of the next, so a
+bit is inverted at every flop. Pattern generation must take the parity of each
+chain from the final netlist. The SRAM wrappers have no scan bypass, and the
+macros are tested by MBIST only.
+
+scripts/check_scan.py simulates shift through every chain of the final
+netlist and passed in run 14. Capture is not checked, and no patterns have
+been generated. The shift mode of run 14 met setup by 4.60 ns at SS but left
+hold misses on scan hops in the lookup unit (-51.5 ps at SS, -47.4 ps at FF),
+which are open.
+
+7.2 Memory BIST
+---------------
+
+Memory BIST runs March C- on all 22 macros at speed on clk, with scan_en and
+test_mode at 0, and is started and read over AHB-Lite. The register steps and
+the effect of each reset during a run are given in the lme_slice interface,
+section 8. From the chip, a run takes the steps in the following table.
+
+====  ===========================================================================================
+Step  Action
+====  ===========================================================================================
+1     run clk at 800 MHz and ahb_hclk at 200 MHz, with scan_en and test_mode at 0
+2     release rst_n with its partners and wait for the init sweep, or clear CTRL.enable and
+      wait for STATUS.idle
+3     write BIST_CTRL = 1. An ERROR response means that the start was refused
+4     wait for bist_done, 2,820 clk cycles (3.5 us) after the start (bench test=mbist, run 14)
+5     read bist_fail for the verdict, and BIST_RESULT over AHB-Lite for the failing macro
+6     configure the slice again (section 4). The directory and the near-tier contents are lost
+====  ===========================================================================================
+
+bist_done and bist_fail stay valid until the next accepted start or a main
+reset, and can be wired to a chip test controller. The mbist mode of run 14
+missed setup by 165.8 ps at SS, so a run at 800 MHz is not yet signed off.
+
+
+8 Estimates from the SRAM views
+===============================
+
+The fakeram macros have one Liberty view, at the typical corner, and the flow
+and sign-off read it at both the slow and the fast corner. The SDC widens the
+derate of the SRAM arcs to 10% early and late to cover this. The figures in
+the following table rest on that view and are therefore estimates.
+
+=====================  ====================================================  ============================
+Figure                 Value                                                 Source
+=====================  ====================================================  ============================
+SRAM path slack        setup and hold of every path to or from an SRAM pin,  run 14, sign-off slack
+                       in every mode. The worst func setup path, -231.4 ps
+                       at SS, ends at the write data of L[2][1]
+S2 lookup budget       790 of 1,250 ps, with 218 ps of SRAM clock to data    lme_slice specification,
+                                                                             section 9.1 (plan)
+power                  97.7 mW at TT for the bench run test=workload, 88.1   run 14, sign-off power
+                       mW of it in the macros
+static IR drop         VSS 2.70%, VDD 2.40%                                  run 14, sign-off ir
+hand-off Liberty       SRAM arcs inside the SS and FF models                 make handoff
+=====================  ====================================================  ============================
+
+The idle power share of 7.9% counts standard cells only and does not use the
+macro power (run 14, scripts/check_idle_power.py).
+
+
+9 Hand-off views
 ================
 
 The Makefile builds the views in the following table from the routed database
-with the target handoff, under build/handoff/.
+with the target handoff, under build/handoff/. They have not been built from
+run 14.
 
-=========  ===========================  =========================================================
-View       File                         Content
-=========  ===========================  =========================================================
-GDS        lme_slice.gds                layout with the kit's standard-cell GDS merged
-LEF        lme_slice.lef                abstract with pin shapes, obstructions and M9 supply pins
-Liberty    lme_slice_ss.lib,            timing model at the slow corner (setup) and the fast
-           lme_slice_ff.lib             corner (hold)
-netlist    lme_slice.v                  final netlist with scan chains and clock tree
-SPEF       lme_slice.spef               parasitics extracted from the routed database
-SDC        func.sdc, mbist.sdc,         constraints of the three modes, as used for sign-off
+=========  ==============================  =========================================================
+View       File                            Content
+=========  ==============================  =========================================================
+GDS        lme_slice.gds                   layout with the kit's standard-cell GDS merged
+LEF        lme_slice.lef                   abstract with pin shapes, obstructions and M9 supply pins
+Liberty    lme_slice_ss.lib,               timing models of the func mode at the slow corner (setup)
+           lme_slice_ff.lib                and the fast corner (hold), with the final parasitics
+netlist    lme_slice.v                     final netlist with scan chains and clock tree
+SPEF       lme_slice.spef                  parasitics extracted from the routed database
+SDC        func.sdc, mbist.sdc,            constraints of the three modes, as used for sign-off
            shift.sdc
-=========  ===========================  =========================================================
+=========  ==============================  =========================================================
 
-The kit's fakeram macros have no layout, and the GDS holds them as references
-only. Their timing views are typical-only, and the SRAM timing in the Liberty
-models is derated by 10% and is an estimate. The pin coordinates in the LEF
-are the reference for the pin order of the lme_slice interface, section 2.
+The kit's fakeram macros have no layout, and the GDS keeps their LEF
+abstracts in their place. The Liberty models leave out the SDC's input driver,
+because the chip adds its own. The pin coordinates in the LEF are the
+reference for the pin order of the lme_slice interface, section 2.

@@ -117,9 +117,9 @@ table.
 Name              Width  Dir  Edge  Clock     Budget  Meaning
 ================  =====  ===  ====  ========  ======  ==============================================================
 clk               1      in   S     clock     none    main clock, 800 MHz, at the middle of the edge
-rst_n             1      in   S     async     none    main reset, active low, at the middle of the edge
+rst_n             1      in   S     clk       500     main reset, active low, asserted asynchronously, at the middle of the edge
 ahb_hclk          1      in   S     clock     none    fabric clock, 200 MHz, asynchronous to clk
-ahb_hresetn       1      in   S     async     none    fabric reset, active low
+ahb_hresetn       1      in   S     ahb_hclk  2500    fabric reset, active low, asserted asynchronously
 ahb_hsel          1      in   S     ahb_hclk  2500    subordinate selected
 ahb_haddr         12     in   S     ahb_hclk  2500    byte offset, bits [1:0] must be 0
 ahb_htrans        2      in   S     ahb_hclk  2500    NONSEQ and SEQ are transfers, IDLE and BUSY are not
@@ -174,10 +174,10 @@ Offset  Name             Access  Reset        Fields
 0x01C   ERR_STATUS       RW1C    0            [0] valid, [1] port, [2] channel, [4:3] resp
 0x020   ERR_ADDR_LO      RO      0            [31:0] address of the logged error
 0x024   ERR_ADDR_HI      RO      0            [31:0] address of the logged error, bits [63:32]
-0x028   BIST_CTRL        WO      0            [0] start, reads 0
+0x028   BIST_CTRL        WO      0            [0] start when written 1, reads 0 (section 3.3)
 0x02C   BIST_STATUS      RO      0            [0] done, [1] fail, [2] busy
-0x030   BIST_RESULT      RO      0            [21:0] fail bit of each macro
-0x034   BIST_CYCLES      RO      0            [15:0] cycles of the last BIST run, start to done
+0x030   BIST_RESULT      RO      0            [21:0] fail bit of each macro (section 3.3)
+0x034   BIST_CYCLES      RO      0            [15:0] clk cycles of the last BIST run, start to done
 0x040   CNT_LOOKUPS      RO      0            accepted host requests
 0x044   CNT_PROMOTIONS   RO      0            promotions opened
 0x048   CNT_EVICTIONS    RO      0            evictions opened
@@ -209,11 +209,73 @@ on the context. Writing 1 to bit 0 clears the log and starts the retry of all
 errored eviction lines. Bits [4:1] and ERR_ADDR are meaningful only while
 valid is set. STATUS[3] is a copy of ERR_STATUS.valid.
 
-BIST_RESULT bit i is the fail bit of the macro with index i in the memory table
-of the lme_slice specification, section 2.4. BIST_STATUS.done stays set until
-the next start, and fail is the OR of the result bits.
+3.3 BIST registers
+------------------
 
-3.3 AHB-Lite transfers
+A run is started by a write of 1 to BIST_CTRL[0], and section 8 gives when a
+start is accepted. A write of 0 has no effect. The bits of BIST_STATUS are
+given in the following table.
+
+=====  =====  ===================================================================
+Bit    Name   Behaviour
+=====  =====  ===================================================================
+[0]    done   set at the clk edge that ends a run, cleared by the next accepted
+              start
+[1]    fail   OR of BIST_RESULT[21:0], so 0 during a run and after a clean run
+[2]    busy   1 from the clk edge after an accepted start until done is set. The
+              same bit is read as STATUS[2]
+=====  =====  ===================================================================
+
+No register clears a result, and writes to BIST_STATUS, BIST_RESULT and
+BIST_CYCLES are ignored. An accepted start clears done, fail and BIST_RESULT
+and sets BIST_CYCLES to 1 one clk cycle after the main domain takes the write,
+before its OKAY reaches the bus. A main reset clears all four. A fabric reset
+and a refused start leave them as they are. The compare bit beside each macro
+is sticky within a run and is cleared by every accepted start and by a main
+reset.
+
+BIST_CYCLES counts clk cycles from the start and stops at the edge that sets
+done, so while busy is 1 it reads the running count. The bist_done and
+bist_fail ports are done and fail registered once more on clk. They follow
+BIST_STATUS one cycle later and are low after a main reset.
+
+BIST_RESULT bit i is set when macro i returned a word other than the expected
+one at any read of the March C- elements. The macro of each bit is given in the
+following table. Instance paths are below u_directory and u_scheduler, and each
+wrapper holds its macro as u_macro. The bank of a directory macro is address
+bit [15], and line buffer j holds position j of every block.
+
+===  ==========================================  ===============  ==============================
+Bit  Wrapper instance                            Macro            Contents
+===  ==========================================  ===============  ==============================
+0    u_directory.g_way[0].g_bank[0].u_tag        fakeram_256x128  tag array, way 0, bank 0
+1    u_directory.g_way[0].g_bank[1].u_tag        fakeram_256x128  tag array, way 0, bank 1
+2    u_directory.g_way[1].g_bank[0].u_tag        fakeram_256x128  tag array, way 1, bank 0
+3    u_directory.g_way[1].g_bank[1].u_tag        fakeram_256x128  tag array, way 1, bank 1
+4    u_directory.g_way[2].g_bank[0].u_tag        fakeram_256x128  tag array, way 2, bank 0
+5    u_directory.g_way[2].g_bank[1].u_tag        fakeram_256x128  tag array, way 2, bank 1
+6    u_directory.g_way[3].g_bank[0].u_tag        fakeram_256x128  tag array, way 3, bank 0
+7    u_directory.g_way[3].g_bank[1].u_tag        fakeram_256x128  tag array, way 3, bank 1
+8    u_directory.g_way[0].g_bank[0].u_loc        fakeram_256x128  location array, way 0, bank 0
+9    u_directory.g_way[0].g_bank[1].u_loc        fakeram_256x128  location array, way 0, bank 1
+10   u_directory.g_way[1].g_bank[0].u_loc        fakeram_256x128  location array, way 1, bank 0
+11   u_directory.g_way[1].g_bank[1].u_loc        fakeram_256x128  location array, way 1, bank 1
+12   u_directory.g_way[2].g_bank[0].u_loc        fakeram_256x128  location array, way 2, bank 0
+13   u_directory.g_way[2].g_bank[1].u_loc        fakeram_256x128  location array, way 2, bank 1
+14   u_directory.g_way[3].g_bank[0].u_loc        fakeram_256x128  location array, way 3, bank 0
+15   u_directory.g_way[3].g_bank[1].u_loc        fakeram_256x128  location array, way 3, bank 1
+16   u_scheduler.u_allocator.g_fifo[0].u_ram     fakeram_256x64   block allocator FIFO, even words
+17   u_scheduler.u_allocator.g_fifo[1].u_ram     fakeram_256x64   block allocator FIFO, odd words
+18   u_scheduler.u_line_buffer.g_buf[0].u_ram    fakeram7_64x256  line buffer 0
+19   u_scheduler.u_line_buffer.g_buf[1].u_ram    fakeram7_64x256  line buffer 1
+20   u_scheduler.u_line_buffer.g_buf[2].u_ram    fakeram7_64x256  line buffer 2
+21   u_scheduler.u_line_buffer.g_buf[3].u_ram    fakeram7_64x256  line buffer 3
+===  ==========================================  ===============  ==============================
+
+The bench run test=mbist holds one read bit of macro 8 stuck at 0 and reads
+BIST_RESULT 0x100 (run 14, sign-off bench).
+
+3.4 AHB-Lite transfers
 ----------------------
 
 A transfer is a cycle with ahb_hsel, ahb_hready and ahb_htrans[1] high. The
@@ -363,8 +425,9 @@ Item                            rst_n alone                                     
 cleared                         registers, directory (swept), allocator, contexts, CAM, wait      lme_ahb_if only
                                 buffer, output queues, AXI managers, BIST result and status
 kept                            the AHB interface state                                           configuration, counters, error log, a running BIST and all
-                                transfers end in ERROR                                            host and AXI traffic
-ports during reset              all valid and ready outputs low from the first clk edge. AHB       ahb_hreadyout high, ahb_hresp low, no transfer is taken
+                                                                                                  host and AXI traffic
+ports during reset              all valid and ready outputs low from the first clk edge. AHB      ahb_hreadyout high, ahb_hresp low, no transfer is taken
+                                transfers end in ERROR
 after reset                     host_req_ready low until the init sweep is over and CTRL.enable   a transfer in the first cycle is taken and waits until the
                                 is set again. Registers read their reset values                   crossing is free
 partner resets                  must be asserted with the host-side owner, both tier              none
@@ -378,8 +441,11 @@ free. A main reset loses the directory, so lines whose newest copy is in the
 near tier are lost.
 
 
-8 BIST start
-============
+8 Memory BIST
+=============
+
+8.1 Start
+---------
 
 A write of 1 to BIST_CTRL[0] starts a run only when all of the following hold,
 and is otherwise answered with ERROR and starts nothing.
@@ -389,8 +455,53 @@ and is otherwise answered with ERROR and starts nothing.
 * Neither BIST nor the init sweep is busy.
 
 During the run BIST_STATUS reads busy, done is 0 and host_req_ready stays low
-even if CTRL.enable is set. At the end BIST_RESULT, BIST_CYCLES and done are
+even if CTRL.enable is set. STATUS[1] also reads 1 while the clearing sweep at
+the end of the run is active. At the end BIST_RESULT, BIST_CYCLES and done are
 valid, bist_done and bist_fail follow them, and the directory has been swept
 to zero. The allocator, contexts, CAM and wait buffer are empty, and the near
-tier is treated as empty. A run takes 2,820 cycles of clk from the start to
-done, which is the value BIST_CYCLES then reads.
+tier is treated as empty. The configuration registers, the counters and the
+error log are kept. A run takes 2,820 cycles of clk from the start to done,
+which is the value BIST_CYCLES then reads (bench test=mbist, run 14).
+
+8.2 Procedure
+-------------
+
+Software runs BIST with the accesses in the following table.
+
+====  ===================================  ===============================================================
+Step  Access                               Result
+====  ===================================  ===============================================================
+1     read STATUS until bit 1 is 0         the init sweep after a main reset has finished
+2     write CTRL = 0, then read STATUS     the host port is closed and the slice is idle
+      until bit 0 is 1
+3     write BIST_CTRL = 1                  OKAY when the run has started. ERROR when the start was
+                                           refused, and the previous result stands
+4     read BIST_STATUS until bit 0 is 1,   busy reads 1 until then, 2,820 clk cycles after the start
+      or wait for bist_done
+5     read BIST_RESULT and BIST_CYCLES     0 is a pass. A set bit names the failing macro (section 3.3)
+6     write SLICE, NEAR_BASE_HI,           the host port opens on an empty directory and near tier
+      NEAR_BASE_LO, THRESHOLD, then
+      CTRL = 1
+====  ===================================  ===============================================================
+
+8.3 Resets during a run
+-----------------------
+
+The outcome of each reset alone during a run is given in the following table.
+
+===========  =======================================================  =======================================================
+Reset        During the run                                           Afterwards
+===========  =======================================================  =======================================================
+rst_n        the run stops at the first clk edge of the reset.        the init sweep runs (STATUS 0x3, then 0x1) and
+             done, fail, BIST_RESULT, BIST_CYCLES and the compare     BIST_STATUS, BIST_RESULT and BIST_CYCLES read 0. A new
+             bits are cleared, bist_done and bist_fail fall, and      start is needed
+             AHB transfers end in ERROR
+ahb_hresetn  the run goes on unchanged on clk, and bist_done and      BIST_STATUS reads busy until the run ends, then done
+             bist_fail follow it as usual                             with the result of the whole run
+===========  =======================================================  =======================================================
+
+A start write in progress when either reset is asserted may take effect or
+not (section 7). After a fabric reset BIST_STATUS tells whether a run is busy,
+and after a main reset no run is active. The bench covers a fabric reset during
+a run (test=resets). A main reset during a run has no bench case, and its row
+follows from the RTL.

@@ -725,10 +725,43 @@ latency, with 0.35 ps a micron of wire, comes nearest 30 ps ahead of the median
 flop. The read path is the longer side of the SRAMs, so they are clocked early
 rather than late.
 
-The branch buffers are BUFx4, BUFx8 and BUFx12, but the latency-balancing
-delay buffers and the leaf buffers are BUFx4, and the tree has no dummy loads.
-The delay buffers on the free clock and the trunk above the unit gates switch
-in idle, so their size counts against the idle power target.
+The root buffer is a BUFx12, the branch and latency-balancing delay buffers
+are BUFx4, BUFx8 and BUFx12, the leaf buffers are BUFx8, and the tree has no
+dummy loads. The delay buffers on the free clock and the trunk above the unit
+gates switch in idle, so their size counts against the idle power target.
+With a BUFx4 root and BUFx4 leaf buffers, the mean arrival at the flops of clk
+was 817 ps at SS on run 14's placement and the latest 1,064 ps, and 747 clock
+pins had more than 60 ps of slew at SS. The stronger root and leaves took
+these to 713 ps, 862 ps and 362 pins on the same placement.
+
+The insertion delay is budgeted from the outline and the two gating levels
+as the following table gives, at SS on placement estimates. The farthest
+flop from the unit gates in the middle of the die is about 290 um away along
+the tree, which BUFx12 stages on M5 cover at about 40 ps per 80 um.
+
+====================================================  ==========
+Part of the path                                      ps at SS
+====================================================  ==========
+clk pin on the south edge to the root buffer output   130
+root to the unit gates, two branch levels             80
+unit gate, ICGx4                                      55
+unit trunk to the farthest fine gate, 290 um          145
+fine gate, ICGx1                                      45
+fine tree and leaf buffer, two levels near the flops  75
+total, the longest unbalanced branch                  530
+====================================================  ==========
+
+The target is a mean insertion delay of at most 600 ps at SS, which leaves
+70 ps for balancing, and a spread of the flops of clk within 100 ps either
+side of the mean. The port registers must stand within the 62.5 ps limit at
+every corner. On run 14's placement the tree reaches a mean of 713 ps with
+the flops from 78 ps early to 149 ps late, so the target is not met. The
+tree builder balances the gated trees with 6.5 delay buffers on the average
+path, about 170 ps, up to its longest branch, and that branch is a fine gate
+whose tree spans 60 um of registers with three buffer levels below the gate.
+The latest flops are the 59 BIST result and collar registers of the
+directory, on a register tree that the builder splits off below the
+directory gate and delays by another two buffers.
 
 Port budgets count from the mean clock arrival at the registers, so the
 registers on port paths must stand within 62.5 ps (5% of the period) of that
