@@ -64,13 +64,24 @@ signoff: finish
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \
 	python3 scripts/check_macro_spacing.py $(SIGNOFF_OUT)/lme_slice/drc/violations.txt $(FLOW_OUT)/7_final.def || status=1; \
+	$(MAKE) clock-report > $(SIGNOFF_OUT)/clock_report.log 2>&1 || status=1; \
+	grep "^CLOCK" $(SIGNOFF_OUT)/clock_report.log; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# The views are written one session at a time, the constraints before the
+# timing models that read them, and then read back
+HANDOFF_OUT ?= build/handoff
+
 handoff: finish
-	for view in physical ss ff; do \
-	    VIEW=$$view $(OPENROAD) flow/8_handoff.tcl > $(FLOW_OUT)/logs/8_handoff_$$view.log 2>&1 \
-	        || { tail -20 $(FLOW_OUT)/logs/8_handoff_$$view.log; exit 1; }; \
+	@mkdir -p $(HANDOFF_OUT)/logs
+	@for view in physical func mbist shift ss ff check_views check_func check_mbist check_shift; do \
+	    log=$(HANDOFF_OUT)/logs/8_handoff_$$view.log; \
+	    VIEW=$$view HANDOFF_OUT=$(HANDOFF_OUT) $(OPENROAD) flow/8_handoff.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    grep "^Hand-off\|^Read-back" $$log; \
 	done
+	$(PYTHON_EXE) flow/gds_readback.py $(HANDOFF_OUT)/lme_slice.gds $(HANDOFF_OUT)/lme_slice.lef
 
 clean:
 	rm -rf build/flow build/signoff build/model

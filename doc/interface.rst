@@ -149,6 +149,9 @@ occupies one contiguous group with bit 0 at the lower coordinate, which is the
 west end of the north and south edges and the south end of the west and east
 edges. The exact coordinates and layers come from the layout and are carried
 by the hand-off LEF, which is the reference for the memory-controller owners.
+The pin order document lists every pin of each edge in order along the edge,
+with its layer and position, and is generated from the final DEF by
+scripts/pin_order.py.
 
 
 3 Registers

@@ -19,7 +19,7 @@ XPROP_NETLIST ?=
 
 CHECKS := check-slvt check-gating check-xprop check-scan check-idle-power check-utilization
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks clock-report $(CHECKS)
 
 checks: $(CHECKS)
 
@@ -53,3 +53,14 @@ check-idle-power: $(POWER_NETLIST) $(POWER_SPEF)
 
 check-utilization: $(LAYOUT_DB)
 	ODB=$(LAYOUT_DB) openroad -no_init -exit scripts/check_utilization.tcl
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Insertion delay, skew and port-register spread of the final database, one
+# corner a session, for the run records
+clock-report:
+	for corner in SS TT FF; do \
+	    CORNER=$$corner FLOW_OUT=$(FLOW_OUT) openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
+	done

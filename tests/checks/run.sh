@@ -15,7 +15,7 @@ work=build/checks_bad
 mkdir -p "$work" || exit 2
 
 # Idle power builds the netlist in Verilator and took 69 minutes
-fast_checks=(slvt gating xprop utilization scan macro-spacing)
+fast_checks=(slvt gating xprop utilization scan macro-spacing pin-order)
 checks=("${@:-${fast_checks[@]}}")
 [ "${checks[*]}" = all ] && checks=("${fast_checks[@]}" idle-power)
 
@@ -72,6 +72,11 @@ case_scan() {
 # M4 spacing marker away from any SRAM pin
 case_macro_spacing() {
     python3 scripts/check_macro_spacing.py tests/cases/macro_spacing/violations.txt tests/cases/macro_spacing/placement.def
+}
+
+# bist_done placed inside the die, off every edge
+case_pin_order() {
+    python3 scripts/pin_order.py tests/cases/pin_order/off_edge.def "$work/pin_order.rst" "a faulty DEF"
 }
 
 # Every clock gate bypassed, enables kept as multiplexers
