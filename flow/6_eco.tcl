@@ -1,9 +1,8 @@
 # ============================================================================
-# 6_eco.tcl  Repair on extracted parasitics of the routed database
+# 6_eco.tcl  Repair on extracted parasitics, then global route
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] fill.tcl]
 
 set ::clock_tree_built 1
 load_checkpoint $out_dir/6_route.odb $root/sdc/flow.sdc
@@ -14,16 +13,11 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-proc extract_and_read {name} {
-    global out_dir platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/$name.spef
-    read_spef -corner ss $out_dir/$name.spef
-    read_spef -corner ff $out_dir/$name.spef
-}
-
 define_process_corner -ext_model_index 0 X
-extract_and_read 6_route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_route.spef
+read_spef -corner ss $out_dir/6_route.spef
+read_spef -corner ff $out_dir/6_route.spef
 report_stage 6_route_extracted
 report_worst_slack -min -digits 1
 report_clock_pins 62.5 60.0
@@ -141,20 +135,10 @@ foreach net [$block getNets] {
 puts "ECO: $changed_insts cells new, resized or moved, $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $out_dir/reports/6_eco_congestion.rpt
-# The first pass visits the whole die even for a few thousand nets, and on
-# run 12's database it had grown past 26 GB within four minutes, so this
-# stage must run alone
-detailed_route -output_drc $out_dir/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# ----------------------------------------------------------------------------
-# Fill and checkpoint
-# ----------------------------------------------------------------------------
-
-place_fill
+# The detailed route of the repaired nets is a stage of its own, because it
+# needs about as much memory as the first detailed route
 global_connect
-save_checkpoint 6_eco
-
-extract_and_read 6_eco
-report_stage 6_eco
+save_checkpoint 6_eco_grt
+report_stage 6_eco_grt
 report_worst_slack -min -digits 1
-report_clock_pins 62.5 60.0

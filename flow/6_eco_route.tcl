@@ -1,0 +1,42 @@
+# ============================================================================
+# 6_eco_route.tcl  Detailed route of the repaired nets
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fill.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint $out_dir/6_eco_grt.odb $root/sdc/flow.sdc
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The first pass visits the whole die even for a few thousand nets, and on
+# run 14's database it held 28 GB a tenth of the way through, so this stage
+# must have the machine to itself
+detailed_route -output_drc $out_dir/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and checkpoint
+# ----------------------------------------------------------------------------
+
+place_fill
+global_connect
+save_checkpoint 6_eco
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_eco.spef
+read_spef -corner ss $out_dir/6_eco.spef
+read_spef -corner ff $out_dir/6_eco.spef
+report_stage 6_eco
+report_worst_slack -min -digits 1
+report_clock_pins 62.5 60.0
+save_picture 6_eco
