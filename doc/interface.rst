@@ -298,6 +298,9 @@ An ERROR takes two cycles, with ahb_hreadyout low in the first and high in
 the second and ahb_hresp high in both. A register transfer crosses into the
 main domain by a handshake. The number of wait states depends on the clock
 ratio and is not fixed. Software and testbench must not rely on it.
+The end of a main reset reaches the fabric side through a two-flop
+synchronizer, so a transfer taken within one clk cycle and two ahb_hclk
+cycles of it can still end in ERROR.
 
 A register write takes effect in the main domain before the OKAY response.
 Two writes are applied in the order in which they complete on the bus.

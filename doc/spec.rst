@@ -1145,15 +1145,19 @@ sent to an address that holds the newest token of its line.
 Run                Purpose
 =================  ==========================================================================
 test=workload      sustained traffic with promotions and evictions, lookup and move intervals
-test=latency       uncontended hits and misses on both tiers, lookup latency
-test=hazards       back-to-back lookups, victim access, commits, full wait buffer, one bank
+test=latency       uncontended hits and misses on both tiers, lookup latency, clean-line
+                   release of back-to-back evictions within 32 cycles of the install
+test=hazards       back-to-back lookups, victim access, commits, full wait buffer, one bank,
+                   commit starvation (an accept slot withheld after 16 waiting cycles)
 test=evict         dirty write-back, near tier used up
 test=hold          request ports and host response held back during migrations
 test=errors        AXI read and write errors on both ports in every context and slot, responses
-                   held and released by ID, stray beats while idle and while busy, error log
+                   held and released by ID, stray beats while idle and while busy, error log,
+                   a stray beat right behind an error report, eviction errors by context
 test=mbist         BIST run with a stuck read bit in location macro 8 (result 0x100), refused
                    starts, traffic after BIST
-test=resets        each reset alone in mid-traffic, access right after each reset
+test=resets        each reset alone in mid-traffic, access right after each reset, STATUS
+                   read across a fabric reset with clk at 2.0 to 8.0 ns
 test=regs          register map
 test=victims       victim order, hot-set cut at 16 lines, threshold 0
 test=random        random mix with random back-pressure

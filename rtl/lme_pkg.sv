@@ -63,7 +63,6 @@ package lme_pkg;
 
   // ------------------------------------------------------------ queues
   localparam int WAIT_ENTRIES = 16;
-  localparam int OUTQ_DEPTH   = 4;
 
   // ------------------------------------------------------------ BIST
   localparam int MACROS       = 22;

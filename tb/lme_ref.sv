@@ -57,6 +57,10 @@ package lme_ref;
   logic [63:0] near_base;
   bit          enable_possible;
 
+  // NUM_MIGRATIONS of the design. The bench can neither read nor override the parameter, so
+  // a build at another value must pass +num_migrations with it.
+  int          contexts;
+
   // ------------------------------------------------------------ knobs
   int          offer_pct;
   int          rsp_ready_pct;
@@ -385,6 +389,12 @@ package lme_ref;
   function automatic void init();
     cycle = 0;
     failures = 0;
+    contexts = 8;
+    void'($value$plusargs("num_migrations=%d", contexts));
+    if (contexts < 8 || contexts > 24) begin
+      fail($sformatf("+num_migrations=%0d outside the allowed 8 to 24", contexts));
+      contexts = 8;
+    end
     checking = 1'b0;
     slice = 3'd0;
     near_base = '0;

@@ -402,6 +402,29 @@ module lme_tb;
     end
   end
 
+  // ============================================================== accept slots and watched lines
+  bit          slot_logging;
+  longint      accept_cycles [$];
+  logic [63:0] watch_accept_addr;
+  logic [63:0] watch_far_addr;
+  longint      watch_accept_cycle;
+  longint      watch_far_cycle;
+
+  initial begin
+    slot_logging = 1'b0;
+    watch_accept_addr = '1;
+    watch_far_addr = '1;
+  end
+
+  always @(posedge clk) begin
+    if (slot_logging && host_req_valid && host_req_ready)
+      accept_cycles.push_back(cycle);
+    if (host_req_valid && host_req_ready && host_req_addr == watch_accept_addr)
+      watch_accept_cycle <= cycle;
+    if (far_req_valid && far_req_ready && far_req_addr == watch_far_addr)
+      watch_far_cycle <= cycle;
+  end
+
   // ============================================================== register access
   task automatic ahb_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                          output logic [31:0] rdata, output logic error, output bit aborted,
@@ -794,6 +817,58 @@ module lme_tb;
     expect_count(REG_CNT_PROMOTE, 4, "promotion counter");
     expect_count(REG_CNT_MOVED, 16, "lines moved counter");
     expect_count(REG_FREE_BLOCKS, 2044, "free blocks");
+
+    clean_release_rounds();
+  endtask
+
+  // Set 210 holds four pages of four lines with the page in way 0 dirty, and set 212 four pages
+  // of 16 clean lines. An install in set 210 evicts the dirty page, and 20 cycles later one in
+  // set 212 evicts a clean page, whose walk over 16 slots ends while the first eviction's lines
+  // are released. The far latency moves those releases across the end of the walk. A read of a
+  // clean line of the second page parks and must leave within 32 cycles of the install.
+  task automatic clean_release_rounds();
+    logic [63:0] install;
+
+    set_latency(4);
+    reg_write(REG_THRESHOLD, 32'd4);
+    for (int t = 0; t < 4; t++)
+      send_page(t, 210, 0, 4, 1'b0);
+    wait_idle(5000);
+    send_page(0, 210, 0, 4, 1'b1);
+    reg_write(REG_THRESHOLD, 32'd16);
+    for (int t = 0; t < 4; t++)
+      send_page(t, 212, 0, 16, 1'b0);
+    wait_idle(5000);
+
+    for (int r = 0; r < 8; r++) begin
+      latency_min[FAR] = 3 + r;
+      latency_max[FAR] = 3 + r;
+      send(addr_of(500 + r, 210, 0), 1'b0);
+      drain(200);
+      clocks(20);
+      install = addr_of(600 + r, 212, 0);
+      watch_accept_addr = install;
+      watch_far_addr = addr_of(r == 0 ? 0 : 599 + r, 212, 5);
+      watch_far_cycle = 0;
+      send(install, 1'b0);
+      send(watch_far_addr, 1'b0);
+      wait_idle(5000);
+      if (watch_far_cycle == 0 || watch_far_cycle - watch_accept_cycle > 32)
+        fail($sformatf("clean line of a page evicted beside another eviction left %0d cycles after the install, far latency %0d",
+                       watch_far_cycle - watch_accept_cycle, 3 + r));
+
+      // the new pages take the place of the evicted ones
+      set_latency(4);
+      reg_write(REG_THRESHOLD, 32'd4);
+      send_page(500 + r, 210, 0, 4, 1'b0);
+      wait_idle(5000);
+      send_page(500 + r, 210, 0, 4, 1'b1);
+      reg_write(REG_THRESHOLD, 32'd16);
+      send_page(600 + r, 212, 0, 16, 1'b0);
+      wait_idle(5000);
+    end
+    watch_accept_addr = '1;
+    watch_far_addr = '1;
   endtask
 
   // ------------------------------------------------------------ hazards
@@ -902,6 +977,9 @@ module lme_tb;
       fail($sformatf("%0d of 16 reads of a page promoted under a one-bank stream went near 1,200 cycles in",
                      redirects_port[NEAR] - near_before));
 
+    // one-bank stream that writes L[0][0] at every even edge while a commit waits for it
+    commit_starvation();
+
     // writes parked behind reads on in-flight lines, written back by the eviction
     for (int r = 0; r < 13; r++) begin
       for (int p = 0; p < 2; p++) begin
@@ -955,6 +1033,89 @@ module lme_tb;
       fail("no request was parked");
     expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
     expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ commit starvation
+  task automatic held_context(input int count, input string what, output int context_number);
+    longint start;
+    start = cycle;
+    context_number = -1;
+    while (context_number < 0) begin
+      @(posedge clk);
+      for (int c = 0; c < contexts; c++) begin
+        if (u_near.held_responses(5'(c)) == count)
+          context_number = c;
+      end
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: no context has %0d near write responses held", what, count));
+        context_number = 0;
+      end
+    end
+  endtask
+
+  // Four pages of 16 clean near lines sit in way 0 of four sets of bank 0, and the stream writes
+  // each line once, so every lookup writes L[0][0] at its E4. A commit to way 0 of bank 0 offered
+  // during the stream meets one of these write-backs at every even edge. After 16 cycles one
+  // accept slot is withheld for it, and one more for its pending write, which loses the odd
+  // edges to the host reads of the bank.
+  task automatic commit_starvation();
+    int     context_number;
+    int     withheld;
+    longint released;
+    longint first_accepted;
+    longint slot;
+    longint previous_slot;
+
+    reg_write(REG_THRESHOLD, 32'd16);
+    set_latency(10);
+    for (int k = 0; k < 4; k++)
+      send_page(80 + k, 400 + 2 * k, 0, 16, 1'b0);
+    wait_idle(10000);
+
+    // a one-block promotion of a page in way 0 of bank 0, its write responses held
+    reg_write(REG_THRESHOLD, 32'd4);
+    resp_hold[NEAR] = 1'b1;
+    send_page(84, 408, 0, 4, 1'b0);
+    held_context(4, "commit starvation", context_number);
+
+    // 64 first writes to clean lines, the responses released once the stream runs
+    accept_cycles.delete();
+    slot_logging = 1'b1;
+    first_accepted = accepted;
+    for (int i = 0; i < 64; i++)
+      send(addr_of(80 + i % 4, 400 + 2 * (i % 4), i / 4), 1'b1);
+    while (accepted < first_accepted + 8)
+      @(posedge clk);
+    release_writes(context_number, 4);
+    released = cycle;
+    drain(5000);
+    slot_logging = 1'b0;
+    resp_hold[NEAR] = 1'b0;
+
+    // accepts every two cycles apart from single withheld slots
+    withheld = 0;
+    previous_slot = released;
+    for (int i = 1; i < accept_cycles.size(); i++) begin
+      if (accept_cycles[i] - accept_cycles[i - 1] == 4) begin
+        slot = accept_cycles[i - 1] + 2;
+        withheld++;
+        if (slot < previous_slot + 16)
+          fail($sformatf("commit starvation: slot %0d withheld %0d cycles after %s", withheld, slot - previous_slot,
+                         withheld == 1 ? "the last write response" : "the previous withheld slot"));
+        previous_slot = slot;
+      end else if (accept_cycles[i] - accept_cycles[i - 1] != 2) begin
+        fail($sformatf("commit starvation: %0d cycles between two accepts of the stream, cycle %0d",
+                       accept_cycles[i] - accept_cycles[i - 1], accept_cycles[i - 1]));
+      end
+    end
+    if (accept_cycles.size() != 64)
+      fail($sformatf("commit starvation: %0d of 64 stream accepts logged", accept_cycles.size()));
+    if (withheld == 0 || withheld > 2)
+      fail($sformatf("commit starvation: %0d accept slots withheld in a 128-cycle stream, expected one for the commit and at most one for its pending write",
+                     withheld));
+    wait_idle(10000);
+    expect_near_reads(84, 408, 0, 4, "page committed under a one-bank write stream");
+    expect_near_reads(80, 400, 0, 16, "page written by the one-bank stream");
   endtask
 
   // ------------------------------------------------------------ release order
@@ -1235,7 +1396,7 @@ module lme_tb;
     logic [63:0] line;
     longint      answers_before;
 
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     configure(3'd4, 64'h0000_0000_0008_0000, 4);
     for (int p = 0; p < 2; p++) begin
       latency_min[p] = 10;
@@ -1313,17 +1474,19 @@ module lme_tb;
       latency_max[p] = 400;
     end
     rerr_first[FAR] = 1'b1;
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 2 * contexts; k++) begin
       int busy_pages;
       int bad_line;
-      busy_pages = k % 8;
-      bad_line = k < 8 ? 0 : (busy_pages + 1) % 4;
+      int page;
+      busy_pages = k % contexts;
+      bad_line = k < contexts ? 0 : (busy_pages + 1) % 4;
+      page = 100 + contexts * k;
       for (int i = 0; i < busy_pages; i++)
-        send_page(100 + 8 * k + i, 100 + 8 * k + i, 0, 4, 1'b0);
+        send_page(page + i, page + i, 0, 4, 1'b0);
       drain(5000);
       clocks(150);
-      rerr_at[FAR] = addr_of(100 + 8 * k + 7, 100 + 8 * k + 7, bad_line);
-      send_page(100 + 8 * k + 7, 100 + 8 * k + 7, 0, 4, 1'b0);
+      rerr_at[FAR] = addr_of(page + contexts - 1, page + contexts - 1, bad_line);
+      send_page(page + contexts - 1, page + contexts - 1, 0, 4, 1'b0);
       wait_idle(20000);
       check_log($sformatf("far read error on the first beat of line %0d, context %0d", bad_line, busy_pages));
       clear_log("far read error on the first beat");
@@ -1331,7 +1494,52 @@ module lme_tb;
     rerr_first[FAR] = 1'b0;
 
     slot_write_errors();
+    eviction_errors();
     bus_faults();
+    fault_behind_report();
+  endtask
+
+  // ------------------------------------------------------------ eviction errors by context
+  // Contexts below the one under test are held by slow promotions, so each context in turn
+  // evicts a page of four dirty lines. Every far write of the eviction answers SLVERR, so each
+  // slot is errored in each context, and the lines answer with error until the log is cleared.
+  task automatic eviction_errors();
+    logic [63:0] page;
+    longint      answers_before;
+    int          set;
+
+    for (int k = 0; k < contexts; k++) begin
+      set = 320 + k;
+      set_latency(10);
+      dirty_set(set, 0);
+
+      set_latency(300);
+      for (int i = 0; i < k; i++)
+        send_page(800 + 16 * k + i, 336 + 8 * k + i, 0, 4, 1'b0);
+      drain(5000);
+      clocks(100);
+      bresp_plan[FAR] = '{2'd2, 2'd2, 2'd2, 2'd2};
+      send(addr_of(9, set, 0), 1'b0);
+      check_log($sformatf("eviction write errors in context %0d", k));
+      page = {log_addr[63:12], 12'd0};
+      while (reads_open[k] > 0 || writes_open[k] > 0)
+        @(posedge clk);
+      answers_before = error_answers;
+      for (int l = 0; l < 4; l++) begin
+        send(page + 64'(64 * l), 1'b0);
+        send(page + 64'(64 * l), 1'b1);
+      end
+      drain(5000);
+      if (error_answers - answers_before != 8)
+        fail($sformatf("%0d of 8 requests to the four lines errored in context %0d got the error flag",
+                       error_answers - answers_before, k));
+      clear_log("eviction write errors by context");
+      set_latency(10);
+      wait_idle(20000);
+      for (int t = 0; t < 4; t++)
+        send_page(t, set, 0, 4, 1'b0);
+      wait_idle(10000);
+    end
   endtask
 
   // ------------------------------------------------------------ write errors by slot
@@ -1364,7 +1572,7 @@ module lme_tb;
 
     set_latency(10);
     resp_hold[NEAR] = 1'b1;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < contexts; k++) begin
       what = $sformatf("write errors of context %0d", k);
 
       // slots 0 and 2 with a response right behind
@@ -1395,7 +1603,7 @@ module lme_tb;
     end
     resp_hold[NEAR] = 1'b0;
     wait_idle(10000);
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < contexts; k++)
       expect_near_reads(3 * k + 2, 240 + 3 * k + 2, 0, 4, "promotion committed after its responses were held");
   endtask
 
@@ -1466,7 +1674,7 @@ module lme_tb;
     expect_fault(NEAR, 1'b0, 2'd3, "stray R on the near port");
     send_strays(NEAR, 0, 1, 5'd0, 2'd2);
     expect_fault(NEAR, 1'b1, 2'd2, "stray B on the near port");
-    send_strays(FAR, 1, 0, 5'd9, 2'd0);
+    send_strays(FAR, 1, 0, 5'(contexts + 1), 2'd0);
     expect_fault(FAR, 1'b0, 2'd0, "stray R with an ID above the contexts");
 
     // Strays on both ports in every cycle, each log clear at another clk phase of the
@@ -1476,7 +1684,7 @@ module lme_tb;
     for (int phase = 0; phase < 4; phase++) begin
       @(posedge ahb_hclk);
       clocks(phase);
-      stray_id = '{5'd0, 5'd11};
+      stray_id = '{5'd0, 5'(contexts + 3)};
       stray_resp = '{2'd0, 2'd0};
       stray_b = '{1000, 1000};
       repeat (3) @(posedge ahb_hclk);
@@ -1495,6 +1703,69 @@ module lme_tb;
     set_latency(20);
     wait_idle(5000);
     expect_near_reads(40, 270, 0, 4, "promotion open during the strays");
+  endtask
+
+  // ------------------------------------------------------------ bus fault behind an error report
+  // A near write error of a promotion and a stray B beat right behind it reach the error log
+  // one cycle apart, the report first. The log holds an older fault, and its clear is swept
+  // over 14 clk phases, so the clear lands before both, between them and after both.
+  task automatic fault_behind_report();
+    localparam logic [31:0] REPORT = 32'h15;
+    localparam logic [31:0] FAULT  = 32'h05;
+    logic [31:0] status;
+    int          context_number;
+    bit          report_seen;
+    bit          fault_seen;
+
+    set_latency(10);
+    wait_idle(5000);
+    resp_hold[NEAR] = 1'b1;
+    report_seen = 1'b0;
+    fault_seen = 1'b0;
+    for (int phase = 0; phase < 14; phase++) begin
+      bresp_plan[NEAR] = '{2'd2, 2'd0, 2'd0, 2'd0};
+      send_page(700 + phase, 280 + phase, 0, 4, 1'b0);
+      drain(2000);
+      held_context(4, "fault behind a report", context_number);
+
+      // the log holds a far fault
+      send_strays(FAR, 1, 0, 5'(contexts + 1), 2'd0);
+      expect_reg(REG_ERR_STATUS, 32'h03, "older fault in the log");
+
+      fork
+        begin
+          @(posedge ahb_hclk);
+          reg_write(REG_ERR_STATUS, 32'd1);
+        end
+        begin
+          @(posedge ahb_hclk);
+          clocks(phase);
+          stray_id[NEAR] = 5'(contexts + 2);
+          stray_resp[NEAR] = 2'd0;
+          stray_b[NEAR] = 1;
+          release_id[NEAR] = 5'(context_number);
+          resp_release[NEAR] = 1;
+        end
+      join
+      clocks(20);
+      reg_read(REG_ERR_STATUS, status);
+      if (status == REPORT)
+        report_seen = 1'b1;
+      else if (status == FAULT)
+        fault_seen = 1'b1;
+      else if (status != 32'd0)
+        fail($sformatf("ERR_STATUS %h after a clear beside a write error and a stray B, clear phase %0d", status, phase));
+
+      reg_write(REG_ERR_STATUS, 32'd1);
+      release_writes(context_number, 3);
+      wait_idle(5000);
+      reg_write(REG_ERR_STATUS, 32'd1);
+      log_valid = 1'b0;
+    end
+    resp_hold[NEAR] = 1'b0;
+    if (!report_seen || !fault_seen)
+      fail($sformatf("over 14 clear phases the log took the write error %0s and the stray B behind it %0s",
+                     report_seen ? "at some phase" : "never", fault_seen ? "at some phase" : "never"));
   endtask
 
   // ------------------------------------------------------------ mbist
@@ -1618,10 +1889,68 @@ module lme_tb;
     ahb_hresetn = 1'b1;
   endtask
 
+  // The flag is a module variable because Verilator gives a forked loop its own copy of the
+  // caller's automatic variables, and a local flag never stopped the loop.
+  bit status_polling;
+
+  task automatic poll_status(input string what);
+    logic [31:0] status;
+    logic        refused;
+    bit          aborted;
+    while (status_polling) begin
+      ahb_raw(1'b0, REG_STATUS, '0, status, refused, aborted);
+      if (refused && !aborted)
+        fail($sformatf("STATUS read refused around a fabric reset%s", what));
+      clocks(3);
+    end
+  endtask
+
+  // A fabric reset alone leaves the main domain out of reset, so every transfer after it ends
+  // in OKAY whatever the ratio of the clocks. Each slow main clock gets reads queued during the
+  // reset at several release phases, then reads polled across two more resets.
+  task automatic slow_clock_fabric_resets();
+    real         periods [4];
+    real         nominal;
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+
+    periods = '{2.0, 2.5, 4.0, 8.0};
+    nominal = period_ns;
+    wait_idle(20000);
+    foreach (periods[p]) begin
+      period_ns = periods[p];
+      clocks(4);
+      for (int i = 0; i < 6; i++) begin
+        fork
+          fabric_reset_pulse(0.3 + 0.8 * i);
+          begin
+            repeat (2) @(posedge ahb_hclk);
+            ahb_raw(1'b0, REG_STATUS, '0, data, error, aborted);
+            if (error || data != 32'd1)
+              fail($sformatf("STATUS read queued in a fabric reset with a %0.1f ns main clock ended %s with %h",
+                             periods[p], error ? "in ERROR" : "in OKAY", data));
+          end
+        join
+      end
+      status_polling = 1'b1;
+      fork
+        poll_status($sformatf(" with a %0.1f ns main clock", periods[p]));
+      join_none
+      for (int i = 0; i < 2; i++) begin
+        clocks(7 + 5 * i);
+        fabric_reset_pulse(1.3 + 1.1 * i);
+      end
+      status_polling = 1'b0;
+      expect_reg(REG_STATUS, 32'd1, $sformatf("STATUS after fabric resets with a %0.1f ns main clock", periods[p]));
+    end
+    period_ns = nominal;
+    clocks(4);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic        error;
-    bit          polling;
 
     cycle_limit = 50000;
     configure(3'd3, 64'h0000_0000_0038_0000, 3);
@@ -1653,21 +1982,13 @@ module lme_tb;
 
     // fabric reset in mid-traffic and mid-transfer
     random_traffic(2000, 10, 6, 8, 50, 300);
-    polling = 1'b1;
+    status_polling = 1'b1;
     fork
-      while (polling) begin
-        logic [31:0] status;
-        logic        refused;
-        bit          aborted;
-        ahb_raw(1'b0, REG_STATUS, '0, status, refused, aborted);
-        if (refused && !aborted)
-          fail("STATUS read refused around a fabric reset");
-        clocks(3);
-      end
+      poll_status("");
     join_none
     clocks(700);
     fabric_reset_pulse(1.7);
-    polling = 1'b0;
+    status_polling = 1'b0;
     expect_reg(REG_CTRL, 32'd1, "CTRL in the first cycle after fabric reset");
     expect_reg(REG_SLICE, 32'd3, "SLICE after fabric reset");
     expect_reg(REG_THRESHOLD, 32'd3, "THRESHOLD after fabric reset");
@@ -1684,6 +2005,8 @@ module lme_tb;
         end
       join
     end
+
+    slow_clock_fabric_resets();
 
     // fabric reset during a BIST run
     set_enable(1'b0);

@@ -119,8 +119,8 @@ module lme_tier_model #(
       fail($sformatf("%s_axi %s len=%0d size=%0d burst=%0d, expected 1, 5, INCR", name, channel, len, size, burst));
     if (addr[5:0] != 6'd0)
       fail($sformatf("%s_axi %s addr %h not line aligned", name, channel, addr));
-    if (id >= 5'd16)
-      fail($sformatf("%s_axi %s id %0d is not a context number", name, channel, id));
+    if (int'(id) >= contexts)
+      fail($sformatf("%s_axi %s id %0d is not one of the %0d context numbers", name, channel, id, contexts));
     if (PORT == NEAR && !in_near_window(addr))
       fail($sformatf("near_axi %s addr %h outside the near window at %h", channel, addr, near_base));
     if (PORT == FAR && addr[14:12] != slice)
