@@ -14,9 +14,21 @@ load_checkpoint $out_dir/6_eco_grt.odb $root/sdc/flow.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The first pass visits the whole die even for a few thousand nets, and on
-# run 14's database it held 28 GB a tenth of the way through, so this stage
-# must have the machine to itself
+# The router routes every net that has a guide. With the old wires left in
+# place, run 15's ECO met its own copies (2.5 million violations at 30% of
+# the first pass) and ran out of memory, so every wire is taken off and the
+# whole design is routed again from the guides. Like the first detailed
+# route, this needs about 40 GB and the machine to itself.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+puts "ECO route: wires taken off $unrouted nets"
 detailed_route -output_drc $out_dir/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------
