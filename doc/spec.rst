@@ -768,7 +768,7 @@ registers on port paths must stand within 62.5 ps (5% of the period) of that
 mean. The tree builder balances each gated tree by a chain of delay buffers
 ahead of its gate, which leaves whole groups of port registers early or late.
 After the tree is built, the tree stage finds the port registers by tracing
-the logic from every host_, near_, far_ and bist_ port, and takes delay
+the logic from every ``host_``, ``near_``, ``far_`` and ``bist_`` port, and takes delay
 buffers out above a late group as far as the earliest port register below
 each buffer allows. A group of early port registers on one leaf net gets a
 chain of BUFx4 of its own, one for about 25 ps. Two rounds are made on

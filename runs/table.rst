@@ -25,7 +25,10 @@ repair of that stage. Run 12 gives slack from the whole sign-off run on
 its final views and the overflow of its second global route, run 13 gives slack after its hold stage and the overflow of its
 first global route, whose stage was stopped, and run 14 gives slack from
 the whole sign-off run that `make signoff` made on its final views and the
-overflow of its second global route. The following table
+overflow of its second global route. Run 15 gives slack on extracted
+parasitics of its routed database before the ECO stage, read by the flow at
+SS with hold at SS, the overflow of its second global route, and the cell
+area of the flow's report less the macros. The following table
 lists the runs.
 
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
@@ -44,6 +47,7 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 10   10-capped-repair                     GDS            -202.7/-202.7   -16.8 / -16.8   -51.8  351       53,435  14,620
 11   11-padded-placement                  global route   -109.2 (flow)   -14.6 (flow)    -29.3  105       --      --
 12   12-idle-clock-tree                   GDS            -128.5/-128.5   -34.5 / -17.9   -41.8  190       0       14,089
-13   13-reset-enable-gating               clock tree     -39.6 / -39.6   -0.86 / -0.69   +4.9   35       --      --
-14   14-whole-make-signoff                GDS            -231.4/-165.8   -29.6 / -25.7   -47.4  33       0       13,959
+13   13-reset-enable-gating               clock tree     -39.6 / -39.6   -0.86 / -0.69   +4.9   35        --      --
+14   14-whole-make-signoff                GDS            -231.4/-165.8   -29.6 / -25.7   -47.4  33        0       13,959
+15   15-tree-buffers-and-eco              detail route   -131.1 (flow)   -23.4 (flow)    -39.7  26        0       14,281
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========

@@ -33,12 +33,15 @@ abstracts, which the design cannot change.
 `scripts/check_macro_spacing.py` stands in for that rule and fails on any
 marker elsewhere; the row stays open with a `tool:` reason.
 
-Since run 14 started, the tree stage balances the port registers about the
-mean clock arrival (on run 13's placement and placement estimates, 21 port
-registers beyond the limit against 1,095, and -36.6 ps of setup against
--76.9 ps at the tree stage), and the
-ECO stage repairs on extracted parasitics. The ECO stage has not yet
-completed a detailed route and is not in the make chain.
+Run 15 (`runs/15-tree-buffers-and-eco.rst`) routed the tree stage of
+commit e0e4618, with a BUFx12 root and BUFx8 leaf buffers, on run 14's
+placement. On the extracted routed database, read by the flow, setup is
+-131.1 ps at SS, hold -39.7 ps, 61 port registers lie up to 5.1 ps beyond
+the 62.5 ps limit (run 14: 1,136, up to 195 ps), and 253 clock pins have
+more than 60 ps of slew at SS (run 14: 729). The ECO stage is now part of
+`make signoff`: on run 15 its repair cleared setup and hold on mixed
+parasitics, and its route of the whole design from the guides is the step
+that run 15 had reached when this was written.
 
 ## Targets and measured results
 
@@ -46,14 +49,16 @@ Each figure names the run that gave it. Runs 07 to 14 are passes of the flow
 from synthesis of the frozen RTL towards GDS (records
 `runs/07-first-full-pass.rst` to `runs/14-whole-make-signoff.rst`). Run 14
 is `make signoff` on a clean checkout of commit c2108aa, and its figures come
-from the sign-off run and the project's checks that it made.
+from the sign-off run and the project's checks that it made. Run 15 figures
+are the flow's own extracted timing, which equalled the sign-off command's
+on run 14's database to 0.1 ps.
 Bench figures come from `signoff run signoff/lme_slice.toml --only
 lock,design,bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -231.4 ps in func (848 endpoints, 29.6 ns), -165.8 ps in mbist (open); port-register skew 223.7 ps against 62.5 ps (1,146 of 1,926), clock slew 165.2 ps at TT against 60 ps (open) | run 14, signoff slack and clocks |
-| Hold | at SS and FF | extracted: -47.4 ps at FF (118 endpoints), -51.5 ps at SS, on scan hops in the lookup unit (open) | run 14, signoff slack |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -231.4 ps in func (848 endpoints, 29.6 ns), -165.8 ps in mbist (open); port-register skew 223.7 ps against 62.5 ps (1,146 of 1,926), clock slew 165.2 ps at TT against 60 ps (open). Run 15 before the ECO: setup -131.1 ps, port registers -67.6 to +45.8 ps from the mean (61 beyond), 253 clock pins over 60 ps at SS (open) | run 14, signoff slack and clocks; run 15, flow extracted |
+| Hold | at SS and FF | extracted: -47.4 ps at FF (118 endpoints), -51.5 ps at SS, on scan hops in the lookup unit (open). Run 15 before the ECO: -39.7 ps at SS (open) | run 14, signoff slack; run 15, flow extracted |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 5c362c7 |
 | Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make ci` run on commit 5c362c7 (frozen RTL) |
@@ -68,8 +73,8 @@ lock,design,bench`.
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.0% on the final database | scripts/check_utilization.tcl in run 14 (7_final.odb) |
 | Routing | M1 to M7, power on M8 and M9 | global route 33 tracks of overflow; detailed route to no violation in nine passes; the routing and LVS checks pass; DRC 272 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 14, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, gate-level bench and structure pass on the final netlist; crossings pass with the corrected scan-out entry | run 14, signoff run; `--only crossings` on run 14 at commit 8509ce4 |
-| Coverage | 90% lines and branches | 98.5% lines, 98.4% branches | signoff --only coverage, `make ci` run on commit 5c362c7 (frozen RTL) |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%); two of the three survivors change only timing or queue depth, and the third shows only in a one-cycle window of the error log (run record 07, section 5) | signoff --only mutants on the bench of commit 65117e0 |
+| Coverage | 90% lines and branches | 99.64% lines, 99.61% branches | signoff --only coverage on the bench of commit 32538f8 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%). The survivor lowers the write-address lead over write data from three to two, which the specification does not bound and which moved the move interval by 1%. On a second draw (--seed 2) the bench catches 21 of 30 and 18 of 20, below the bar for all mutants (collar data bits, the second FIFO macro, BIST stage enables, the directory gate enable, the in-flight CAM) | signoff --only mutants on the bench of commit 32538f8 |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
@@ -78,7 +83,9 @@ frozen RTL. Each context costs about 3,150 cells against the plan's 900.
 
 ## RTL freeze
 
-The RTL is frozen at commit ed78b81 (the last change to `rtl/`). Its synthesis
+The RTL is frozen at commit ed78b81. The one later change to `rtl/`
+(commit 32538f8) removes an unused package constant, and the synthesized
+netlist of the CI run on commit 8d6015f is byte for byte that of run 14. Its synthesis
 gives 10,883 um2 of standard cells, 11,846 um2 once the flops are swapped for
 scan flops, and with the 30,101 um2 of macros at a starting utilization of 53%
 and a 1.6:1 shape the outline is a core of 355.968 x 222.480 um (824 rows) in
@@ -96,13 +103,16 @@ signoff`, which runs from a clean checkout to the final database, netlist,
 SPEF and GDS with scan, clock trees, hold repair, a capped repair at global
 route and a detailed route that ends with no violation, then the whole
 sign-off command and the project's checks (run 14). Routing, LVS, IR drop,
-idle power, gating, SLVT share, scan and utilization pass.
+idle power, gating, SLVT share, scan and utilization pass. The hand-off
+views (`make handoff`) are built and read back, so far from run 14's final
+database, and the pin order for the memory-controller owners is
+`doc/pin_order.rst`.
 
 Open: setup and hold timing, slew, port-register skew and clock slew, which
-the tree-stage balancing and the ECO stage (`make eco`, not yet in the
-chain, whose detailed route needs the machine alone at about 40 GB) are to
-close; DRC, held by the `tool:` row above; and the hand-off views (`make
-handoff`). Every open sign-off item stands with its figure in
+the stronger tree and the ECO stage (now in the chain, with a detailed route
+of the whole design that needs the machine alone at about 40 GB) are to
+close, and no `make signoff` has yet run with both; DRC, held by the
+`tool:` row above. Every open sign-off item stands with its figure in
 `signoff/pending`.
 
 ## Building and testing
@@ -119,11 +129,12 @@ installs Debian's `rumur`.
 | `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
 | `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
-| `make eco` | timing repair and incremental routing on the routed database (`build/flow/6_eco.odb`) |
-| `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
+| `make eco` | repair on the extracted routed database, then a new route from the guides (`build/flow/6_eco.odb`), which `make finish` also runs |
+| `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views, the clock report and the hand-off views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
 | `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization); `make signoff` also matches the M4.S.2 DRC markers against the SRAM abstracts (`scripts/check_macro_spacing.py`) |
 | `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
-| `make handoff` | the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS) in `build/handoff/` |
+| `make handoff` | the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, one SDC a mode, GDS) in `build/handoff/`, each read back once |
+| `make clock-report` | insertion delay, skew and port-register spread of the final database at SS, TT and FF (`scripts/clock_report.tcl`) |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` is where every result goes; it may be a link to a larger disk.
