@@ -5,7 +5,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint $out_dir/6_eco.odb $root/sdc/flow.sdc
+# The ECO stage is kept out of the chain: its route of the whole design from
+# the guides gave run 15 -166.8 ps of setup and -111.5 ps of hold against
+# -131.1 and -39.7 ps before it, because every net, the clock tree too, was
+# routed again after the repair
+load_checkpoint $out_dir/6_route.odb $root/sdc/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Views
