@@ -11,8 +11,8 @@ Run 15: stronger clock tree, routed, with the ECO stage
 ==============
 
 Run 15 takes commit e0e4618 from the tree stage to the detailed route on run
-14's legal placement, and then the ECO stage and the final views of commit
-d4c6fc7. No input of synthesis, floorplan, power grid or placement changed
+14's legal placement, and then the ECO stage of commits d4c6fc7 and 8d6015f
+on its routed database. No input of synthesis, floorplan, power grid or placement changed
 after run 14 except procedures added to the shared flow script that those
 stages do not call, so the placement is the one that `make` gives for these
 commits. The stages were run one at a time with openroad on 8 threads.
@@ -247,10 +247,43 @@ global route's for the untouched nets and the incremental route's for the
 8 ECO route of run 15
 =====================
 
-The route of the whole design from the guides (commit 8d6015f) took wires
-off 101,757 nets and ended its first pass with 49,833 violations, as a
-first detailed route does. It was still running when this record was
-written, so its result and the final views are not in it.
+The route of the whole design from the guides (commit 8d6015f) took the
+wires off 101,757 nets and ended with no violation after six passes
+(49,833, 9,864, 7,968, 253, 6 and 0) in 1 h 34 min at a peak of 42.0 GB.
+Its extracted timing, read by the flow, gave the following.
+
+.. code-block:: text
+
+   6_eco: tns max -25242.7, wns max -166.8, worst slack max -166.8
+   worst slack min -111.5
+   Clock pins: 1896 port registers -60.4 to 133.2 ps from the mean of 788.8 ps, 349 beyond 62.5 ps;
+               42 of 13136 clock pins over 60 ps of slew
+
+The following table gives the routed database before and after the ECO
+stage, both extracted and read by the flow at SS.
+
+=================================  ===============  ===============
+Figure                             6_route          6_eco
+=================================  ===============  ===============
+setup                              -131.1 ps        -166.8 ps
+TNS                                -23.4 ns         -25.2 ns
+hold                               -39.7 ps         -111.5 ps
+mean clock arrival at the flops    754.1 ps         788.8 ps
+port registers from the mean       -67.6 to +45.8   -60.4 to +133.2
+port registers beyond 62.5 ps      61               349
+clock pins over 60 ps of slew      253              42
+=================================  ===============  ===============
+
+The far-sink clock buffers did their job on slew, but the new route of
+every net, the clock tree among them, undid the repair, which had been
+judged on the old wires: the clock arrived 35 ps later on average and
+unevenly, so the port registers and the hold checks moved most. The ECO
+stage as it stands makes timing worse, so commit 625bfb7 takes it out of
+the chain again and the final views read 6_route.odb. An ECO that keeps
+the wires of the untouched nets needs the router to leave them alone: with
+their guides in the database it routes them again (section 7), so the next
+attempt removes the guides of the untouched nets before the route, which
+was not tried here. The final views of 6_eco.odb were not written.
 
 9 Not checked
 =============
@@ -262,7 +295,8 @@ check, mbist and shift mode and the corners other than SS and FF were not
 read for run 15. The tree trials were judged on placement estimates only.
 The memory of the detailed router was not traced to its cause, and the
 hold-repair count at the start of the ECO repair (section 6) was not
-explained. The memory guard and the kernel stopped two jobs:
+explained. No final views, sign-off run or project checks were made from
+run 15. The memory guard and the kernel stopped two jobs:
 the ECO route trial on run 14 (section 6), the first ECO route of run 15
 (section 7). The testbench's mutant run was paused for 22
 minutes during run 15's detailed route to keep memory for the router.

@@ -38,10 +38,10 @@ commit e0e4618, with a BUFx12 root and BUFx8 leaf buffers, on run 14's
 placement. On the extracted routed database, read by the flow, setup is
 -131.1 ps at SS, hold -39.7 ps, 61 port registers lie up to 5.1 ps beyond
 the 62.5 ps limit (run 14: 1,136, up to 195 ps), and 253 clock pins have
-more than 60 ps of slew at SS (run 14: 729). The ECO stage is now part of
-`make signoff`: on run 15 its repair cleared setup and hold on mixed
-parasitics, and its route of the whole design from the guides is the step
-that run 15 had reached when this was written.
+more than 60 ps of slew at SS (run 14: 729). The ECO stage cleared setup
+and hold on run 15 on mixed parasitics, but its route of the whole design
+from the guides undid the repair (-166.8 ps setup, -111.5 ps hold), so it
+stays out of the `make signoff` chain (`make eco`).
 
 ## Targets and measured results
 
@@ -109,9 +109,9 @@ database, and the pin order for the memory-controller owners is
 `doc/pin_order.rst`.
 
 Open: setup and hold timing, slew, port-register skew and clock slew, which
-the stronger tree and the ECO stage (now in the chain, with a detailed route
-of the whole design that needs the machine alone at about 40 GB) are to
-close, and no `make signoff` has yet run with both; DRC, held by the
+the stronger tree of run 15 narrowed and the ECO stage has not yet closed
+(its route must keep the wires of untouched nets), and no `make signoff`
+has yet run with the new tree; DRC, held by the
 `tool:` row above. Every open sign-off item stands with its figure in
 `signoff/pending`.
 
@@ -129,7 +129,7 @@ installs Debian's `rumur`.
 | `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
 | `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
-| `make eco` | repair on the extracted routed database, then a new route from the guides (`build/flow/6_eco.odb`), which `make finish` also runs |
+| `make eco` | repair on the extracted routed database, then a new route of the whole design from the guides (`build/flow/6_eco.odb`); not in the chain, because on run 15 the new route undid the repair |
 | `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views, the clock report and the hand-off views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
 | `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization); `make signoff` also matches the M4.S.2 DRC markers against the SRAM abstracts (`scripts/check_macro_spacing.py`) |
 | `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
