@@ -67,7 +67,7 @@
       "+test=evict",
       "+test=hold",
       "+test=errors",
-      "+test=mbist +fault_macro=8 +fault_word=255 +fault_bit=77",
+      "+test=mbist +fault_macro=8 +fault_word=255 +fault_bit=77 +fault_from_ns=12000",
       "+test=resets",
       "+test=regs",
       "+test=victims",

@@ -1769,12 +1769,56 @@ module lme_tb;
   endtask
 
   // ------------------------------------------------------------ mbist
+  task automatic bist_start(output longint measured);
+    logic [31:0] data;
+    longint      start_cycle;
+    bit          busy_seen;
+
+    forget_near();
+    reg_write(REG_BIST_CTRL, 32'd1);
+    start_cycle = cycle;
+    expect_error(1'b1, REG_BIST_CTRL, 32'd1, "BIST start while BIST runs");
+    reg_read(REG_STATUS, data);
+    if (!data[2])
+      fail($sformatf("STATUS %h during BIST, BIST busy not set", data));
+
+    busy_seen = 1'b0;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(REG_BIST_STATUS, data);
+      if (data[2])
+        busy_seen = 1'b1;
+      if (data[0])
+        break;
+      clocks(40);
+    end
+    measured = cycle - start_cycle;
+    if (!busy_seen)
+      fail("BIST_STATUS.busy never seen during the run");
+  endtask
+
+  task automatic bist_check(input logic [31:0] result, input longint measured, input bit figure,
+                            output logic [31:0] bist_cycles);
+    expect_reg(REG_BIST_STATUS, {30'd0, result != 0, 1'b1}, "BIST status after the run");
+    expect_reg(REG_BIST_RESULT, result, "BIST result");
+    if (!bist_done || bist_fail != (result != 0))
+      fail($sformatf("bist_done=%b bist_fail=%b after a run with result %h", bist_done, bist_fail, result));
+    reg_read(REG_BIST_CYCLES, bist_cycles);
+    if (figure)
+      $display("FIGURE mbist_cycles %0d", bist_cycles);
+    if (bist_cycles == 0 || bist_cycles > 19999 || bist_cycles > measured + 50)
+      fail($sformatf("BIST_CYCLES %0d, run measured within %0d cycles", bist_cycles, measured));
+    wait_idle(2000);
+    expect_count(REG_FREE_BLOCKS, 2048, "free blocks after BIST");
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter kept across BIST");
+  endtask
+
   task automatic test_mbist();
     logic [31:0] data, bist_cycles;
     logic [31:0] result;
-    longint      start_cycle, measured;
-    bit          busy_seen;
+    longint      measured;
     int          faulty_macro;
+    int          fault_from_ns;
+    real         done_ns;
 
     // a macro model given +fault_macro reads one bit stuck at 0
     result = 32'd0;
@@ -1813,37 +1857,28 @@ module lme_tb;
       latency_max[p] = 30;
     end
 
-    // the run
-    forget_near();
-    reg_write(REG_BIST_CTRL, 32'd1);
-    start_cycle = cycle;
-    expect_error(1'b1, REG_BIST_CTRL, 32'd1, "BIST start while BIST runs");
-    reg_read(REG_STATUS, data);
-    if (!data[2])
-      fail($sformatf("STATUS %h during BIST, BIST busy not set", data));
-    busy_seen = 1'b0;
-    for (int i = 0; i < 400; i++) begin
-      reg_read(REG_BIST_STATUS, data);
-      if (data[2])
-        busy_seen = 1'b1;
-      if (data[0])
-        break;
-      clocks(40);
+    // clean run, then the fault run
+    // The arm time is given in ns and does not follow the clk period. A clean run that ends at
+    // or after it fails, because its result could then include the fault.
+    if ($value$plusargs("fault_from_ns=%d", fault_from_ns)) begin
+      bist_start(measured);
+      done_ns = $realtime;
+      if (done_ns >= fault_from_ns)
+        fail($sformatf("BIST run without the fault ended at %0.1f ns, not before the fault arms at %0d ns",
+                       done_ns, fault_from_ns));
+      bist_check(32'd0, measured, 1'b1, bist_cycles);
+      $display("BIST without the fault: %0d cycles, done by %0.1f ns, fault arms at %0d ns",
+               bist_cycles, done_ns, fault_from_ns);
+      while ($realtime <= fault_from_ns)
+        @(posedge clk);
+
+      bist_start(measured);
+      bist_check(result, measured, 1'b0, bist_cycles);
+      $display("BIST with the fault: %0d cycles", bist_cycles);
+    end else begin
+      bist_start(measured);
+      bist_check(result, measured, 1'b1, bist_cycles);
     end
-    measured = cycle - start_cycle;
-    if (!busy_seen)
-      fail("BIST_STATUS.busy never seen during the run");
-    expect_reg(REG_BIST_STATUS, {30'd0, result != 0, 1'b1}, "BIST status after the run");
-    expect_reg(REG_BIST_RESULT, result, "BIST result");
-    if (!bist_done || bist_fail != (result != 0))
-      fail($sformatf("bist_done=%b bist_fail=%b after a run with result %h", bist_done, bist_fail, result));
-    reg_read(REG_BIST_CYCLES, bist_cycles);
-    $display("FIGURE mbist_cycles %0d", bist_cycles);
-    if (bist_cycles == 0 || bist_cycles > 19999 || bist_cycles > measured + 50)
-      fail($sformatf("BIST_CYCLES %0d, run measured within %0d cycles", bist_cycles, measured));
-    wait_idle(2000);
-    expect_count(REG_FREE_BLOCKS, 2048, "free blocks after BIST");
-    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter kept across BIST");
 
     // traffic after the run finds an empty directory
     set_enable(1'b1);

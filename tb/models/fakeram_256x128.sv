@@ -16,10 +16,12 @@ module fakeram_256x128 (
   // ------------------------------------------------------------ stuck-at-0 fault
   // +fault_macro=N names a directory macro by its BIST result bit (tag 0 to 7,
   // location 8 to 15), found from the instance path, which keeps its generate
-  // names in RTL and in the flattened netlist alike.
+  // names in RTL and in the flattened netlist alike. +fault_from_ns=N holds the
+  // fault off until N ns, so that a clean run can come first.
   bit faulty;
   int fault_word;
   int fault_bit;
+  int fault_from_ns;
 
   function automatic int number_after(string path, string text);
     for (int i = 0; i + text.len() < path.len(); i++) begin
@@ -48,6 +50,8 @@ module fakeram_256x128 (
     fault_bit = 0;
     void'($value$plusargs("fault_word=%d", fault_word));
     void'($value$plusargs("fault_bit=%d", fault_bit));
+    fault_from_ns = 0;
+    void'($value$plusargs("fault_from_ns=%d", fault_from_ns));
   end
 
   // Read returns the old word on a write, as the macro does
@@ -57,7 +61,7 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
-      if (faulty && int'(addr_in) == fault_word) begin
+      if (faulty && $realtime >= fault_from_ns && int'(addr_in) == fault_word) begin
         rd_out[fault_bit] <= 1'b0;
       end
     end
