@@ -66,6 +66,8 @@ signoff: finish
 	python3 scripts/check_macro_spacing.py $(SIGNOFF_OUT)/lme_slice/drc/violations.txt $(FLOW_OUT)/7_final.def || status=1; \
 	$(MAKE) clock-report > $(SIGNOFF_OUT)/clock_report.log 2>&1 || status=1; \
 	grep "^CLOCK" $(SIGNOFF_OUT)/clock_report.log; \
+	$(MAKE) lookup-timing > $(SIGNOFF_OUT)/lookup_timing.log 2>&1 || status=1; \
+	grep "^LOOKUP" $(SIGNOFF_OUT)/lookup_timing.log; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

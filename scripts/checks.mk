@@ -19,7 +19,7 @@ XPROP_NETLIST ?=
 
 CHECKS := check-slvt check-gating check-xprop check-scan check-idle-power check-utilization
 
-.PHONY: checks clock-report $(CHECKS)
+.PHONY: checks clock-report lookup-timing $(CHECKS)
 
 checks: $(CHECKS)
 
@@ -64,3 +64,13 @@ clock-report:
 	for corner in SS TT FF; do \
 	    CORNER=$$corner FLOW_OUT=$(FLOW_OUT) openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Lookup pipeline
+# ----------------------------------------------------------------------------
+
+# Setup of the host lookup pipeline in func at SS, collars on their
+# functional select, on the final database and its parasitics
+lookup-timing:
+	ODB=$(FLOW_OUT)/7_final.odb SPEF=$(FLOW_OUT)/7_final.spef FLOW_OUT=$(FLOW_OUT) \
+	    openroad -no_init -exit scripts/lookup_timing.tcl
