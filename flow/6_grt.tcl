@@ -52,22 +52,27 @@ estimate_parasitics -global_routing
 report_stage 6_grt_first
 repair_design -verbose
 
+# Legalize and route only the nets that legalization moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware \
+    -congestion_report_file $out_dir/reports/6_grt_design_congestion.rpt
+estimate_parasitics -global_routing
+
 # Each move reroutes its nets before the next is judged, and in run 09 the
 # first pass had not ended after 21 minutes, so the repair is capped here
 # and what is left is for the ECO stage on the routed database
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1500 -skip_last_gasp -verbose
 repair_hold 5
+
+# ----------------------------------------------------------------------------
+# Incremental route of the repaired cells
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Second global route
-# ----------------------------------------------------------------------------
-
-# The repaired cells are routed again from scratch. An incremental route
-# after legalization ran for over 25 minutes on one thread in a trial on
-# run 08's crowded placement without ending.
-global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose -resistance_aware \
+global_route -end_incremental -allow_congestion -resistance_aware \
     -congestion_report_file $out_dir/reports/6_route_congestion.rpt
 
 estimate_parasitics -global_routing
