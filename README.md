@@ -130,11 +130,12 @@ installs Debian's `rumur`.
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
 | `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
 | `make eco` | repair on the extracted routed database, then a new route of the whole design from the guides (`build/flow/6_eco.odb`); not in the chain, because on run 15 the new route undid the repair |
-| `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views, the clock report and the hand-off views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
+| `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views, the clock report, the lookup-pipeline timing and the hand-off views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
 | `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization); `make signoff` also matches the M4.S.2 DRC markers against the SRAM abstracts (`scripts/check_macro_spacing.py`) |
 | `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
 | `make handoff` | the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, one SDC a mode, GDS) in `build/handoff/`, each read back once |
 | `make clock-report` | insertion delay, skew and port-register spread of the final database at SS, TT and FF (`scripts/clock_report.tcl`) |
+| `make lookup-timing` | setup of the host lookup pipeline (host port, lookup and directory registers, directory macros, redirect queues and ports) in func at SS on the final database and SPEF (`scripts/lookup_timing.tcl`); `make signoff` runs it |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` is where every result goes; it may be a link to a larger disk.
