@@ -28,8 +28,12 @@ the whole sign-off run that `make signoff` made on its final views and the
 overflow of its second global route. Run 15 gives slack on extracted
 parasitics of its routed database before the ECO stage, read by the flow at
 SS with hold at SS, the overflow of its second global route, and the cell
-area of the flow's report less the macros. The following table
-lists the runs.
+area of the flow's report less the macros. Run 16 gives the violation
+count at 30% of the first pass of its ECO route, which was stopped. Run 17
+gives slack from the whole sign-off run that `make signoff` made on its
+final views, the overflow of its first global route (the incremental
+second route prints none), and the cell area at global route less the
+macros. The following table lists the runs.
 
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
 Run  Record                               Stage reached  WNS func/mbist  TNS func/mbist  Hold   Overflow  DRC     Area
@@ -50,4 +54,6 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 13   13-reset-enable-gating               clock tree     -39.6 / -39.6   -0.86 / -0.69   +4.9   35        --      --
 14   14-whole-make-signoff                GDS            -231.4/-165.8   -29.6 / -25.7   -47.4  33        0       13,959
 15   15-tree-buffers-and-eco              detail route   -131.1 (flow)   -23.4 (flow)    -39.7  26        0       14,281
+16   16-eco-route-without-guides          ECO route      --              --              --     --        2.5 M   --
+17   17-incremental-second-route          GDS            -92.6 / -86.7   -4.04 / -3.15   -21.4  43        0       14,278
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
