@@ -208,6 +208,13 @@ IR drop VDD / VSS                  2.40 / 2.70%      4.29 / 2.71%
 idle power                         7.9%              9.6%
 =================================  ================  ================
 
+The hand-off views were then written from the final database and each
+was read back (14 read-back lines, among them the GDS box equal to the
+LEF's, the three SDC files read without the helper with the slack as
+written, and the SPEF at SS and FF with one unannotated driver,
+ahb_htrans[0]). `make signoff` ended with exit status 2 at 02:10, 4 h 54 min
+after the start, because the sign-off run failed. No other step failed.
+
 7 Clock report
 ==============
 
