@@ -2,9 +2,9 @@
 .. 16-eco-route-without-guides.rst  ECO route that keeps wires, guides removed
 .. ============================================================================
 
-==================================================
+===================================================
 Run 16: ECO route with the untouched guides removed
-==================================================
+===================================================
 
 
 1 What was run
