@@ -61,9 +61,9 @@ and a half million violations. They come from the kept wires as the router
 reads them back, or from the ECO's new and resized cells beneath them. A
 region check (``drt::check_drc -box``) on the ECO database before the route
 gave an empty report, and whether that check read the kept wires at all was
-not established, so which shapes the router counts was not found. A route of the whole design from the guides (run
-15 section 8) stays the only ECO route that ends clean, and it undid the
-repair.
+not established, so which shapes the router counts was not found. A
+route of the whole design from the guides (run 15 section 8) stays the
+only ECO route that ends clean, and it undid the repair.
 
 4 What follows
 ==============
