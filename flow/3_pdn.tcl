@@ -53,8 +53,14 @@ add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAM supply pins are M4 bars across the whole macro. M5 straps over
 # each macro pick them up and join the core M6 straps above.
+#
+# The rows stop 2 um from a macro, and a core strap stops one spacing short
+# of the grid's halo. With a 2 um halo above and below, the core straps under
+# line buffers 0 and 2 ended 23 nm short of the last row's VDD rail, which
+# then drew its current along M1 and M2 from beyond the macros (4.29% in
+# run 17). A 1 um halo above and below takes the straps over that rail.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256} \
-    -voltage_domains CORE -halo {2 2 2 2} -grid_over_boundary
+    -voltage_domains CORE -halo {2 1 2 1} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.600
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
