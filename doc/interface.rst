@@ -394,10 +394,13 @@ not used by a new context until every transfer of the previous one has
 returned, aborted promotions included. A promotion reads the far port and
 writes the near port, and an eviction reads the near port and writes the far
 port. All bursts are two beats of 32 bytes with INCR and all strobes set, and
-W beats follow the order of their write addresses. rready on the far port may
-be held low. rready on the near port and bready on both ports are high except
-during main reset, because their slices have one entry and their consumers
-are always ready.
+W beats follow the order of their write addresses. Each port has at most five
+write addresses ahead of their data, where an address counts from its AW
+transfer until the first W beat of its burst is taken. The subordinate must
+be able to accept five write addresses before it takes a W beat. rready on
+the far port may be held low. rready on the near port and bready on both
+ports are high except during main reset, because their slices have one entry
+and their consumers are always ready.
 
 An R or B beat is taken by the context that its ID names only when that
 context has a read or write outstanding on the port. Any other beat, and an R

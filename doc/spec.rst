@@ -1150,7 +1150,8 @@ test=latency       uncontended hits and misses on both tiers, lookup latency, cl
 test=hazards       back-to-back lookups, victim access, commits, full wait buffer, one bank,
                    commit starvation (an accept slot withheld after 16 waiting cycles)
 test=evict         dirty write-back, near tier used up
-test=hold          request ports and host response held back during migrations
+test=hold          request ports and host response held back during migrations, then wready
+                   held low on each port until the most write addresses wait for their data
 test=errors        AXI read and write errors on both ports in every context and slot, responses
                    held and released by ID, stray beats while idle and while busy, error log,
                    a stray beat right behind an error report, eviction errors by context

@@ -49,6 +49,10 @@ package lme_ref;
 
   localparam logic [31:0] UNWRITTEN = 32'hFFFF_FFFF;
 
+  // Write addresses a port may have taken ahead of their first W beat (lme_slice interface,
+  // section 6)
+  localparam int WRITE_LEAD = 5;
+
   // ------------------------------------------------------------ run state
   longint      cycle;
   int          failures;
@@ -69,6 +73,8 @@ package lme_ref;
   int          latency_min   [2];
   int          latency_max   [2];
   bit          req_hold      [2];
+  bit          aw_hold       [2];
+  bit          w_hold        [2];
   int          inject_rerr   [2];
   int          inject_berr   [2];
   logic [63:0] rerr_at       [2];
@@ -407,6 +413,8 @@ package lme_ref;
       latency_min[p] = 40;
       latency_max[p] = 120;
       req_hold[p] = 1'b0;
+      aw_hold[p] = 1'b0;
+      w_hold[p] = 1'b0;
       inject_rerr[p] = 0;
       inject_berr[p] = 0;
       rerr_first[p] = 1'b0;

@@ -1340,6 +1340,100 @@ module lme_tb;
     wait_idle(20000);
     expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
     expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+
+    write_data_held();
+    expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter after wready was held");
+    expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter after wready was held");
+  endtask
+
+  // ------------------------------------------------------------ write data held
+  // wready is held low on one port, and awready too until every line of the moves has been
+  // read, so that the issue never runs dry and no read takes its turn. The addresses then taken
+  // ahead of their data must reach exactly WRITE_LEAD, and the tier model fails any beyond it.
+  task automatic hold_write_data(input int port);
+    aw_hold[port] = 1'b1;
+    w_hold[port] = 1'b1;
+  endtask
+
+  function automatic int lines_waiting(input int port, input int lines_start, input int taken_start);
+    if (port == NEAR)
+      return u_far.lines_read - lines_start - (u_near.addresses_taken - taken_start);
+    return u_near.lines_read - lines_start - (u_far.addresses_taken - taken_start);
+  endfunction
+
+  task automatic expect_write_lead(input int port, input string what);
+    string  name;
+    longint start, last_read;
+    int     lead, most, lines_start, taken_start, lines_seen;
+
+    name = port == NEAR ? "near_axi" : "far_axi";
+    lines_start = port == NEAR ? u_far.lines_read : u_near.lines_read;
+    taken_start = port == NEAR ? u_near.addresses_taken : u_far.addresses_taken;
+
+    // reads settled
+    start = cycle;
+    last_read = cycle;
+    lines_seen = u_near.lines_read + u_far.lines_read;
+    while (cycle - last_read < 200 || reads_open.sum() != 0 ||
+           lines_waiting(port, lines_start, taken_start) <= WRITE_LEAD) begin
+      @(posedge clk);
+      if (u_near.lines_read + u_far.lines_read != lines_seen) begin
+        lines_seen = u_near.lines_read + u_far.lines_read;
+        last_read = cycle;
+      end
+      if (cycle - start > 5000) begin
+        fail($sformatf("%s: the %s left %0d lines waiting for a write after 5000 cycles, more than %0d are needed",
+                       name, what, lines_waiting(port, lines_start, taken_start), WRITE_LEAD));
+        break;
+      end
+    end
+
+    aw_hold[port] = 1'b0;
+    most = 0;
+    repeat (500) begin
+      @(posedge clk);
+      lead = port == NEAR ? u_near.write_lead : u_far.write_lead;
+      if (lead > most)
+        most = lead;
+    end
+    $display("%s: %0d write addresses ahead of their data with wready held low, %0d lines waiting",
+             name, most, lines_waiting(port, lines_start, taken_start));
+    if (most != WRITE_LEAD)
+      fail($sformatf("%s: %0d write addresses taken ahead of their data while wready was held low (%s), expected %0d",
+                     name, most, what, WRITE_LEAD));
+    w_hold[port] = 1'b0;
+  endtask
+
+  task automatic write_data_held();
+    logic [31:0] evictions;
+
+    axi_ready_pct[NEAR] = 100;
+    axi_ready_pct[FAR] = 100;
+
+    // near writes of four promotions of three lines
+    hold_write_data(NEAR);
+    for (int t = 0; t < 4; t++)
+      send_page(20 + t, 101 + 5 * t, 0, 3, 1'b0);
+    expect_write_lead(NEAR, "promotions");
+    wait_idle(20000);
+    for (int t = 0; t < 4; t++)
+      expect_near_reads(20 + t, 101 + 5 * t, 0, 3, "promoted while near wready was held");
+
+    // far write-backs of four evictions of dirty pages
+    for (int s = 0; s < 4; s++)
+      dirty_set(131 + 5 * s, 24);
+    reg_read(REG_CNT_EVICT, evictions);
+    hold_write_data(FAR);
+    for (int s = 0; s < 4; s++)
+      send_page(28, 131 + 5 * s, 0, 4, 1'b0);
+    expect_write_lead(FAR, "evictions");
+    wait_idle(20000);
+    expect_count(REG_CNT_EVICT, evictions + 4, "evictions while far wready was held");
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 24; t < 29; t++)
+        send_page(t, 131 + 5 * s, 0, 4, 1'b0);
+    end
+    wait_idle(20000);
   endtask
 
   // ------------------------------------------------------------ errors

@@ -75,6 +75,11 @@ module lme_tier_model #(
   logic [255:0] first_beat;
   bit           second_beat;
 
+  // write addresses taken ahead of their first W beat, and totals since reset
+  int           write_lead;
+  int           addresses_taken;
+  int           lines_read;
+
   pending_t     read_burst;
   bit           read_active;
   bit           read_beat;
@@ -101,6 +106,9 @@ module lme_tier_model #(
     response_active = 1'b0;
     response_stray = 1'b0;
     second_beat = 1'b0;
+    write_lead = 0;
+    addresses_taken = 0;
+    lines_read = 0;
     running_q = 1'b0;
   end
 
@@ -174,6 +182,9 @@ module lme_tier_model #(
       write_addresses.delete();
       write_bursts.delete();
       second_beat = 1'b0;
+      write_lead = 0;
+      addresses_taken = 0;
+      lines_read = 0;
       read_active = 1'b0;
       read_stray = 1'b0;
       response_active = 1'b0;
@@ -239,9 +250,10 @@ module lme_tier_model #(
         end else if (read_beat) begin
           read_active = 1'b0;
           reads_open[read_burst.id]--;
-          if (read_burst.resp == 2'd0)
+          if (read_burst.resp == 2'd0) begin
             lines_held[read_burst.id]++;
-          else
+            lines_read++;
+          end else
             error_sent(PORT, 0, read_burst.resp, read_burst.addr);
         end else begin
           read_beat = 1'b1;
@@ -282,8 +294,13 @@ module lme_tier_model #(
         writes_open[awid]++;
         if (lines_held[awid] > 0)
           lines_held[awid]--;
+        write_lead++;
+        addresses_taken++;
+        if (checking && write_lead > WRITE_LEAD)
+          fail($sformatf("%s_axi AW to %h leaves %0d write addresses ahead of their data, at most %0d allowed",
+                         name, awaddr, write_lead, WRITE_LEAD));
       end
-      awready <= ready_draw(axi_ready_pct[PORT]);
+      awready <= ready_draw(axi_ready_pct[PORT]) && !aw_hold[PORT];
 
       if (wvalid && wready) begin
         if (wstrb != '1)
@@ -293,6 +310,7 @@ module lme_tier_model #(
             fail($sformatf("%s_axi wlast on the first beat", name));
           first_beat = wdata;
           second_beat = 1'b1;
+          write_lead--;
         end else begin
           if (!wlast)
             fail($sformatf("%s_axi wlast missing on the second beat", name));
@@ -301,7 +319,7 @@ module lme_tier_model #(
           second_beat = 1'b0;
         end
       end
-      wready <= ready_draw(axi_ready_pct[PORT]);
+      wready <= ready_draw(axi_ready_pct[PORT]) && !w_hold[PORT];
 
       // W bursts belong to AW addresses in order
       while (write_addresses.size() > 0 && write_bursts.size() >= 2) begin
