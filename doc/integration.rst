@@ -13,9 +13,11 @@ Ports, registers and transaction rules are given in the lme_slice interface
 document, and the design in the lme_slice specification.
 
 Figures that name run 14 come from `make signoff` on a clean checkout of
-commit c2108aa (run record 14). The block is not signed off. Setup, hold,
-port-register skew, clock slew, slew and DRC are open in that run, and the
-hand-off views have not been built from it.
+commit c2108aa (run record 14), and figures that name run 18 from `make
+signoff` on a clean checkout of commit 530496c (run record 18). The block is
+not signed off. Setup, hold, port-register skew, clock slew, slew and DRC are
+open in both runs. The hand-off views were built and read back from run 18's
+final database.
 
 
 1 Clocks
@@ -130,24 +132,28 @@ shift mode             both clocks at 10 ns from one source, every port within 2
 -----------
 
 The budgets hold only when the port registers stand within 5% of the clock
-period of the mean arrival, which the sign-off clocks check measures. Run 14
-gave the port results in the following table.
+period of the mean arrival, which the sign-off clocks check measures. Runs 14
+and 18 gave the port results in the following table.
 
 ==================================  ==================  =========  =====================================
-Figure                              Run 14              Limit      Worst place
+Figure                              Value               Limit      Worst place
 ==================================  ==================  =========  =====================================
-port-register skew, clk             223.7 ps at SS,     62.5 ps    a location collar compare register,
-                                    141.8 at TT, 96.2              1,046 ps against a mean of 822 ps
-                                    at FF (open)                   (1,146 of 1,926 over at SS)
+port-register skew, clk (run 18)    159.4 ps at SS,     62.5 ps    the compare register of location
+                                    104.3 at TT, 76.0              macro L[0][0]'s collar, 889.7 ps
+                                    at FF (open)                   against a mean of 730.3 ps (4 of
+                                                                   1,926 over at SS)
 port-register skew, ahb_hclk        7.3 ps at SS        250 ps     ahb_hresp_reg
-output setup slack                  +71.6 ps at SS      0          far_req_addr[63]
-output hold slack                   +6.1 ps at FF       0          far_axi_araddr[30]
+(run 14)
+output setup slack (run 14)         +71.6 ps at SS      0          far_req_addr[63]
+output hold slack (run 14)          +6.1 ps at FF       0          far_axi_araddr[30]
 ==================================  ==================  =========  =====================================
 
 Until the port-register skew of clk is closed, a port register can clock up
-to 223.7 ps away from the reference, and the budgets are not yet met at every
-port register. The tree stage that balances them has run on run 13's
-placement only (run record 14, section 6).
+to 159.4 ps away from the reference, and the budgets are not yet met at every
+port register. In run 18 only 4 of the 1,926 registers stand outside the
+limit at SS, and the project's own trace of the 1,896 registers that a port
+reaches through logic keeps all of them within 50.1 ps of the mean at every
+corner (run record 18, section 6).
 
 
 4 Configuration
@@ -235,8 +241,8 @@ VSS   6      82.16, 178.16, 280.16           84, 90, 96, 184, 190, 196     18
 6.2 IR drop and the chip's share
 --------------------------------
 
-The analysis of run 14 loads the grid with the power of the bench run
-test=workload at TT, 97.7 mW, of which 88.1 mW is in the macros. The macro
+The analysis of run 18 loads the grid with the power of the bench run
+test=workload at TT, 98.9 mW, of which 88.1 mW is in the macros. The macro
 power is the fakeram Liberty power plus the active loads of
 signoff/lme_slice.limits.toml (43.0 mW for the 22 macros, 32 mW of it in the
 directory macros in the west 224 um of the core). At the 0.7 V typical supply
@@ -246,14 +252,14 @@ table.
 ====  =========  ======  =================================================  ================
 Rail  Drop       Share   Worst place                                        Left to the chip
 ====  =========  ======  =================================================  ================
-VSS   18.9 mV    2.70%   location macro L[0][0], at x 10.5 um, y 43.3 um    2.1 mV (0.30%)
-VDD   16.8 mV    2.40%   SRAM clock buffer sram_clkbuf_11, at x 151.4 um,   4.2 mV (0.60%)
+VSS   19.0 mV    2.71%   location macro L[0][0], at x 10.5 um, y 43.3 um    2.0 mV (0.29%)
+VDD   16.9 mV    2.42%   SRAM clock buffer sram_clkbuf_11, at x 151.4 um,   4.1 mV (0.58%)
                          y 223.6 um by the north edge
 ====  =========  ======  =================================================  ================
 
 The drops of the chip grid and the block add, and the 3% per rail is shared
 between them. The chip must therefore keep its own static drop, from its
-supply to the feed points, within 2.1 mV on VSS and 4.2 mV on VDD at this
+supply to the feed points, within 2.0 mV on VSS and 4.1 mV on VDD at this
 load, and must feed the block at the points of section 6.1. A different bump
 pitch or a different placement of the block under the bumps moves the feed
 points. The block must then be analysed again with the new points as
@@ -338,22 +344,22 @@ SRAM path slack        setup and hold of every path to or from an SRAM pin,  run
                        at SS, ends at the write data of L[2][1]
 S2 lookup budget       790 of 1,250 ps, with 218 ps of SRAM clock to data    lme_slice specification,
                                                                              section 9.1 (plan)
-power                  97.7 mW at TT for the bench run test=workload, 88.1   run 14, sign-off power
+power                  98.9 mW at TT for the bench run test=workload, 88.1   run 18, sign-off power
                        mW of it in the macros
-static IR drop         VSS 2.70%, VDD 2.40%                                  run 14, sign-off ir
+static IR drop         VSS 2.71%, VDD 2.42%                                  run 18, sign-off ir
 hand-off Liberty       SRAM arcs inside the SS and FF models                 make handoff
 =====================  ====================================================  ============================
 
-The idle power share of 7.9% counts standard cells only and does not use the
-macro power (run 14, scripts/check_idle_power.py).
+The idle power share of 9.6% counts standard cells only and does not use the
+macro power (run 18, scripts/check_idle_power.py).
 
 
 9 Hand-off views
 ================
 
 The Makefile builds the views in the following table from the routed database
-with the target handoff, under build/handoff/. They have not been built from
-run 14.
+with the target handoff, under build/handoff/. `make signoff` built them from
+run 18's final database and read each one back.
 
 =========  ==============================  =========================================================
 View       File                            Content

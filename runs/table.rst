@@ -33,7 +33,8 @@ count at 30% of the first pass of its ECO route, which was stopped. Run 17
 gives slack from the whole sign-off run that `make signoff` made on its
 final views, the overflow of its first global route (the incremental
 second route prints none), and the cell area at global route less the
-macros. The following table lists the runs.
+macros, and run 18 gives the same figures of its own `make signoff`. The
+following table lists the runs.
 
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
 Run  Record                               Stage reached  WNS func/mbist  TNS func/mbist  Hold   Overflow  DRC     Area
@@ -56,4 +57,5 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 15   15-tree-buffers-and-eco              detail route   -131.1 (flow)   -23.4 (flow)    -39.7  26        0       14,281
 16   16-eco-route-without-guides          ECO route      --              --              --     --        2.5 M   --
 17   17-incremental-second-route          GDS            -92.6 / -86.7   -4.04 / -3.15   -21.4  43        0       14,278
+18   18-sram-halo-grid                    GDS            -91.8 / -91.8   -4.39 / -3.69   -19.5  14        0       14,307
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========

@@ -9,27 +9,25 @@ two AXI4 manager ports. Four 64x256 line buffers and a free-block FIFO in two
 on every macro input, full scan and two levels of clock gating. Configuration
 and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
 
-![lme_slice final database of run 17: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run17_final.png)
+![lme_slice final database of run 18: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run18_final.png)
 
-The picture is the final database of run 17 (die 360 x 225 um), drawn with
+The picture is the final database of run 18 (die 360 x 225 um), drawn with
 its wires hidden. Its detailed route ended with no violation.
 
-**The design is not signed off.** Run 17 (`runs/17-incremental-second-route.rst`)
-is `make signoff` in a clean clone on an empty build folder. It ran from
-commit 5a0f494 to the hold stage, and its global-route stage was replaced by
-the one of commit bf701d6, run by the same command on the same hold-stage
-database, before make went on from the detailed route at bf701d6 (the
-record gives every step). The sign-off run ended with SIGNOFF FAIL: 22
-checks pass, among them equivalence, the gate-level bench (with a clean
-March C- on all 22 macros and then an injected fault, on the final
-netlist), crossings, routing, LVS, power and mutants. IR drop fails at
-4.29% on one VDD rail under two line buffers, where the grid's straps stop
-23 nm short of it. Open are setup (-92.6 ps at SS), hold (-22.7 ps), port-register skew (3 of
-1,926 registers up to 45.7 ps past the 62.5 ps limit), clock slew at the pins
-(172.9 ps at TT against 60 ps), 615 slew misses at SS, and DRC. Every
-project check passes on the final views but the lookup-pipeline timing
-(-46.8 ps). Run 14 gave -231.4 ps of setup, -47.4 ps of hold and 1,146
-port registers past the limit.
+**The design is not signed off.** Run 18 (`runs/18-sram-halo-grid.rst`) is
+`make signoff` as one command in a clean clone of commit 530496c on an
+empty build folder, from synthesis to the hand-off views. The sign-off run
+ended with SIGNOFF FAIL: 22 checks pass, among them equivalence, the
+gate-level bench (with a clean March C- on all 22 macros and then an
+injected fault, on the final netlist), crossings, routing, LVS, power and
+mutants. The ir check failed only because its pending row had nothing left
+under it (VDD 2.42%, VSS 2.71%, both within 3%), and the row is now
+removed. Open are setup (-91.8 ps at SS), hold (-31.4 ps at SS, -19.5 ps
+at FF), port-register skew (4 of 1,926 registers, the latest 159.4 ps
+from the mean against 62.5 ps), clock slew at the pins (194.0 ps at TT
+against 60 ps), 695 slew misses at SS, and DRC. Every project check passes
+on the final views but the lookup-pipeline timing (-91.8 ps, on the same
+path as the worst setup path).
 
 The DRC row is a fault of the sign-off command as it serves this design:
 all 286 markers of its one rule beyond a stock block's (M4.S.2) lie between
@@ -46,32 +44,32 @@ chain.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Run 17 is `make signoff` in a
-clean clone (commit bf701d6 from the global route on, section 1 of its
-record), and its figures come from the sign-off run and the project's
-checks that it made. Bench figures come from the same sign-off run, whose
-bench equals `signoff run signoff/lme_slice.toml --only lock,design,bench`.
+Each figure names the run that gave it. Run 18 is `make signoff` in a
+clean clone of commit 530496c, and its figures come from the sign-off run
+and the project's checks that it made. Bench figures come from the same
+sign-off run, whose bench equals `signoff run signoff/lme_slice.toml --only
+lock,design,bench` on that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -92.6 ps in func (203 endpoints, 4.04 ns), -86.7 ps in mbist (open); port-register skew 108.2 ps at SS against 62.5 ps (3 of 1,926, the latest a location collar compare register), 66.7 ps at TT (1); clock slew 172.9 ps at TT against 60 ps (213 of 13,211 pins) (open) | run 17, signoff slack and clocks |
-| Hold | at SS and FF | extracted: -22.7 ps at SS, -21.4 ps at FF (71 endpoints), on BIST command registers into the collar of location macro L[0][0] (open) | run 17, signoff slack |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -91.8 ps in func (200 endpoints, 4.39 ns), -91.8 ps in mbist (open); port-register skew 159.4 ps at SS against 62.5 ps (4 of 1,926, the latest a location collar compare register), 104.3 ps at TT (2), 76.0 ps at FF (1); clock slew 194.0 ps at TT against 60 ps (212 of 13,211 pins) (open) | run 18, signoff slack and clocks |
+| Hold | at SS and FF | extracted: -31.4 ps at SS (26 endpoints), -19.5 ps at FF (119 endpoints), the worst at SS on BIST command registers into the collar of location macro L[0][0] (open) | run 18, signoff slack |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 01826cf |
-| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 17 sign-off |
-| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 4.021 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 17 sign-off; +seed=1 to 6 by hand on commit bb1d9d7 |
-| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 46.8 ps at SS on 6 endpoints, from location macro L[0][0] read data to the way select (open) | bench test=latency, run 17 sign-off; `make lookup-timing` in run 17 |
-| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 17 sign-off |
-| SLVT share | at most 32% of cells | 3.9% of 99,767 cells | scripts/check_slvt.py in run 17 (7_final.v) |
-| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 17 (7_final.v) |
-| Idle power | at most 15% of full-load cell power | 9.6% (idle 1.153 mW, full load 12.067 mW of standard cells) | scripts/check_idle_power.py in run 17 (7_final.v, 7_final.spef) |
-| Scan | 16 chains within 5% | 16 chains of 825 to 826 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 17 (7_final.odb) |
-| Static IR drop | at most 3% per rail | VDD 4.29% (30 mV) on one rail under line buffers 0 and 2, VSS 2.71% (fails) | run 17, signoff ir |
-| Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.0% on the final database | scripts/check_utilization.tcl in run 17 (7_final.odb) |
-| Routing | M1 to M7, power on M8 and M9 | first global route 43 tracks of overflow; detailed route to no violation in seven passes; the routing and LVS checks pass; DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 17, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
-| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the final netlist | run 17, signoff run |
-| Coverage | 90% lines and branches | 99.64% lines, 99.61% branches; the coverage check passes again in run 17 | signoff --only coverage on the bench of commit 32538f8; run 17 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%). The survivor lowers the write-address lead over write data from three to two (issue_room), which the specification does not bound; on the workload it moved the move figure from 3.985 to 3.995, less than the spread between traffic draws (3.896 to 4.021), so no throughput check can see it. On a second draw (--seed 2, commit 32538f8) the bench caught 21 of 30 and 18 of 20, below the bar for all mutants | run 17, signoff mutants |
+| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 18 sign-off |
+| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 4.021 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 18 sign-off; +seed=1 to 6 by hand on commit bb1d9d7 |
+| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 91.8 ps at SS on 8 endpoints, from the directory's location write data through the forwarding to the victim choice (open) | bench test=latency, run 18 sign-off; `make lookup-timing` in run 18 |
+| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 18 sign-off |
+| SLVT share | at most 32% of cells | 4.0% | scripts/check_slvt.py in run 18 (7_final.v) |
+| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 18 (7_final.v) |
+| Idle power | at most 15% of full-load cell power | 9.6% (idle 1.164 mW, full load 12.116 mW of standard cells) | scripts/check_idle_power.py in run 18 (7_final.v, 7_final.spef) |
+| Scan | 16 chains within 5% | 16 chains of 825 to 826 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 18 (7_final.odb) |
+| Static IR drop | at most 3% per rail | VDD 2.42% (16.9 mV), VSS 2.71% (19.0 mV) | run 18, signoff ir |
+| Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.1% on the final database | scripts/check_utilization.tcl in run 18 (7_final.odb) |
+| Routing | M1 to M7, power on M8 and M9 | first global route 14 tracks of overflow; detailed route to no violation in six passes; the routing and LVS checks pass; DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 18, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
+| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the final netlist | run 18, signoff run |
+| Coverage | 90% lines and branches | 99.64% lines, 99.61% branches; the coverage check passes again in run 18 | signoff --only coverage on the bench of commit 32538f8; run 18 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 with the write-address lead check of commit 15e47e1 (`signoff run --only lock,design,bench,mutants`). Run 18, on the bench of 530496c, still left the one survivor that lowers the write-address lead from five to four (issue_room). On a second draw (--seed 2, commit 32538f8) the bench caught 21 of 30 and 18 of 20, below the bar for all mutants | run 18, signoff mutants; the same check on commit 15e47e1 |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
@@ -100,17 +98,16 @@ signoff`, which runs from a clean checkout to the final database, netlist,
 SPEF and GDS with scan, clock trees, hold repair, a capped repair at global
 route with an incremental second route and a detailed route that ends with
 no violation, then the whole sign-off command and the project's checks
-(run 17). Routing, LVS, power, the gate-level bench with MBIST on the final
-netlist, idle power, gating, SLVT share, scan and utilization pass. The
+(run 18). Routing, LVS, power, IR drop, the gate-level bench with MBIST on
+the final netlist, idle power, gating, SLVT share, scan and utilization pass. The
 hand-off views (`make handoff`) are built and read back from the final
 database of each `make signoff`, and the pin order for the memory-controller
 owners is `doc/pin_order.rst`.
 
 Open: setup and hold timing, the lookup pipeline among them, slew,
 port-register skew and clock-pin slew, which the incremental second route
-of run 17 narrowed and the ECO stage has not yet closed; static IR drop on
-one VDD rail under the line buffers; the move rate on one other traffic
-draw; DRC, held by the `tool:` row above. Release 1.0 has not been made,
+of run 17 narrowed and the ECO stage has not yet closed; the move rate on
+one other traffic draw; DRC, held by the `tool:` row above. Release 1.0 has not been made,
 because no run has yet passed. Every open item stands with its figure in
 `signoff/pending`.
 
