@@ -139,6 +139,15 @@ and then the injected fault. The mutants check ran the bench of commit
 survivor of run 17 stays in it. The same check on commit 15e47e1 catches
 30 of 30 and 20 of 20.
 
+`make signoff` then wrote the hand-off views and read each back (14
+read-back lines, among them the LEF's 1,863 pins on their planned edges,
+the GDS box equal to the LEF's, the three SDC files read without the
+helper with the slack as written, and the SPEF at SS and FF with one
+unannotated driver, ahb_htrans[0]). It ended with exit status 2 at 07:24,
+4 h 36 min 44 s after the start, because the sign-off run failed. No other
+step failed. The command's figures are in runs/signoff.csv, which
+`signoff --record` wrote.
+
 The project's checks on the final views passed: SLVT 4.0%, gated flops
 99.3%, no unknown control output after reset, 16 chains of 825 to 826
 flops, idle power 9.6% (1.164 of 12.116 mW), utilization 56.1%, and the
@@ -341,8 +350,7 @@ path and left it, and sign-off then measured -22.7 ps.
 9 Not checked
 =============
 
-The hand-off views were written and read back by `make signoff` (section
-1). The IR figures of section 7.1 come from run 17's routed database with
+The IR figures of section 7.1 come from run 17's routed database with
 its grid rebuilt, not from a route on the new grid. The trials of section
 7.2 ran the tree stage as two scripts split at the tree builder, and
 neither reached a detailed route. The estimates of the global-route stage
