@@ -347,6 +347,26 @@ on the directory register tree below the directory gate, moves from 879.0
 to 921.3 ps. The repair of the global-route stage saw +24.1 ps on that
 path and left it, and sign-off then measured -22.7 ps.
 
+A wider hold margin at global route is not a fix on its own. On run 18's
+global-route database, under the flow constraints that time every mode,
+the register data pins below each hold slack are counted in the following
+table (42,895 pins with a hold check).
+
+==============  ==========
+Hold slack      Data pins
+==============  ==========
+below 0 ps      3
+below 5 ps      9
+below 15 ps     3,294
+below 25 ps     8,245
+below 45 ps     15,073
+==============  ==========
+
+Sign-off misses by up to 31.4 ps, so a margin that covers it would send
+the repair to about a third of the registers, most of them scan hops. The
+error sits in the clock estimate of a few leaf nets, and the fix belongs
+there.
+
 9 Not checked
 =============
 
