@@ -363,9 +363,9 @@ below 45 ps     15,073
 ==============  ==========
 
 Sign-off misses by up to 31.4 ps, so a margin that covers it would send
-the repair to about a third of the registers, most of them scan hops. The
-error sits in the clock estimate of a few leaf nets, and the fix belongs
-there.
+the repair to about a third of the registers. On the traced path the error
+sits in the estimate of the capturing clock's leaf nets, and the fix
+belongs there.
 
 9 Not checked
 =============
