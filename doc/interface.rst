@@ -14,9 +14,11 @@ lme_slice interface
 ---------------
 
 The request and response ports use valid and ready. A transfer takes place
-at a rising edge of its clock at which both are high. All outputs are driven
-from registers, and no path runs from an input port to an output port. The
-constant AXI fields (len, size, burst and wstrb) are driven by constants.
+at a rising edge of its clock at which both are high. host_req_valid may fall
+before the request is taken. The slice keeps host_rsp, near_req and far_req
+valid, with their payload unchanged, until they are taken. All outputs are
+driven from registers, and no path runs from an input port to an output port.
+The constant AXI fields (len, size, burst and wstrb) are driven by constants.
 
 The budget column gives the part of the clock period taken outside the block,
 as an input or output delay from the mean arrival of the clock at the block's
@@ -184,7 +186,8 @@ Offset  Name             Access  Reset        Fields
 0x040   CNT_LOOKUPS      RO      0            accepted host requests
 0x044   CNT_PROMOTIONS   RO      0            promotions opened
 0x048   CNT_EVICTIONS    RO      0            evictions opened
-0x04C   CNT_LINES_MOVED  RO      0            lines committed or released by migrations
+0x04C   CNT_LINES_MOVED  RO      0            lines committed by promotions or written back by evictions
+                                              with OKAY, not clean lines that an eviction releases
 0x050   CNT_PARKED       RO      0            requests parked in the wait buffer
 0x054   FREE_BLOCKS      RO      2048         [11:0] allocator free count
 ======  ===============  ======  ===========  ===========================================================
@@ -267,8 +270,8 @@ Bit  Wrapper instance                            Macro            Contents
 13   u_directory.g_way[2].g_bank[1].u_loc        fakeram_256x128  location array, way 2, bank 1
 14   u_directory.g_way[3].g_bank[0].u_loc        fakeram_256x128  location array, way 3, bank 0
 15   u_directory.g_way[3].g_bank[1].u_loc        fakeram_256x128  location array, way 3, bank 1
-16   u_scheduler.u_allocator.g_fifo[0].u_ram     fakeram_256x64   block allocator FIFO, even words
-17   u_scheduler.u_allocator.g_fifo[1].u_ram     fakeram_256x64   block allocator FIFO, odd words
+16   u_scheduler.u_allocator.g_fifo[0].u_ram     fakeram_256x64   block allocator pool, even words
+17   u_scheduler.u_allocator.g_fifo[1].u_ram     fakeram_256x64   block allocator pool, odd words
 18   u_scheduler.u_line_buffer.g_buf[0].u_ram    fakeram7_64x256  line buffer 0
 19   u_scheduler.u_line_buffer.g_buf[1].u_ram    fakeram7_64x256  line buffer 1
 20   u_scheduler.u_line_buffer.g_buf[2].u_ram    fakeram7_64x256  line buffer 2
@@ -361,7 +364,8 @@ host request to a clean line of a page being evicted      parked until the evict
 request to a line that already has a parked request       parked behind it, sent after it on the same port
 host lookup and scheduler operation on one set and way    each sees the changes of all earlier operations. A scheduler operation kept out
                                                           of its macro for 16 cycles withholds one host accept slot
-promotion trigger and a host request on the same page     the request two cycles younger sees the new context and parks on its lines
+promotion trigger and a host request on the same page     sent far until the first block's in-flight mask is set (lme_slice specification,
+                                                          section 5.3, step 2), parked after it
 install over a way with present lines                     an eviction context opens. If no context is free, that way is not chosen
 wait buffer full                                          host_req_ready low while parked plus in-pipeline requests number 16.
                                                           Accepted requests never stall
@@ -399,18 +403,20 @@ write addresses ahead of their data, where an address counts from its AW
 transfer until the first W beat of its burst is taken. The subordinate must
 be able to accept five write addresses before it takes a W beat. rready on
 the far port may be held low. rready on the near port and bready on both
-ports are high except during main reset, because their slices have one entry
-and their consumers are always ready.
+ports are high except during main reset and the one cycle at the end of a BIST
+run in which the scheduler and the AXI managers are reset, because their
+slices have one entry and their consumers are always ready.
 
 An R or B beat is taken by the context that its ID names only when that
 context has a read or write outstanding on the port. Any other beat, and an R
 beat with rlast on the wrong beat, is taken from the bus and logged as a bus
 fault (section 3.2). A stray beat is dropped, and a misframed burst completes
 by its beat count with its data used. A stray beat that arrives while no
-migration is open and the lookup is idle is dropped without a log entry,
-because the scheduler clock is stopped then. An aborted promotion keeps its ID
-until every response owed to it has returned, so its late beats are not bus
-faults. They are dropped, and an error among them is logged as usual.
+migration is open, the lookup is idle and neither the init sweep nor a BIST
+run is active is dropped without a log entry, because the scheduler clock is
+stopped then. An aborted promotion keeps its ID until every response owed to
+it has returned, so its late beats are not bus faults. They are dropped, and
+an error among them is logged as usual.
 
 The tier controllers must complete a request accepted on near_req or far_req
 before any later AXI request to the same line on the same tier. A read must
@@ -435,8 +441,8 @@ cleared                         registers, directory (swept), allocator, context
                                 buffer, output queues, AXI managers, BIST result and status
 kept                            the AHB interface state                                           configuration, counters, error log, a running BIST and all
                                                                                                   host and AXI traffic
-ports during reset              all valid and ready outputs low from the first clk edge. AHB      ahb_hreadyout high, ahb_hresp low, no transfer is taken
-                                transfers end in ERROR
+ports during reset              all valid and ready outputs low from the first clk edge. AHB      ahb_hreadyout high and ahb_hresp low from the first ahb_hclk
+                                transfers end in ERROR                                            edge, no transfer is taken
 after reset                     host_req_ready low until the init sweep is over and CTRL.enable   a transfer in the first cycle is taken and waits until the
                                 is set again. Registers read their reset values                   crossing is free
 partner resets                  must be asserted with the host-side owner, both tier              none

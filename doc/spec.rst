@@ -43,7 +43,7 @@ in-flight check        lme_inflight                        page CAM of the conte
 migration scheduler    lme_scheduler                       contexts, promotion and eviction sequencing          13,000
 line buffer            lme_line_buffer                     four 64x256 buffers, stream arbitration              3,500
 AXI4 managers          lme_axi_manager (2)                 near and far ports with register slices              5,000
-block allocator        lme_allocator                       free-block FIFO in two 256x64 buffers                1,500
+block allocator        lme_allocator                       free-block pool in two 256x64 buffers                1,500
 registers              lme_ahb_if, lme_regs                AHB-Lite subordinate, crossing, register file        2,500
 memory BIST            lme_mbist, lme_bist_stage,          March C- controller, 3,412 collar multiplexers,      6,500
                        lme_bist_collar (22)                compares
@@ -160,7 +160,7 @@ Index       Instance                                    Macro             Use
 ==========  ==========================================  ================  ==============================
 2w+b        u_directory.g_way[w].g_bank[b].u_tag        fakeram_256x128   tag array T[w][b]
 8+2w+b      u_directory.g_way[w].g_bank[b].u_loc        fakeram_256x128   location array L[w][b]
-16+i        u_scheduler.u_allocator.g_fifo[i].u_ram     fakeram_256x64    free-block FIFO, i = 0, 1
+16+i        u_scheduler.u_allocator.g_fifo[i].u_ram     fakeram_256x64    free-block pool, i = 0, 1
 18+i        u_scheduler.u_line_buffer.g_buf[i].u_ram    fakeram7_64x256   line buffer i, i = 0 to 3
 ==========  ==========================================  ================  ==============================
 
@@ -259,6 +259,9 @@ first of the following that exists.
 3. The oldest way with no present line and no context.
 4. The oldest way without a context, when a context is free for its eviction.
 
+A way has a context when a context holds the page that the way holds now, so a
+way whose earlier page is still being evicted counts as without a context.
+
 When none exists the page is not installed and the request goes to the far
 tier. The oldest way is the one with the greatest (epoch - age) mod 4, ties
 going to the lowest way. The epoch is bits [17:16] of a free-running cycle
@@ -280,7 +283,9 @@ the lookup's own update of the accessed map.
 
 The hot set is the first n accessed lines in line order, and ceil(n/4) blocks
 are reserved. A context opened at E3 is seen by the CAM probe of the lookup
-two cycles younger.
+two cycles younger. Its lines are not in flight until the first block's mask
+is set (section 5.3, step 2), at least 13 cycles after E3, and a request to
+one of them before that goes to the far tier.
 
 3.7 Refused requests
 --------------------
@@ -440,7 +445,8 @@ ceil(n/4) - 1, the steps are as follows.
 Because the hot set is taken in line order, a later block never changes the
 slot of a line in an earlier block. The context is free when its last block
 has committed, or its abort has drained (section 5.5), and no wait-buffer
-entry names it.
+entry names it. It becomes free one clock edge after the last of these holds,
+and a lookup whose S2 starts at that edge or later can choose it.
 
 5.4 Eviction
 ------------
@@ -456,7 +462,7 @@ near AXI read and then a far AXI write, and releases the line at its write
 response OKAY. When all
 dirty lines have been released, the context waits until the page is not busy,
 returns its ceil(popcount(presence)/4) block pointers to the allocator and is
-freed.
+freed in the same way as a promotion context (section 5.3).
 
 5.5 AXI responses and errors
 ----------------------------
@@ -473,9 +479,9 @@ A beat that no context counts is a stray. It is taken off the bus and dropped,
 so that it cannot move the slots of another context. A burst with rlast on the
 wrong beat still completes by its beat count, and its data and RRESP are used
 as if it were framed correctly. Both are logged as bus faults (section 5.6).
-While the scheduler clock is stopped (no context open and no operation from
-the lookup) the slices still take a stray beat and drop it, but nothing is
-logged.
+While the scheduler clock is stopped (no context open, no operation from the
+lookup, and neither the init sweep nor a BIST run active, section 7.3) the
+slices still take a stray beat and drop it, but nothing is logged.
 
 An error response (SLVERR or DECERR) of a counted beat is logged in the same
 way. A read or write error of a promotion aborts it. The open block is not
@@ -490,8 +496,10 @@ freed. Blocks committed before the error stay with the page.
 A write error of an eviction marks the line errored. Requests to the line are
 answered with error, and the context keeps its blocks. When software clears
 ERR_STATUS, the errored lines are tried again with a new near read and far
-write. A read error of an eviction is handled in the same way, because the
-near copy is the only good one.
+write. Until then the context finishes the lines already moving and starts no
+other dirty line, so requests parked on those lines wait for the clear. A read
+error of an eviction is handled in the same way, because the near copy is the
+only good one.
 
 5.6 Error log
 -------------
@@ -516,14 +524,14 @@ stray B beat                   either  1 (write)  BRESP of beat  0
 5.7 Block allocator
 -------------------
 
-Freed block pointers are kept in a FIFO in two fakeram_256x64 macros, four
+Freed block pointers are kept in a pool in two fakeram_256x64 macros, four
 16-bit entries to a word, 2,048 entries in all. Blocks never used since reset
-come from a fresh counter from 0 to 2,047, which spares the FIFO a clearing
-sweep. A
-pop takes the FIFO head when the FIFO is not empty and a fresh pointer
-otherwise. The free count is (2048 - fresh) plus the FIFO count, and a reserve
-counter holds the blocks promised to open promotions. Reset and each BIST run
-set the fresh counter to 0 and empty the FIFO.
+come from a fresh counter from 0 to 2,047, which spares the pool a clearing
+sweep. A pop takes a freed pointer when the pool holds one, in no fixed
+order, and a fresh pointer otherwise. The free count is (2048 - fresh) plus
+the pool count, and a reserve counter holds the blocks promised to open
+promotions. Reset and each BIST run set the fresh counter to 0 and empty the
+pool.
 
 5.8 Line buffers
 ----------------
@@ -554,7 +562,9 @@ eviction    far     write    {tag, set, SLICE, line, 6'b0}             context
 
 Every channel passes a register slice at the port, with the depths in the
 following table. Valid, data and ready on both sides come from the slice
-registers, and valid and ready at the port are held low during main reset.
+registers. Valid and ready at the port are held low during main reset and in
+the cycle at the end of a BIST run in which the scheduler and the AXI managers
+are reset (section 6.3).
 
 =======  ==========  ==========  ===================================================
 Channel  Near port   Far port    Consumer
@@ -1035,9 +1045,11 @@ two inside the bound of six.
 
 A context keeps one block, at most four lines, in flight. At 16 contexts 64
 lines are in flight, and one line every four cycles is sustained while a block
-takes up to 64 x 4 = 256 cycles. A block takes about the far read latency plus
-the near write latency plus 16 cycles for issue, beats and the commit, which
-covers tier latencies up to about 120 cycles each. A line moves two beats on
+takes up to 64 x 4 = 256 cycles. A block takes the far read latency plus the
+near write latency plus 46 cycles, 16 of them between its first read address
+and its last write response and 30 from there to the first read address of
+the next block. The rate scaled to the count therefore holds for tier
+latencies up to (256 - 46) / 2 = 105 cycles each. A line moves two beats on
 each of its two data channels, and at the target rate each migration data
 channel is busy at most half the time. The four line buffers give four
 accesses per cycle, of which the target rate needs one.
@@ -1046,6 +1058,24 @@ The move rate scales with NUM_MIGRATIONS. At the chosen 8 contexts, 32 lines
 are in flight, and the same block time of up to 256 cycles gives one line
 every eight cycles. This is the target scaled to the count, as the
 specification allows.
+
+The overhead and the latency limit were measured in a by-hand run of the
+testbench, at 8 contexts and in a build with NUM_MIGRATIONS set to 24. Every
+context was kept busy with one-block promotions of four lines, both tiers
+answered after a fixed latency, and cycles per moved line were counted as in
+test=workload, over 2,400 lines after the first 400. The results are given in
+the following table, with the target 4 x 16 / NUM_MIGRATIONS.
+
+========  =====================  ===============  ======  ===================
+Contexts  Tier latency (cycles)  Cycles per line  Target  Block time (cycles)
+========  =====================  ===============  ======  ===================
+8         100                    7.69             8.00    246
+8         105                    8.00             8.00    256
+8         120                    8.94             8.00    286
+24        100                    2.56             2.67    246
+24        105                    2.67             2.67    256
+24        120                    2.98             2.67    286
+========  =====================  ===============  ======  ===================
 
 9.4 MBIST cycle count
 ---------------------
@@ -1140,7 +1170,7 @@ MF-4   an eviction read error had no specified outcome                      5.5 
 
 Both models leave out resets, BIST, the init sweep, AHB and the registers,
 slice mismatch, more than one set or bank, epochs and ages, hot sets of more
-than two lines, the order of the allocator FIFO, line-buffer arbitration, AXI
+than two lines, the order of the allocator pool, line-buffer arbitration, AXI
 beats and register slices, and the error log beyond one flag. The message
 model also leaves out the pipeline timing and the anti-starvation rules. The
 pipeline model leaves out data values, AXI and the tiers, victim rule 2, and a
