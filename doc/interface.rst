@@ -435,8 +435,8 @@ cleared                         registers, directory (swept), allocator, context
                                 buffer, output queues, AXI managers, BIST result and status
 kept                            the AHB interface state                                           configuration, counters, error log, a running BIST and all
                                                                                                   host and AXI traffic
-ports during reset              all valid and ready outputs low from the first clk edge. AHB      ahb_hreadyout high, ahb_hresp low, no transfer is taken
-                                transfers end in ERROR
+ports during reset              all valid and ready outputs low from the first clk edge. AHB      ahb_hreadyout high and ahb_hresp low from the first ahb_hclk
+                                transfers end in ERROR                                            edge, no transfer is taken
 after reset                     host_req_ready low until the init sweep is over and CTRL.enable   a transfer in the first cycle is taken and waits until the
                                 is set again. Registers read their reset values                   crossing is free
 partner resets                  must be asserted with the host-side owner, both tier              none

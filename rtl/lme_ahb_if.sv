@@ -59,6 +59,13 @@ module lme_ahb_if (
 
   assign settled = (settle_q == 2'd2);
 
+  // Reset seen at the previous edge
+  logic hrst_q;
+
+  always_ff @(posedge ahb_hclk) begin
+    hrst_q <= hrst;
+  end
+
   // --------------------------------------------------------------------------
   // Transfer state
   // --------------------------------------------------------------------------
@@ -90,14 +97,20 @@ module lme_ahb_if (
   assign address_phase = (state_q == ST_IDLE) || (state_q == ST_ERROR_END);
   assign accept        = ahb_hsel && ahb_hready && ahb_htrans[1] && address_phase;
 
-  // Ready is held low in reset and for one cycle after, so a master that
-  // leaves reset first waits in its address phase instead of being ignored
+  // A transfer is taken from the second edge of a reset on, because the
+  // synchronized reset outlasts the pin by two edges and a manager in reset
+  // shows only IDLE. It waits in ST_DATA until the synchronizers settle.
   always_ff @(posedge ahb_hclk) begin
     if (hrst) begin
-      state_q     <= ST_IDLE;
-      hreadyout_q <= 1'b0;
-      hresp_q     <= 1'b0;
-      xreq_q      <= 1'b0;
+      hresp_q <= 1'b0;
+      xreq_q  <= 1'b0;
+      if (accept && hrst_q) begin
+        state_q     <= ST_DATA;
+        hreadyout_q <= 1'b0;
+      end else begin
+        state_q     <= ST_IDLE;
+        hreadyout_q <= 1'b1;
+      end
     end else begin
       case (state_q)
         ST_DATA: begin

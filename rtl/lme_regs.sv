@@ -257,8 +257,6 @@ module lme_regs
     if (rst) begin
       pending_q    <= 1'b0;
       ack_q        <= 1'b0;
-      rdata_q      <= '0;
-      error_q      <= 1'b0;
       bist_start_q <= 1'b0;
     end else begin
       bist_start_q <= bist_request && bist_allowed;
@@ -268,11 +266,18 @@ module lme_regs
       end else if (pending_q) begin
         pending_q <= 1'b0;
         ack_q     <= 1'b1;
-        rdata_q   <= write_q ? 32'd0 : read_data;
-        error_q   <= bist_refused;
       end else if (ack_q && !req_sync) begin
         ack_q <= 1'b0;
       end
+    end
+  end
+
+  // Read data and error have no reset, so that a read acknowledged just
+  // before a main reset still returns the value that the register held
+  always_ff @(posedge clk) begin
+    if (pending_q) begin
+      rdata_q <= write_q ? 32'd0 : read_data;
+      error_q <= bist_refused;
     end
   end
 
