@@ -275,12 +275,17 @@ proc iterm_name {iterm} {
 proc port_registers {{scan 1}} {
     set block [ord::get_db_block]
     set registers [dict create]
-    set prefixes [expr {$scan ? {^(host_|near_|far_|bist_|scan_in|scan_out)} : {^(host_|near_|far_|bist_)}}]
+    set prefixes [expr {$scan ? {^(host_|near_|far_|bist_|scan_in|scan_out|rst_n$)} : {^(host_|near_|far_|bist_)}}]
     foreach bterm [$block getBTerms] {
         if {![regexp $prefixes [$bterm getName]]} continue
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
         set forward [expr {[$bterm getIoType] eq "INPUT"}]
+
+        # rst_n counts only up to the reset synchronizer's flops. Past the
+        # scan bypass multiplexer it is the domain's synchronous reset, a
+        # path that case analysis turns off in func and mbist.
+        set through_buffers [expr {[$bterm getName] eq "rst_n"}]
         set queue [list $net]
         set seen [dict create]
         while {[llength $queue]} {
@@ -300,6 +305,7 @@ proc port_registers {{scan 1}} {
                     }
                     continue
                 }
+                if {$through_buffers && ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
                 foreach next [$inst getITerms] {
                     set next_net [$next getNet]
                     if {$next_net eq "NULL" || [$next_net getSigType] in {POWER GROUND}} continue
