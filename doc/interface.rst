@@ -403,7 +403,8 @@ ports are high except during main reset, because their slices have one entry
 and their consumers are always ready.
 
 An R or B beat is taken by the context that its ID names only when that
-context has a read or write outstanding on the port. Any other beat, and an R
+context has a read or write outstanding on the port, counted from the AR or AW
+handshake. Any other beat, and an R
 beat with rlast on the wrong beat, is taken from the bus and logged as a bus
 fault (section 3.2). A stray beat is dropped, and a misframed burst completes
 by its beat count with its data used. A stray beat that arrives while no

@@ -463,7 +463,8 @@ freed.
 
 An R or B beat counts only for a context that has a transfer of that kind
 outstanding on that port. Its ID must be below NUM_MIGRATIONS, and the context
-it names must have a read (for R) or a write (for B) open on the port.
+it names must have a read (for R) or a write (for B) open on the port, which
+it has from the AR or AW handshake at the port until the last beat or response.
 Responses of one ID return in issue order and a context issues its lines in
 slot order, so a beat belongs to the lowest slot of the context that is still
 reading, and a write response to the lowest slot still writing. The rlast of
@@ -487,11 +488,12 @@ dropped, and an error among them is logged like any other. After the drain the
 block and the unused reservations return to the allocator and the context is
 freed. Blocks committed before the error stay with the page.
 
-A write error of an eviction marks the line errored. Requests to the line are
-answered with error, and the context keeps its blocks. When software clears
-ERR_STATUS, the errored lines are tried again with a new near read and far
-write. A read error of an eviction is handled in the same way, because the
-near copy is the only good one.
+A write error of an eviction marks the line errored once the error has gone to
+the log. Requests to the line are answered with error, and the context keeps
+its blocks. When software clears ERR_STATUS, the errored lines are in flight
+again from the clear, so requests to them park, and they are tried again with
+a new near read and far write. A read error of an eviction is handled in the
+same way, because the near copy is the only good one.
 
 5.6 Error log
 -------------

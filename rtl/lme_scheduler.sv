@@ -277,6 +277,8 @@ module lme_scheduler #(
   logic                  abort_q      [NM];
   logic [63:0]           inflight_q   [NM];
   logic [63:0]           errored_q    [NM];
+  logic [2:0]            reads_sent_q  [NM];
+  logic [2:0]            writes_sent_q [NM];
 
   // ------------------------------------------------------------ per-context views
   logic [3:0][5:0]       line_of      [NM];
@@ -294,8 +296,8 @@ module lme_scheduler #(
   logic [1:0]            return_slot  [NM];
   logic                  return_beat  [NM];
   logic [1:0]            resp_slot    [NM];
-  logic [NM-1:0]         reading;
-  logic [NM-1:0]         writing;
+  logic [NM-1:0]         reads_open;
+  logic [NM-1:0]         writes_open;
 
   // ------------------------------------------------------------ shared unit signals
   logic                  walk_slot_we;
@@ -365,6 +367,11 @@ module lme_scheduler #(
   logic [1:0]            r_stray;
   logic [1:0]            r_misframed;
   logic [1:0]            b_stray;
+
+  logic [1:0]            ar_sent_q;
+  logic [1:0][4:0]       ar_sent_id_q;
+  logic [1:0]            aw_sent_q;
+  logic [1:0][4:0]       aw_sent_id_q;
 
   logic                  rel_valid_q;
   ctx_t                  rel_ctx_q;
@@ -456,8 +463,8 @@ module lme_scheduler #(
     assign return_slot[c] = lowest4(in_read);
     assign return_beat[c] = slot_q[c][lowest4(in_read)] == S_R1;
     assign resp_slot[c]   = lowest4(in_write);
-    assign reading[c]     = in_read != 4'd0;
-    assign writing[c]     = in_write != 4'd0;
+    assign reads_open[c]  = reads_sent_q[c] != 3'd0;
+    assign writes_open[c] = writes_sent_q[c] != 3'd0;
 
     assign quiet       = (pending == 4'd0) && (rel_ok_q[c] == 4'd0) && (rel_err_q[c] == 4'd0) && (report_q[c] == 4'd0);
     assign batch_end   = quiet && (finished == 4'hF);
@@ -470,7 +477,7 @@ module lme_scheduler #(
     assign want_walk[c]   = (state_q[c] == C_SCAN) || (state_q[c] == C_FILL);
     assign want_pop[c]    = state_q[c] == C_ALLOC;
     assign want_mask[c]   = (state_q[c] == C_MARK) || (state_q[c] == C_COMMIT) || (state_q[c] == C_ABORT_REL)
-                          || ((state_q[c] == C_MOVE) && ((rel_ok_q[c] | rel_err_q[c]) != 4'd0));
+                          || ((state_q[c] == C_MOVE) && ((rel_ok_q[c] | (rel_err_q[c] & ~report_q[c])) != 4'd0));
     assign want_check[c]  = (state_q[c] == C_CHECK) || (state_q[c] == C_RETURN);
     assign want_push[c]   = (state_q[c] == C_PUSH) || (state_q[c] == C_ABORT_RET);
     assign want_report[c] = report_q[c] != 4'd0;
@@ -724,9 +731,11 @@ module lme_scheduler #(
           end
 
           // A line is retried only after software has cleared an error that
-          // was logged after the line failed.
-          if (err_clear && (slot_q[c][j] == S_ERR) && !report_q[c][j] && !rel_err_q[c][j]) begin
-            retry_q[c][j] <= 1'b1;
+          // was logged after the line failed. An error release still owed
+          // is dropped, so the line stays in flight until the retry.
+          if (err_clear && (slot_q[c][j] == S_ERR) && !report_q[c][j]) begin
+            retry_q[c][j]   <= 1'b1;
+            rel_err_q[c][j] <= 1'b0;
           end
         end
       end
@@ -761,6 +770,20 @@ module lme_scheduler #(
     end
 
     // ---------------------------------------------------------- in-flight and errored lines
+    // Errored lines are released only after their report, so a log clear
+    // retries every line of the errored mask. The clear puts the whole mask
+    // back in flight, and requests to those lines park until the retry
+    // releases them.
+    logic [63:0] released;
+    logic [63:0] failed;
+    logic [63:0] marked;
+    logic [63:0] errored_next;
+
+    assign released     = rel_hit ? rel_lines_q : 64'd0;
+    assign failed       = (rel_hit && rel_error_q) ? rel_lines_q : 64'd0;
+    assign marked       = mark_hit ? mask_lines_q : 64'd0;
+    assign errored_next = (errored_q[c] | failed) & ~marked;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         inflight_q[c] <= '0;
@@ -770,13 +793,35 @@ module lme_scheduler #(
         errored_q[c]  <= '0;
       end else if (commit_hit) begin
         inflight_q[c] <= '0;
+      end else if (err_clear) begin
+        inflight_q[c] <= (inflight_q[c] & ~released) | marked | errored_next;
+        errored_q[c]  <= '0;
       end else begin
         if (rel_hit || mark_hit) begin
-          inflight_q[c] <= (inflight_q[c] & ~(rel_hit ? rel_lines_q : 64'd0)) | (mark_hit ? mask_lines_q : 64'd0);
+          inflight_q[c] <= (inflight_q[c] & ~released) | marked;
         end
         if ((rel_hit && rel_error_q) || mark_hit) begin
-          errored_q[c] <= (errored_q[c] | ((rel_hit && rel_error_q) ? rel_lines_q : 64'd0)) & ~(mark_hit ? mask_lines_q : 64'd0);
+          errored_q[c] <= errored_next;
         end
+      end
+    end
+
+    // ---------------------------------------------------------- bursts past the port
+    logic read_sent;
+    logic write_sent;
+    logic read_back;
+
+    assign read_sent  = ar_sent_q[read_port] && (ar_sent_id_q[read_port] == 5'(c));
+    assign write_sent = aw_sent_q[write_port] && (aw_sent_id_q[write_port] == 5'(c));
+    assign read_back  = fill_hit && return_beat[c];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reads_sent_q[c]  <= 3'd0;
+        writes_sent_q[c] <= 3'd0;
+      end else begin
+        reads_sent_q[c]  <= reads_sent_q[c] + {2'd0, read_sent} - {2'd0, read_back};
+        writes_sent_q[c] <= writes_sent_q[c] + {2'd0, write_sent} - {2'd0, resp_hit};
       end
     end
 
@@ -964,6 +1009,8 @@ module lme_scheduler #(
   mask_kind_t  mask_kind_q;
   ctx_t        mask_last;
   logic        mask_error_q;
+  logic        mask_cleared_q;
+  logic        release_event;
   mask_kind_t  mask_kind;
   logic [3:0]  mask_slots;
   logic        mask_error;
@@ -980,7 +1027,7 @@ module lme_scheduler #(
     end else if (state_q[mask_ctx_q] == C_COMMIT) begin
       mask_kind  = K_COMMIT;
     end else if (state_q[mask_ctx_q] == C_MOVE) begin
-      mask_slots = (rel_ok_q[mask_ctx_q] != 4'd0) ? rel_ok_q[mask_ctx_q] : rel_err_q[mask_ctx_q];
+      mask_slots = (rel_ok_q[mask_ctx_q] != 4'd0) ? rel_ok_q[mask_ctx_q] : (rel_err_q[mask_ctx_q] & ~report_q[mask_ctx_q]);
       mask_error = rel_ok_q[mask_ctx_q] == 4'd0;
     end
   end
@@ -1000,6 +1047,10 @@ module lme_scheduler #(
   assign commit_load  = (mask_state == M_APPLY) && (mask_kind_q == K_COMMIT) && !op_valid_q;
   assign release_done = (mask_state == M_APPLY) && (mask_kind_q == K_RELEASE);
 
+  // An error release met by a log clear after its slots were taken is not
+  // sent, because the clear has put those lines up for a retry
+  assign release_event = release_done && !(mask_error_q && (mask_cleared_q || err_clear));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mask_state <= M_IDLE;
@@ -1014,11 +1065,12 @@ module lme_scheduler #(
           end
         end
         M_LOAD: begin
-          mask_kind_q  <= mask_kind;
-          mask_slots_q <= mask_slots;
-          mask_error_q <= mask_error;
-          mask_lines_q <= mask_lines;
-          mask_state   <= M_APPLY;
+          mask_kind_q    <= mask_kind;
+          mask_slots_q   <= mask_slots;
+          mask_error_q   <= mask_error;
+          mask_cleared_q <= err_clear;
+          mask_lines_q   <= mask_lines;
+          mask_state     <= M_APPLY;
         end
         default: begin
           if (mark_done || commit_load || release_done) begin
@@ -1061,7 +1113,7 @@ module lme_scheduler #(
     if (rst) begin
       rel_valid_q <= 1'b0;
     end else begin
-      rel_valid_q <= release_done || ((walk_state == W_DONE) && walk_release);
+      rel_valid_q <= release_event || ((walk_state == W_DONE) && walk_release);
     end
   end
 
@@ -1443,6 +1495,25 @@ module lme_scheduler #(
   // Read data and write responses
   // ============================================================================
 
+  // A burst counts as outstanding from its address handshake at the port,
+  // because an address can wait in the issue register or slice while a beat
+  // with its ID arrives. The handshake is registered, and the count still
+  // rises before the earliest response leaves the R or B slice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_sent_q <= 2'b00;
+      aw_sent_q <= 2'b00;
+    end else begin
+      ar_sent_q <= {far_axi_arvalid && far_axi_arready, near_axi_arvalid && near_axi_arready};
+      aw_sent_q <= {far_axi_awvalid && far_axi_awready, near_axi_awvalid && near_axi_awready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_sent_id_q <= {far_axi_arid, near_axi_arid};
+    aw_sent_id_q <= {far_axi_awid, near_axi_awid};
+  end
+
   // Same-ID responses return in issue order, and a context issues its lines
   // in slot order, so a read beat belongs to the lowest slot still reading
   // and a write response to the lowest slot still writing. A response whose
@@ -1455,8 +1526,8 @@ module lme_scheduler #(
 
     assign r_ctx             = CW'(port_r_id[p]);
     assign b_ctx             = CW'(port_b_id[p]);
-    assign r_owned[p]        = (port_r_id[p] < 5'(NM)) && reading[r_ctx] && (evict_vector[r_ctx] == (p == 0));
-    assign b_owned[p]        = (port_b_id[p] < 5'(NM)) && writing[b_ctx] && (evict_vector[b_ctx] == (p == 1));
+    assign r_owned[p]        = (port_r_id[p] < 5'(NM)) && reads_open[r_ctx] && (evict_vector[r_ctx] == (p == 0));
+    assign b_owned[p]        = (port_b_id[p] < 5'(NM)) && writes_open[b_ctx] && (evict_vector[b_ctx] == (p == 1));
     assign fill_valid[p]     = port_r_valid[p] && r_owned[p];
     assign fill_slot[p]      = {port_r_id[p], return_slot[r_ctx]};
     assign fill_beat[p]      = return_beat[r_ctx];
