@@ -409,9 +409,8 @@ slices have one entry and their consumers are always ready.
 
 An R or B beat is taken by the context that its ID names only when that
 context has a read or write outstanding on the port, counted from the AR or AW
-handshake. Any other beat, and an R
-beat with rlast on the wrong beat, is taken from the bus and logged as a bus
-fault (section 3.2). A stray beat is dropped, and a misframed burst completes
+handshake. Any other beat, and an R beat with rlast on the wrong beat, is
+taken from the bus and logged as a bus fault (section 3.2). A stray beat is dropped, and a misframed burst completes
 by its beat count with its data used. A stray beat that arrives while no
 migration is open, the lookup is idle and neither the init sweep nor a BIST
 run is active is dropped without a log entry, because the scheduler clock is
