@@ -366,6 +366,8 @@ install over a way with present lines                     an eviction context op
 wait buffer full                                          host_req_ready low while parked plus in-pipeline requests number 16.
                                                           Accepted requests never stall
 released request behind steady host traffic              after 16 cycles host accepts are withheld until it has left
+migration held by steady host traffic to its page         once its page hazard check has been busy for 16 cycles, host accepts are
+                                                          withheld until the check passes (lme_slice specification, section 5.2)
 near tier used up                                         a miss chooses the oldest way with present lines while fewer than four
                                                           unreserved free blocks remain, and its eviction returns blocks
 slice field different from SLICE                          response with error and tier 1, no redirect, no directory change

@@ -411,7 +411,10 @@ while any request to that page is in the lookup pipeline, in an output queue,
 or in the wait buffer with a final redirect not yet sent. The pipeline answers
 one such page query from the scheduler each cycle. The in-flight mask of a
 block is set before the query, and the query is made at least one cycle later,
-so a younger request either parks or is counted as busy.
+so a younger request either parks or is counted as busy. Once the query of a
+context has been answered busy for 16 cycles, host accepts are withheld until
+it passes, which bounds the wait under a steady stream of requests to the page.
+The count is kept for one context at a time.
 
 Together with the ordering rule on the tier controllers (lme_slice interface,
 section 6), this keeps migration reads behind older host writes to the same

@@ -312,7 +312,9 @@ module lme_inflight
   end
 
   // Host slots are withheld once a ready entry has waited 16 cycles
-  assign accept_withhold = starve_count_q[4];
+  logic check_withhold;
+
+  assign accept_withhold = starve_count_q[4] | check_withhold;
 
   // --------------------------------------------------------------------------
   // Probe results through S3 and S4
@@ -348,6 +350,8 @@ module lme_inflight
   logic               probe_errored;
   logic               probe_committed;
   logic               probe_released;
+  logic [NM-1:0]      commit_at;
+  logic [NM-1:0]      release_at;
   logic [ENTRIES-1:0] same_line;
   logic [ENTRIES-1:0] same_address_q;
   logic               ahead_same_q;
@@ -361,8 +365,15 @@ module lme_inflight
 
   // A commit at this edge clears its context's whole mask and the op in S3
   // then sees the new presence by forwarding
-  assign probe_committed = commit_fire && commit_ctx == match_ctx;
-  assign probe_released  = rel_valid && rel_ctx == match_ctx && |(rel_lines & probe_line_onehot);
+  always_comb begin
+    for (int c = 0; c < NM; c++) begin
+      commit_at[c]  = commit_fire && commit_ctx == 5'(c);
+      release_at[c] = rel_valid && rel_ctx == 5'(c);
+    end
+  end
+
+  assign probe_committed = |(page_match & commit_at);
+  assign probe_released  = |(page_match & release_at) && |(rel_lines & probe_line_onehot);
 
   assign x3_parks = x3_ok_q & (x3_wait_q | x3_blocked_q);
   assign x3_same  = x3_parks && ahead_same_q;
@@ -415,13 +426,18 @@ module lme_inflight
     end
   end
 
-  assign s3_wait = x2_ok_q & x2_wait_q;
+  // The wait flag is qualified by the slice check after the register,
+  // because a refused request probes too and the CAM path has no slack
+  logic x2_waiting;
+
+  assign x2_waiting = x2_ok_q & x2_wait_q;
+  assign s3_wait    = x2_waiting;
 
   // ------------------------------------------------------------ S3 to S4
   logic [15:0] x2_event;
   logic        x2_unblock;
 
-  assign x2_event   = release_of(x2_wait_q, x2_ctx_q, x2_line_q,
+  assign x2_event   = release_of(x2_waiting, x2_ctx_q, x2_line_q,
                                  commit_fire, commit_ctx, commit_ptr, commit_line, commit_line_en,
                                  rel_valid, rel_ctx, rel_lines, rel_error);
   assign x2_unblock = leave && leave_onehot[x2_blocker_q];
@@ -442,7 +458,7 @@ module lme_inflight
       x3_line_q    <= x2_line_q;
       x3_write_q   <= x2_write_q;
       x3_ctx_q     <= x2_ctx_q;
-      x3_wait_q    <= x2_wait_q & ~x2_event[15];
+      x3_wait_q    <= x2_waiting & ~x2_event[15];
       x3_error_q   <= x2_error_q;
       x3_blocked_q <= x2_blocked_q & ~x2_unblock;
       x3_blocker_q <= x2_blocker_q;
@@ -676,7 +692,7 @@ module lme_inflight
         ctx_named = ctx_named | (NM'(1) << ctx_q[i]);
       end
     end
-    if (x2_ok_q && x2_wait_q) begin
+    if (x2_waiting) begin
       ctx_named = ctx_named | (NM'(1) << x2_ctx_q);
     end
     if (x3_ok_q && x3_wait_q) begin
@@ -727,8 +743,13 @@ module lme_inflight
   // Page hazard check and status
   // --------------------------------------------------------------------------
 
-  logic queue_busy;
-  logic entry_busy;
+  logic        queue_busy;
+  logic        entry_busy;
+  logic        page_busy;
+  logic        watch_valid_q;
+  logic [48:0] watch_page_q;
+  logic        watch_pass;
+  logic [4:0]  watch_count_q;
 
   always_comb begin
     queue_busy = 1'b0;
@@ -751,7 +772,43 @@ module lme_inflight
     end
   end
 
-  assign chk_busy = chk_valid & (pipe_busy | queue_busy | entry_busy);
-  assign empty    = ~|reserved_q;
+  assign page_busy = pipe_busy | queue_busy | entry_busy;
+  assign chk_busy  = chk_valid & page_busy;
+
+  // ------------------------------------------------------------ check bound
+  // One busy page is watched at a time, and only its own pass ends the watch.
+  // Contexts hold distinct pages and leave the check state only by passing.
+  assign watch_pass = chk_valid && !page_busy && chk_page == watch_page_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_reset) begin
+      watch_valid_q <= 1'b0;
+    end else if (!watch_valid_q) begin
+      watch_valid_q <= chk_busy;
+    end else if (watch_pass) begin
+      watch_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chk_valid && !watch_valid_q) begin
+      watch_page_q <= chk_page;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_reset || !watch_valid_q || watch_pass) begin
+      watch_count_q <= '0;
+    end else if (!watch_count_q[4]) begin
+      watch_count_q <= watch_count_q + 5'd1;
+    end
+  end
+
+  // Host slots are withheld once the watched check has failed for 16 cycles
+  assign check_withhold = watch_count_q[4];
+
+  // ------------------------------------------------------------ status
+  // The unit clock runs while a check is watched, so that its pass is seen
+  assign empty = ~|reserved_q & ~watch_valid_q;
 
 endmodule
