@@ -384,7 +384,7 @@ only when all of the following hold.
 * Each output queue has room for its entries, the host operations in the
   pipeline, a wait-buffer release in the same cycle and the new request, which
   must add up to at most five.
-* No anti-starvation rule withholds the slot (sections 3.2 and 4.3).
+* No anti-starvation rule withholds the slot (sections 3.2, 4.3 and 5.2).
 * The main domain is out of reset.
 
 The depth of five follows from the phases. Host pushes fall in every other

@@ -4,7 +4,7 @@ One slice of the line-granular migration engine of a CXL memory expander, in
 ASAP7 at 800 MHz. The slice tracks 2,048 pages in a 4-way directory of sixteen
 256x128 SRAMs, redirects every 64-bit host request to the near or the far tier,
 and promotes hot lines into near-tier blocks (and writes dirty lines back) over
-two AXI4 manager ports. Four 64x256 line buffers and a free-block FIFO in two
+two AXI4 manager ports. Four 64x256 line buffers and a free-block pool in two
 256x64 SRAMs complete the 22 macros, all placed flat with March C- BIST collars
 on every macro input, full scan and two levels of clock gating. Configuration
 and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
