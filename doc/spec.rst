@@ -1065,7 +1065,8 @@ every eight cycles. This is the target scaled to the count, as the
 specification allows.
 
 The overhead and the latency limit were measured in a by-hand run of the
-testbench, at 8 contexts and in a build with NUM_MIGRATIONS set to 24. Every
+testbench on commit 3128cdc, at 8 contexts and in a build with
+NUM_MIGRATIONS set to 24. Every
 context was kept busy with one-block promotions of four lines, both tiers
 answered after a fixed latency, and cycles per moved line were counted as in
 test=workload, over 2,400 lines after the first 400. The results are given in
