@@ -70,6 +70,9 @@ module lme_ahb_master (
             hwrite <= command.write;
             hsize <= command.size;
             state <= ADDRESS;
+          end else begin
+            hsel <= ahb_select_idle;
+            htrans <= 2'b00;
           end
         end
 

@@ -62,7 +62,7 @@ module lme_host_driver (
           longest_stall = stall_run;
       end
       if (!holding) begin
-        if (host_queue.size() > 0 && $urandom_range(99) < offer_pct) begin
+        if (host_queue.size() > 0 && cycle >= offer_at && $urandom_range(99) < offer_pct) begin
           next = host_queue.pop_front();
           host_req_valid <= 1'b1;
           host_req_addr <= next.addr;

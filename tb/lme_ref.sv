@@ -67,6 +67,7 @@ package lme_ref;
 
   // ------------------------------------------------------------ knobs
   int          offer_pct;
+  longint      offer_at;
   int          rsp_ready_pct;
   int          req_ready_pct [2];
   int          axi_ready_pct [2];
@@ -74,20 +75,25 @@ package lme_ref;
   int          latency_max   [2];
   bit          req_hold      [2];
   bit          aw_hold       [2];
+  bit          ar_hold       [2];
   bit          w_hold        [2];
   int          inject_rerr   [2];
   int          inject_berr   [2];
   logic [63:0] rerr_at       [2];
+  logic [1:0]  rerr_resp     [2];
   bit          rerr_first    [2];
   bit          resp_hold     [2];
   int          resp_release  [2];
   logic [4:0]  release_id    [2];
+  longint      resp_at       [2];
   logic [1:0]  bresp_plan    [2][$];
   int          stray_r       [2];
   int          stray_b       [2];
   logic [4:0]  stray_id      [2];
   logic [1:0]  stray_resp    [2];
+  longint      stray_at      [2];
   bit          measure_latency;
+  bit          ahb_select_idle;
 
   // ------------------------------------------------------------ queues
   request_t    host_queue [$];
@@ -406,6 +412,7 @@ package lme_ref;
     near_base = '0;
     enable_possible = 1'b0;
     offer_pct = 100;
+    offer_at = 0;
     rsp_ready_pct = 100;
     for (int p = 0; p < 2; p++) begin
       req_ready_pct[p] = 100;
@@ -414,21 +421,26 @@ package lme_ref;
       latency_max[p] = 120;
       req_hold[p] = 1'b0;
       aw_hold[p] = 1'b0;
+      ar_hold[p] = 1'b0;
       w_hold[p] = 1'b0;
       inject_rerr[p] = 0;
       inject_berr[p] = 0;
       rerr_first[p] = 1'b0;
       rerr_at[p] = '0;
+      rerr_resp[p] = 2'd2;
       resp_hold[p] = 1'b0;
       resp_release[p] = 0;
       release_id[p] = '0;
+      resp_at[p] = 0;
       bresp_plan[p].delete();
       stray_r[p] = 0;
       stray_b[p] = 0;
       stray_id[p] = '0;
       stray_resp[p] = '0;
+      stray_at[p] = 0;
     end
     measure_latency = 1'b0;
+    ahb_select_idle = 1'b0;
     order_logging = 1'b0;
     ahb_sent = 0;
     ahb_completed = 0;

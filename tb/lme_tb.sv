@@ -323,6 +323,14 @@ module lme_tb;
 
   bit reset_reported;
 
+  // AHB transfer taken, at the edge that ends its address phase
+  event ahb_taken;
+
+  always @(posedge ahb_hclk) begin
+    if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout)
+      -> ahb_taken;
+  end
+
   // Outputs are judged from the second edge of a reset on, once the synchronous resets have acted.
   // Each reset reports its first offending cycle only.
   always @(posedge clk) begin
@@ -425,6 +433,79 @@ module lme_tb;
       watch_far_cycle <= cycle;
   end
 
+  // ============================================================== followed request and addresses
+  logic [63:0] follow_addr;
+  int          follow_skip;
+  bit          follow_armed;
+  bit          follow_valid;
+  logic [15:0] follow_tag;
+  longint      follow_accept_cycle;
+  longint      follow_rsp_cycle;
+  logic        follow_rsp_error;
+  logic        follow_rsp_tier;
+  longint      follow_redirect_cycle;
+
+  logic [51:0] watch_read_page;
+  longint      watch_read_cycle;
+
+  int          watch_address;
+  longint      shown_cycle;
+  logic [4:0]  shown_id;
+
+  initial begin
+    follow_armed = 1'b0;
+    follow_valid = 1'b0;
+    watch_read_page = '1;
+    watch_read_cycle = -1;
+    watch_address = -1;
+    shown_cycle = -1;
+  end
+
+  task automatic follow(input logic [63:0] addr, input int skip = 0);
+    follow_addr = addr;
+    follow_skip = skip;
+    follow_valid = 1'b0;
+    follow_rsp_cycle = -1;
+    follow_redirect_cycle = -1;
+    follow_armed = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (follow_armed && host_req_valid && host_req_ready && host_req_addr == follow_addr) begin
+      if (follow_skip > 0) begin
+        follow_skip--;
+      end else begin
+        follow_tag = host_req_tag;
+        follow_accept_cycle = cycle;
+        follow_valid = 1'b1;
+        follow_armed = 1'b0;
+      end
+    end
+    if (follow_valid && follow_rsp_cycle < 0 && host_rsp_valid && host_rsp_ready && host_rsp_tag == follow_tag) begin
+      follow_rsp_cycle = cycle;
+      follow_rsp_error = host_rsp_error;
+      follow_rsp_tier = host_rsp_tier;
+    end
+    if (follow_valid && follow_redirect_cycle < 0 && ((near_req_valid && near_req_ready && near_req_tag == follow_tag) ||
+                                                      (far_req_valid && far_req_ready && far_req_tag == follow_tag)))
+      follow_redirect_cycle = cycle;
+
+    // first far read of a page
+    if (watch_read_cycle < 0 && far_axi_arvalid && far_axi_arready && far_axi_araddr[63:12] == watch_read_page)
+      watch_read_cycle = cycle;
+
+    // first cycle an address waits on one channel: near AW, near AR, far AW, far AR
+    if (shown_cycle < 0) begin
+      case (watch_address)
+        0: if (near_axi_awvalid) begin shown_cycle = cycle; shown_id = near_axi_awid; end
+        1: if (near_axi_arvalid) begin shown_cycle = cycle; shown_id = near_axi_arid; end
+        2: if (far_axi_awvalid)  begin shown_cycle = cycle; shown_id = far_axi_awid;  end
+        3: if (far_axi_arvalid)  begin shown_cycle = cycle; shown_id = far_axi_arid;  end
+        default: ;
+      endcase
+    end
+  end
+
   // ============================================================== register access
   task automatic ahb_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                          output logic [31:0] rdata, output logic error, output bit aborted,
@@ -512,9 +593,11 @@ module lme_tb;
     end
   endtask
 
-  task automatic wait_idle(input int limit);
+  task automatic wait_idle(input int limit, input string what = "");
     logic [31:0] status;
     longint      start;
+    string       prefix;
+    prefix = what == "" ? "" : {what, ": "};
     drain(limit);
     start = cycle;
     forever begin
@@ -522,7 +605,7 @@ module lme_tb;
       if (status[0] && u_near.quiet() && u_far.quiet())
         break;
       if (cycle - start > limit) begin
-        $display("BENCH FAIL STATUS.idle not reached within %0d cycles (STATUS %h)", limit, status);
+        $display("BENCH FAIL %sSTATUS.idle not reached within %0d cycles (STATUS %h)", prefix, limit, status);
         $finish;
       end
       clocks(20);
@@ -1028,6 +1111,8 @@ module lme_tb;
       latency_max[p] = 30;
     end
 
+    stream_over_promotion();
+
     reg_read(REG_CNT_PARKED, parked);
     if (parked == 0)
       fail("no request was parked");
@@ -1035,19 +1120,67 @@ module lme_tb;
     expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
   endtask
 
+  // ------------------------------------------------------------ promotion under a page stream
+  // Reads of lines 0 and 1 open a promotion, and reads of lines 2 to 61 then fill every accept
+  // slot, with one more read of line 0 parked on the block. A page check that fails for 16
+  // cycles withholds accept slots until it passes. The bounds of 200 and 400 cycles are the
+  // bench's margins over that rule with tiers answering in 4 cycles.
+  task automatic stream_over_promotion();
+    string       what;
+    logic [63:0] page;
+
+    what = "promotion under a stream of reads to its page";
+    reg_write(REG_THRESHOLD, 32'd2);
+    set_latency(4);
+    wait_idle(5000);
+    page = addr_of(90, 470, 0);
+    watch_accept_addr = page + 64'd64;
+    watch_accept_cycle = -1;
+    watch_read_page = page[63:12];
+    watch_read_cycle = -1;
+    follow(page, 1);
+    send(page, 1'b0);
+    send(page + 64'd64, 1'b0);
+    for (int i = 0; i < 400; i++) begin
+      send(page + 64'(64 * (2 + i % 60)), 1'b0);
+      if (i == 19)
+        send(page, 1'b0);
+    end
+    drain(5000);
+    watch_read_page = '1;
+    watch_accept_addr = '1;
+
+    if (watch_read_cycle < 0 || watch_read_cycle - watch_accept_cycle > 200)
+      fail($sformatf("%s: first far read %0d cycles after the trigger, at most 200 expected", what,
+                     watch_read_cycle < 0 ? -1 : watch_read_cycle - watch_accept_cycle));
+    if (follow_rsp_cycle < 0 || follow_rsp_cycle - watch_accept_cycle > 400)
+      fail($sformatf("%s: parked read of line 0 answered %0d cycles after the trigger, at most 400 expected", what,
+                     follow_rsp_cycle - watch_accept_cycle));
+    wait_idle(5000);
+    expect_near_reads(90, 470, 0, 2, what);
+    reg_write(REG_THRESHOLD, 32'd4);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 30;
+    end
+  endtask
+
   // ------------------------------------------------------------ commit starvation
-  task automatic held_context(input int count, input string what, output int context_number);
+  task automatic held_context(input int count, input string what, output int context_number,
+                              input int port = NEAR);
     longint start;
+    int     held;
     start = cycle;
     context_number = -1;
     while (context_number < 0) begin
       @(posedge clk);
       for (int c = 0; c < contexts; c++) begin
-        if (u_near.held_responses(5'(c)) == count)
+        held = port == NEAR ? u_near.held_responses(5'(c)) : u_far.held_responses(5'(c));
+        if (held == count)
           context_number = c;
       end
       if (cycle - start > 2000) begin
-        fail($sformatf("%s: no context has %0d near write responses held", what, count));
+        fail($sformatf("%s: no context has %0d %s write responses held", what, count, port == NEAR ? "near" : "far"));
         context_number = 0;
       end
     end
@@ -1490,7 +1623,7 @@ module lme_tb;
     logic [63:0] line;
     longint      answers_before;
 
-    cycle_limit = 80000;
+    cycle_limit = 120000;
     configure(3'd4, 64'h0000_0000_0008_0000, 4);
     for (int p = 0; p < 2; p++) begin
       latency_min[p] = 10;
@@ -1591,6 +1724,332 @@ module lme_tb;
     eviction_errors();
     bus_faults();
     fault_behind_report();
+
+    retry_after_clear();
+    refused_beside_release();
+    error_release_elsewhere();
+    strays_before_address();
+  endtask
+
+  // ------------------------------------------------------------ pages for one eviction
+  // Four pages of a set get lines first and first + 1 promoted and line first written, so
+  // that a miss to a fifth tag evicts one dirty line and one clean line.
+  task automatic dirty_pair(input int set, input int first);
+    reg_write(REG_THRESHOLD, 32'd2);
+    set_latency(4);
+    for (int t = 0; t < 4; t++) begin
+      send(addr_of(t, set, first), 1'b0);
+      send(addr_of(t, set, first + 1), 1'b0);
+    end
+    wait_idle(5000);
+    for (int t = 0; t < 4; t++)
+      send(addr_of(t, set, first), 1'b1);
+    wait_idle(5000);
+  endtask
+
+  // ------------------------------------------------------------ strays ahead of an address
+  // A context owns R and B beats on a port only from its address transfer there. With the
+  // address ready held low, a stray beat with the context's ID is placed on the edges around
+  // the first cycle of the address at the port. The beat must be dropped and logged as a bus
+  // fault, and the migration must end as it would without it. The first round of each form
+  // measures when the address shows.
+  task automatic strays_before_address();
+    string      forms [4];
+    int         offsets [6];
+    int         channels [4];
+    string      what;
+    string      resp_name;
+    logic [1:0] resp;
+    int         port;
+    int         write;
+    int         set;
+    int         lag;
+    int         failures_before;
+    longint     arrival;
+    longint     start;
+    logic [63:0] trigger;
+
+    forms = '{"near B ahead of a promotion's near AW", "far R ahead of a promotion's far AR",
+              "far B ahead of an eviction's far AW", "near R ahead of an eviction's near AR"};
+    channels = '{0, 3, 2, 1};
+    offsets = '{-3, -2, -1, 0, 1, 3};
+    set = 430;
+    for (int form = 0; form < 4; form++) begin
+      port = form == 0 || form == 3 ? NEAR : FAR;
+      write = form == 0 || form == 2;
+      lag = 0;
+      for (int round = -1; round < 6; round++) begin
+        failures_before = failures;
+        resp = round % 2 == 0 ? 2'd0 : 2'd2;
+        resp_name = resp == 2'd0 ? "OKAY" : "SLVERR";
+        what = round < 0 ? {forms[form], ", timing round"} :
+               $sformatf("%s, %0d cycles from the address, %s", forms[form], offsets[round], resp_name);
+        if (form >= 2) begin
+          dirty_pair(set, 0);
+          trigger = addr_of(4, set, 0);
+        end else begin
+          reg_write(REG_THRESHOLD, 32'd2);
+          set_latency(4);
+          wait_idle(5000);
+          send(addr_of(0, set, 0), 1'b0);
+          trigger = addr_of(0, set, 1);
+        end
+        reg_write(REG_ERR_STATUS, 32'd1);
+
+        // address ready held low from before the trigger
+        if (channels[form] % 2 == 0)
+          aw_hold[port] = 1'b1;
+        else
+          ar_hold[port] = 1'b1;
+        watch_address = channels[form];
+        shown_cycle = -1;
+        watch_accept_addr = trigger;
+        watch_accept_cycle = -1;
+        send(trigger, 1'b0);
+        start = cycle;
+        while (watch_accept_cycle < 0 && cycle - start < 2000)
+          @(posedge clk);
+
+        // The model offers the beat at edge stray_at, and it is taken one edge later.
+        if (round >= 0) begin
+          stray_at[port] = watch_accept_cycle + lag + offsets[round] - 1;
+          stray_id[port] = 5'd0;
+          stray_resp[port] = resp;
+          if (port == NEAR)
+            u_near.stray_cycle = -1;
+          else
+            u_far.stray_cycle = -1;
+          if (write)
+            stray_b[port] = 1;
+          else
+            stray_r[port] = 1;
+        end
+        while ((shown_cycle < 0 || stray_b[port] > 0 || stray_r[port] > 0) && cycle - start < 2000)
+          @(posedge clk);
+        clocks(8);
+
+        // A dropped stray is in the log while the address still waits at the port.
+        if (shown_cycle < 0 || stray_b[port] > 0 || stray_r[port] > 0) begin
+          fail($sformatf("%s: the address or the stray never reached the port", what));
+          stray_b[port] = 0;
+          stray_r[port] = 0;
+        end else if (round < 0) begin
+          lag = int'(shown_cycle - watch_accept_cycle);
+        end else begin
+          arrival = (port == NEAR ? u_near.stray_cycle : u_far.stray_cycle) - shown_cycle;
+          if (shown_id != 5'd0)
+            fail($sformatf("%s: the address carries ID %0d, the stray 0", what, shown_id));
+          expect_fault(port, 1'(write), resp, $sformatf("%s (arrived %0d)", what, arrival));
+        end
+        stray_at[port] = 0;
+        aw_hold[port] = 1'b0;
+        ar_hold[port] = 1'b0;
+        watch_address = -1;
+        watch_accept_addr = '1;
+
+        // the migration as without the stray
+        wait_idle(5000, what);
+        expect_reg(REG_ERR_STATUS, 32'd0, {what, ", log after the migration"});
+        if (form >= 2) begin
+          for (int t = 0; t < 5; t++) begin
+            send(addr_of(t, set, 0), 1'b0);
+            send(addr_of(t, set, 1), 1'b0);
+          end
+          drain(5000);
+        end else begin
+          expect_near_reads(0, set, 0, 2, what);
+        end
+        set++;
+        if (failures > failures_before)
+          break;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ held responses and accepts
+  // Lets the held write responses of a port go at an edge chosen so that the next request
+  // offered is accepted exactly offset cycles after the first of them. Accepts fall on edges of
+  // the parity of accept_edge.
+  task automatic respond_then_offer(input int port, input longint accept_edge, input int offset);
+    longint at;
+    at = cycle + 20;
+    if ((at + 1 + offset - accept_edge) % 2 != 0)
+      at++;
+    resp_at[port] = at;
+    offer_at = at + offset;
+  endtask
+
+  task automatic end_held_responses(input int port);
+    resp_hold[port] = 1'b0;
+    resp_at[port] = 0;
+    offer_at = 0;
+  endtask
+
+  // ------------------------------------------------------------ error release beside other pages
+  // An eviction gets SLVERR for its far write of line 5, and four requests to line 5 of a page
+  // that no context holds are accepted zero to three cycles after that response. They are
+  // redirected far as usual, and none is answered with error.
+  task automatic error_release_elsewhere();
+    string       what;
+    string       place;
+    logic [63:0] target;
+    longint      far_before;
+    longint      answers_before;
+    int          context_number;
+    int          set;
+    int          offset;
+
+    for (int round = 0; round < 8; round++) begin
+      set = 400 + 2 * round;
+      offset = round % 4;
+      place = round < 4 ? "the same set" : "another set";
+      target = addr_of(9, round < 4 ? set : set + 1, 5);
+      what = $sformatf("requests to line 5 of a page in %s, %0d cycles after an eviction write error", place, offset);
+      dirty_pair(set, 5);
+
+      // eviction whose far write response is held
+      resp_hold[FAR] = 1'b1;
+      bresp_plan[FAR] = '{2'd2};
+      watch_accept_addr = addr_of(4, set, 0);
+      send(watch_accept_addr, 1'b0);
+      held_context(1, what, context_number, FAR);
+      watch_accept_addr = '1;
+
+      follow(target);
+      far_before = redirects_port[FAR];
+      answers_before = error_answers;
+      respond_then_offer(FAR, watch_accept_cycle, offset);
+      for (int i = 0; i < 4; i++)
+        send(target, (i + round) % 2 == 1);
+      drain(5000);
+      end_held_responses(FAR);
+      check_log(what);
+      if (error_answers != answers_before || redirects_port[FAR] - far_before != 4) begin
+        fail($sformatf("%s: first accepted %0d cycles after the response, %0d of 4 answered with error, %0d sent far",
+                       what, follow_accept_cycle - u_far.response_cycle, error_answers - answers_before,
+                       redirects_port[FAR] - far_before));
+        break;
+      end
+      clear_log(what);
+      wait_idle(5000);
+    end
+    reg_write(REG_ERR_STATUS, 32'd1);
+    log_valid = 1'b0;
+    wait_idle(5000);
+  endtask
+
+  // ------------------------------------------------------------ refused request beside a release
+  // An eviction's far write of line 5 waits for its response with up to six requests to the
+  // line parked behind it. A request with the same tag, set and line but another slice field
+  // is accepted zero to five cycles after the response, and must still be refused.
+  task automatic refused_beside_release();
+    string       what;
+    logic [63:0] line;
+    logic [63:0] refused;
+    int          context_number;
+    int          offset;
+    int          parked;
+
+    for (int round = 0; round < 12; round++) begin
+      offset = round % 6;
+      parked = (3 * round) % 7;
+      what = $sformatf("refused request %0d cycles after a far write response, %0d requests parked", offset, parked);
+      dirty_pair(416 + round, 5);
+
+      // eviction with its far write response held
+      far_writes.delete();
+      resp_hold[FAR] = 1'b1;
+      watch_accept_addr = addr_of(4, 416 + round, 0);
+      send(watch_accept_addr, 1'b0);
+      held_context(1, what, context_number, FAR);
+      watch_accept_addr = '1;
+      line = far_writes[0];
+      for (int i = 0; i < parked; i++)
+        send(line, i % 2 == 1);
+      while (host_queue.size() > 0 || host_req_valid)
+        @(posedge clk);
+      clocks(10);
+
+      refused = line;
+      refused[14:12] = slice + 3'(1 + round % 7);
+      follow(refused);
+      respond_then_offer(FAR, watch_accept_cycle, offset);
+      send(refused, round % 2 == 1);
+      drain(5000);
+      end_held_responses(FAR);
+      if (follow_rsp_cycle < 0 || !follow_rsp_error || !follow_rsp_tier || follow_redirect_cycle >= 0) begin
+        fail($sformatf("%s: accepted %0d cycles after it, answered error=%b tier=%b, redirected %b", what,
+                       follow_accept_cycle - u_far.response_cycle, follow_rsp_error, follow_rsp_tier,
+                       follow_redirect_cycle >= 0));
+        break;
+      end
+      wait_idle(5000);
+    end
+    wait_idle(5000);
+  endtask
+
+  // ------------------------------------------------------------ retry after a clear
+  // Line 1 of an evicted page fails its near read while the far write responses of lines 0, 2
+  // and 3 are held. Once ERR_STATUS is cleared, a read of line 1 must park and leave far after
+  // the retried write instead of being answered with error.
+  task automatic retry_after_clear();
+    string       what;
+    logic [63:0] page;
+    logic [63:0] line;
+    token_t      first;
+    longint      far_before;
+    longint      start;
+    int          context_number;
+
+    what = "read of a retried eviction line after the clear";
+    reg_write(REG_THRESHOLD, 32'd4);
+    set_latency(4);
+    dirty_set(428, 0);
+
+    // The near reads wait at the port until the page is known from the first of them.
+    resp_hold[FAR] = 1'b1;
+    ar_hold[NEAR] = 1'b1;
+    send(addr_of(4, 428, 0), 1'b0);
+    start = cycle;
+    while (!near_axi_arvalid && cycle - start < 2000)
+      @(posedge clk);
+    first = memory_read(NEAR, near_axi_araddr);
+    page = {first.line[63:12], 12'd0};
+    line = page + 64'd64;
+    rerr_at[NEAR] = line;
+    rerr_resp[NEAR] = 2'd3;
+    rerr_first[NEAR] = 1'b1;
+    ar_hold[NEAR] = 1'b0;
+    held_context(3, what, context_number, FAR);
+    check_log(what);
+    rerr_resp[NEAR] = 2'd2;
+    rerr_first[NEAR] = 1'b0;
+
+    // clear, then the read, then the held responses
+    reg_write(REG_ERR_STATUS, 32'd1);
+    log_valid = 1'b0;
+    follow(line);
+    send(line, 1'b0);
+    clocks(300);
+    release_id[FAR] = 5'(context_number);
+    resp_release[FAR] = 3;
+    while (resp_release[FAR] > 0)
+      @(posedge clk);
+    resp_hold[FAR] = 1'b0;
+    drain(5000);
+
+    if (follow_rsp_cycle < 0 || follow_rsp_error || !follow_rsp_tier)
+      fail($sformatf("%s: answered error=%b tier=%b, expected a far redirect", what, follow_rsp_error, follow_rsp_tier));
+    else if (!u_far.okay_cycle.exists(key(line)) || follow_redirect_cycle <= u_far.okay_cycle[key(line)])
+      fail($sformatf("%s: sent far at cycle %0d, before the OKAY of the retried far write", what, follow_redirect_cycle));
+    wait_idle(5000);
+    expect_reg(REG_ERR_STATUS, 32'd0, what);
+    far_before = redirects_port[FAR];
+    for (int l = 0; l < 4; l++)
+      send(page + 64'(64 * l), 1'b0);
+    drain(5000);
+    if (redirects_port[FAR] - far_before != 4)
+      fail($sformatf("%s: %0d of 4 reads of the evicted page went far", what, redirects_port[FAR] - far_before));
   endtask
 
   // ------------------------------------------------------------ eviction errors by context
@@ -2077,6 +2536,139 @@ module lme_tb;
     clocks(4);
   endtask
 
+  // ------------------------------------------------------------ ready through a fabric reset
+  // ahb_hreadyout must be high and ahb_hresp low from the first ahb_hclk edge of a fabric reset.
+  // The manager shows an IDLE with ahb_hsel high, or a read of ID or STATUS, in the first
+  // cycle after the release. The IDLE ends OKAY at once, and the read is taken and returns
+  // the register's value.
+  task automatic fabric_reset_ready();
+    string       kinds [3];
+    string       what;
+    logic [11:0] addr;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    bit          low_seen;
+    int          low_edge;
+    int          checked;
+    int          failures_before;
+
+    kinds = '{"IDLE with ahb_hsel", "ID read", "STATUS read"};
+    wait_idle(20000);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i < 3; i++) begin
+        what = $sformatf("%s in the first cycle after a fabric reset released %0.1f ns after the edge",
+                         kinds[kind], 0.6 + 1.7 * i);
+        addr = kind == 1 ? REG_ID : REG_STATUS;
+        expected = kind == 1 ? ID_VALUE : 32'd1;
+
+        // The IDLE is checked to the end of its data phase, a read to the end of its address phase.
+        checked = kind == 0 ? 8 : 7;
+        failures_before = failures;
+        low_seen = 1'b0;
+        ahb_select_idle = kind == 0;
+        fork
+          begin
+            @(posedge ahb_hclk);
+            #1.1;
+            ahb_hresetn = 1'b0;
+            repeat (6) @(posedge ahb_hclk);
+            #(0.6 + 1.7 * i);
+            ahb_hresetn = 1'b1;
+          end
+          begin
+            repeat (2) @(posedge ahb_hclk);
+            for (int edge_count = 1; edge_count <= checked; edge_count++) begin
+              @(negedge ahb_hclk);
+              if (!low_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+                low_seen = 1'b1;
+                low_edge = edge_count;
+              end
+            end
+          end
+          begin
+            if (kind > 0) begin
+              repeat (3) @(posedge ahb_hclk);
+              ahb_raw(1'b0, addr, '0, data, error, aborted);
+              if (error)
+                fail($sformatf("%s: ended in ERROR", what));
+              else if (data != expected)
+                fail($sformatf("%s: ended OKAY with %h, expected %h", what, data, expected));
+            end
+          end
+        join
+        ahb_select_idle = 1'b0;
+        if (low_seen)
+          fail($sformatf("%s: ahb_hreadyout low or ahb_hresp high after hclk edge %0d of the reset (6 in reset)",
+                         what, low_edge));
+        clocks(20);
+        if (failures > failures_before)
+          break;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ register read across a main reset
+  // rst_n is asserted 0 to 39 clk cycles after the address phase of a read of ID, or of
+  // THRESHOLD after a write, and held 4 to 8 cycles. The read ends in ERROR or returns a value
+  // that the register held before or after the reset.
+  task automatic read_across_main_reset();
+    logic [11:0] addr;
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          misses;
+    string       first_miss;
+
+    wait_idle(20000);
+    misses = 0;
+    for (int round = 0; round < 80; round++) begin
+      int delay;
+      int hold;
+      delay = round % 40;
+      hold = 4 + round % 5;
+      addr = round < 40 ? REG_ID : REG_THRESHOLD;
+      value_before = round < 40 ? ID_VALUE : 32'h35;
+      value_after = round < 40 ? ID_VALUE : 32'(THRESHOLD_RESET);
+      if (round >= 40)
+        reg_write(REG_THRESHOLD, value_before);
+
+      fork
+        ahb_raw(1'b0, addr, '0, data, error, aborted);
+        begin
+          @(ahb_taken);
+          repeat (delay) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          main_reset();
+          repeat (hold) @(posedge clk);
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+      join
+      if (!error && data != value_before && data != value_after) begin
+        if (misses == 0)
+          first_miss = $sformatf("rst_n %0d cycles after the address phase, held %0d, read %h", delay, hold, data);
+        misses++;
+      end
+
+      // registers answer again once the main domain is out of reset
+      for (int tries = 0; tries < 100; tries++) begin
+        ahb(1'b0, REG_ID, '0, data, error);
+        if (!error)
+          break;
+        clocks(8);
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("register read across a main reset: %0d of 80 ended OKAY with a value the register never held, first with %s",
+                     misses, first_miss));
+    configure(3'd3, 64'h0000_0000_0038_0000, 3);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic        error;
@@ -2136,6 +2728,8 @@ module lme_tb;
     end
 
     slow_clock_fabric_resets();
+    fabric_reset_ready();
+    read_across_main_reset();
 
     // fabric reset during a BIST run
     set_enable(1'b0);

@@ -88,6 +88,11 @@ module lme_tier_model #(
   bit           response_active;
   bit           response_stray;
 
+  // edges of the last stray beat and write response taken, and of each line's last OKAY
+  longint       stray_cycle;
+  longint       response_cycle;
+  longint       okay_cycle [logic [57:0]];
+
   // previous sample of every handshake, for the stability rules
   logic         req_valid_q, req_ready_q, req_write_q;
   logic [63:0]  req_addr_q;
@@ -110,6 +115,7 @@ module lme_tier_model #(
     addresses_taken = 0;
     lines_read = 0;
     running_q = 1'b0;
+    stray_cycle = -1;
   end
 
   // ------------------------------------------------------------ functions
@@ -159,6 +165,7 @@ module lme_tier_model #(
   // ------------------------------------------------------------ model
   always @(posedge clk) begin
     int          index;
+    bit          holding;
     token_t      first, second;
     address_t    aw;
     pending_t    entry;
@@ -224,12 +231,14 @@ module lme_tier_model #(
         entry.token = memory_read(PORT, araddr);
         entry.due = cycle + longint'(delay());
         entry.resp = 2'd0;
-        if (inject_rerr[PORT] > 0 || (rerr_at[PORT] != '0 && araddr == rerr_at[PORT])) begin
+
+        // rerr_at names the host line of the data, which also finds a near read by its line
+        if (inject_rerr[PORT] > 0 || (rerr_at[PORT] != '0 && entry.token.line == rerr_at[PORT])) begin
           if (inject_rerr[PORT] > 0)
             inject_rerr[PORT]--;
           else
             rerr_at[PORT] = '0;
-          entry.resp = 2'd2;
+          entry.resp = rerr_resp[PORT];
           if (PORT == NEAR)
             error_allowed[key(entry.token.line)] = 1'b1;
         end
@@ -238,7 +247,7 @@ module lme_tier_model #(
         if (PORT == FAR)
           far_read_lines[key(araddr)] = 1'b1;
       end
-      arready <= ready_draw(axi_ready_pct[PORT]);
+      arready <= ready_draw(axi_ready_pct[PORT]) && !ar_hold[PORT];
 
       // read data, one burst at a time
       if (read_active && rvalid && rready) begin
@@ -257,6 +266,8 @@ module lme_tier_model #(
             error_sent(PORT, 0, read_burst.resp, read_burst.addr);
         end else begin
           read_beat = 1'b1;
+          if (read_stray)
+            stray_cycle = cycle;
         end
       end
       if (!read_active) begin
@@ -269,8 +280,8 @@ module lme_tier_model #(
         end
       end
 
-      // stray bursts, for IDs with no read open
-      if (!read_active && stray_r[PORT] > 0) begin
+      // stray bursts, for IDs with no read open, offered from edge stray_at on
+      if (!read_active && stray_r[PORT] > 0 && cycle >= stray_at[PORT]) begin
         read_burst.id = stray_id[PORT];
         read_burst.addr = '0;
         read_burst.token = token_of('0, 32'd0);
@@ -356,33 +367,38 @@ module lme_tier_model #(
         responses.push_back(entry);
       end
 
-      // write response, held back while resp_hold is set except for released ones
+      // write response, held back while resp_hold is set except for released ones, and
+      // all let go from edge resp_at on
+      holding = resp_hold[PORT] && !(resp_at[PORT] != 0 && cycle >= resp_at[PORT]);
       if (response_active && bvalid && bready && response_stray) begin
         response_active = 1'b0;
         response_stray = 1'b0;
+        stray_cycle = cycle;
         if (stray_b[PORT] > 0)
           stray_b[PORT]--;
       end else if (response_active && bvalid && bready) begin
         response_active = 1'b0;
+        response_cycle = cycle;
         writes_open[write_response.id]--;
         if (write_response.resp == 2'd0) begin
           lines_moved++;
           moves_in_window++;
+          okay_cycle[key(write_response.addr)] = cycle;
         end else begin
           error_sent(PORT, 1, write_response.resp, write_response.addr);
         end
       end
-      if (!response_active && (!resp_hold[PORT] || resp_release[PORT] > 0)) begin
-        index = resp_hold[PORT] ? oldest_of(responses, release_id[PORT]) : pick(responses);
+      if (!response_active && (!holding || resp_release[PORT] > 0)) begin
+        index = holding ? oldest_of(responses, release_id[PORT]) : pick(responses);
         if (index >= 0) begin
           write_response = responses[index];
           responses.delete(index);
           response_active = 1'b1;
-          if (resp_hold[PORT])
+          if (holding)
             resp_release[PORT]--;
         end
       end
-      if (!response_active && stray_b[PORT] > 0) begin
+      if (!response_active && stray_b[PORT] > 0 && cycle >= stray_at[PORT]) begin
         write_response.id = stray_id[PORT];
         write_response.addr = '0;
         write_response.resp = stray_resp[PORT];
