@@ -260,6 +260,10 @@ package lme_ref;
     foreach (outstanding[t]) begin
       if (!outstanding[t].write && key(outstanding[t].addr) == key(r.addr) && outstanding[t].token == r.token)
         outstanding[t].token = r.previous;
+
+      // A younger write to the line falls back past the dropped one
+      if (outstanding[t].write && key(outstanding[t].addr) == key(r.addr) && outstanding[t].previous == r.token)
+        outstanding[t].previous = r.previous;
     end
   endfunction
 
