@@ -10,7 +10,9 @@ The plan of the slice was reviewed against the requirements before design
 work started, by working concrete cases through it and recomputing its
 budgets. Each fault was shown with a failing case, and the plan was fixed. A
 second review of the detailed lookup and migration rules found the cases
-R2-1 to R2-6, and the protocol models found MF-1 and MF-2. No target was
+R2-1 to R2-6, and the protocol models found MF-1 and MF-2. Directed tests at
+the ports, run on the laid-out design, found PD-1 to PD-3 in the rules
+themselves. No target was
 relaxed. The lme_slice specification carries the fixes, and the last column
 names the bench run, protocol model or flow run that covers it.
 
@@ -202,3 +204,30 @@ The faults and their fixes are given in the following table.
        the request after its probe, and the write sets its own dirty bit from
        the forwarded entry.
      - model/pipeline.m, test=hazards
+   * - PD-1
+     - A steady stream of host reads to a page under promotion, one in every
+       accept slot, kept the context's page check busy. Its first far read
+       came 6,016 cycles after the trigger, when the stream ended, and a read
+       parked on the block waited as long.
+     - medium
+     - Once a context's page check has been answered busy for 16 cycles, host
+       accepts are withheld until it passes.
+     - test=hazards
+   * - PD-2
+     - A near B beat with the ID of a promotion whose AW still waited at the
+       port was taken as that write's response. An SLVERR aborted the
+       promotion, and a stray R beat was written to the near tier as the
+       line's data.
+     - high
+     - A read or write is outstanding on a port from its AR or AW handshake
+       at the port until its last beat or response. An earlier beat is a
+       stray and is dropped and logged.
+     - test=errors
+   * - PD-3
+     - An eviction line with a near read error stayed errored after software
+       cleared ERR_STATUS, until the rest of its batch was released and the
+       retry began, so requests to it were answered with error.
+     - medium
+     - At the clear, every errored line of the context is in flight again,
+       so requests to it park until the retried write's response.
+     - test=errors
