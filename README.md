@@ -47,8 +47,7 @@ far as it is known.
 | clock-pin slew, TT | 184.4 ps, 9 of 13,211 pins (194.0 ps, 212) | 60 ps | sinks that the ECO leaves on long branch nets; the worst is a lookup register on a branch net of 12 sinks over 156 um |
 | data slew, SS | 367 pins, worst 524 ps (695, 661 ps) | 320 ps | nets routed at a median of 1.77 times their half perimeter; the ECO swaps their drivers to SLVT but does not size or buffer them |
 | DRC | 286 markers of M4.S.2 | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
-| move rate, one traffic draw | 4.021 on +seed=4 | 4.0 | the sign-off draw gives 3.985; the RTL is frozen |
-| ahb_hreadyout in a fabric reset | low | high | lme_ahb_if holds it low while ahb_hresetn is asserted; no bench check sees it, and the RTL is frozen |
+| move rate, one traffic draw | 4.035 on +seed=4 with the mended RTL (4.021 before) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 with the mended RTL as before |
 
 The DRC row is a fault of the sign-off command as it serves this design:
 all 286 markers of its one rule beyond a stock block's (M4.S.2) lie between
@@ -81,9 +80,9 @@ signoff/lme_slice.toml --only lock,design,bench` on that commit.
 | Hold | at SS and FF | extracted: -10.9 ps at SS (1 endpoint), -22.4 ps at TT (9), -32.9 ps at FF (28), the worst on a scan hop into a BIST stage register of tag macro T[0][0] (open) | run 21, signoff slack |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 01826cf |
-| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 21 sign-off |
-| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 4.021 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 21 sign-off; +seed=1 to 6 by hand on commit bb1d9d7 |
-| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 41.6 ps at SS on 44 endpoints (open) | bench test=latency, run 21 sign-off; `make lookup-timing` in run 21 |
+| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make bench` on commit e1bb24f and run 21 sign-off |
+| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 10.180 x 6.341 / 16 = 4.035 on +seed=4 (open, `signoff/pending`) | bench test=workload, `make bench` on commit e1bb24f and run 21 sign-off; +seed=1 to 6 by hand on commit f4a5439 |
+| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 41.6 ps at SS on 44 endpoints (open) | bench test=latency, `make bench` on commit e1bb24f and run 21 sign-off; `make lookup-timing` in run 21 |
 | MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 21 sign-off |
 | SLVT share | at most 32% of cells | 4.5% | scripts/check_slvt.py in run 21 (7_final.v) |
 | Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 21 (7_final.v) |
@@ -103,7 +102,7 @@ frozen RTL. Each context costs about 3,150 cells against the plan's 900.
 
 ## RTL freeze
 
-The RTL is frozen at commit ed78b81. The one later change to `rtl/`
+The RTL was frozen at commit ed78b81. The first later change to `rtl/`
 (commit 32538f8) removes an unused package constant, and the synthesized
 netlist of the CI run on commit 8d6015f is byte for byte that of run 14. Its synthesis
 gives 10,883 um2 of standard cells, 11,846 um2 once the flops are swapped for
@@ -112,6 +111,22 @@ and a 1.6:1 shape the outline is a core of 355.968 x 222.480 um (824 rows) in
 a die of 360.288 x 225.180 um (specification, section 8.1). Every RTL change
 from here on needs a reason from a report, a review or a failing test, and
 coverage runs in CI.
+
+After run 21, directed tests at the ports showed seven defects, and one RTL
+change (commits 74de2bb, 99b5636 and a01e6c8) mends them. Each is shown by a
+check of the bench that fails on the RTL of commit cf7cf83 and passes on the
+mended RTL, as the following table gives. The mended RTL synthesizes to
+86,943 cells and 10,949 um2 (run 22), and the outline is unchanged.
+
+| Defect | Change | Bench check |
+|---|---|---|
+| a release with error of one context answered requests to the same line of other pages with error | a commit or release affects a probe only through the page match of its own context | test=errors, release with error beside requests to other pages |
+| a refused request probed while its line was released was redirected far with no error | the slice check qualifies every probe result that can park or redirect a request | test=errors, refused request beside a release |
+| an errored eviction line still answered with error after ERR_STATUS was cleared | errored lines are in flight again from the clear, so requests park until the retried write's response | test=errors, read of a retried line after the clear |
+| a steady stream to a page held its promotion and the requests parked on it | host accepts are withheld once a context's page check has been busy for 16 cycles, until it passes | test=hazards, stream over a promotion |
+| an R or B beat that arrived before its burst's address had passed the port was taken by the context | a burst is outstanding from its AR or AW handshake at the port, and an earlier beat is a logged stray | test=errors, strays before the address, on both ports |
+| ahb_hreadyout was low during a fabric reset and for three cycles after | ready is high from the first ahb_hclk edge of the reset, and a transfer shown from its second edge is taken and waits for the crossing | test=resets, fabric reset with IDLE, ID and STATUS in the first cycle |
+| a main reset during a register read ended it OKAY with 0 | the crossing's read data and error have no reset and hold from the acknowledge to the next request | test=resets, reads of ID and THRESHOLD across a main reset |
 
 ## Closed and open
 
