@@ -1112,6 +1112,8 @@ module lme_tb;
     end
 
     stream_over_promotion();
+    held_release_round(1'b1, 480);
+    held_release_round(1'b0, 484);
 
     reg_read(REG_CNT_PARKED, parked);
     if (parked == 0)
@@ -1165,9 +1167,84 @@ module lme_tb;
     end
   endtask
 
+  // ------------------------------------------------------------ page check behind a held release
+  // Two eight-line promotions have the near write responses of their first blocks held. Fifteen
+  // reads park on the first block of the first promotion, and a sixteenth read, which takes the
+  // last wait-buffer entry, parks on line 0 of the second promotion or on the first again.
+  // near_req is held low before both blocks commit, so the released reads stay in the wait
+  // buffer. A read of the second promotion's page keeps its second block's far reads back until
+  // the read has left near_req. Reads of another page must not, and the far reads then go out
+  // while near_req is still held, within the bench's margin of 200 cycles.
+  task automatic held_release_round(input bit same_page, input int set);
+    string       what;
+    logic [63:0] page;
+    logic [63:0] parked;
+    int          context_number;
+    int          other_context;
+    longint      released;
+    longint      start;
+
+    what = same_page ? "second block behind a held release of its own page" :
+                       "second block beside held releases of another page";
+    set_latency(4);
+    reg_write(REG_THRESHOLD, 32'd8);
+
+    // promotions with their first blocks written and the responses held
+    resp_hold[NEAR] = 1'b1;
+    send_page(112, set + 1, 0, 8, 1'b0);
+    held_context(4, what, other_context);
+    send_page(111, set, 0, 8, 1'b0);
+    held_context(4, what, context_number, NEAR, other_context);
+
+    // sixteen parked reads
+    for (int i = 0; i < 15; i++)
+      send(addr_of(112, set + 1, i % 4), 1'b0);
+    page = addr_of(111, set, 0);
+    parked = same_page ? page : addr_of(112, set + 1, 3);
+    follow(parked, same_page ? 0 : 3);
+    send(parked, 1'b0);
+    start = cycle;
+    while (!follow_valid && cycle - start < 2000)
+      @(posedge clk);
+    clocks(10);
+
+    // commits with near_req held
+    req_hold[NEAR] = 1'b1;
+    release_writes(other_context, 4);
+    clocks(60);
+    watch_read_page = page[63:12];
+    watch_read_cycle = -1;
+    release_writes(context_number, 4);
+    released = cycle;
+    clocks(300);
+    req_hold[NEAR] = 1'b0;
+    resp_hold[NEAR] = 1'b0;
+    drain(5000);
+    start = cycle;
+    while (watch_read_cycle < 0 && cycle - start < 2000)
+      @(posedge clk);
+    watch_read_page = '1;
+
+    if (watch_read_cycle < 0)
+      fail($sformatf("%s: no far read of the second block", what));
+    else if (same_page && watch_read_cycle <= follow_redirect_cycle)
+      fail($sformatf("%s: far read %0d cycles after the responses were let go, the parked read left near_req %0d cycles after them",
+                     what, watch_read_cycle - released, follow_redirect_cycle - released));
+    else if (!same_page && watch_read_cycle - released > 200)
+      fail($sformatf("%s: far read %0d cycles after the responses were let go, at most 200 expected",
+                     what, watch_read_cycle - released));
+    if (follow_rsp_cycle < 0 || follow_rsp_error || follow_rsp_tier)
+      fail($sformatf("%s: last parked read answered error=%b tier=%b, expected a near redirect", what,
+                     follow_rsp_error, follow_rsp_tier));
+    wait_idle(5000);
+    expect_near_reads(111, set, 0, 8, what);
+    expect_near_reads(112, set + 1, 0, 8, what);
+    reg_write(REG_THRESHOLD, 32'd4);
+  endtask
+
   // ------------------------------------------------------------ commit starvation
   task automatic held_context(input int count, input string what, output int context_number,
-                              input int port = NEAR);
+                              input int port = NEAR, input int skip = -1);
     longint start;
     int     held;
     start = cycle;
@@ -1176,7 +1253,7 @@ module lme_tb;
       @(posedge clk);
       for (int c = 0; c < contexts; c++) begin
         held = port == NEAR ? u_near.held_responses(5'(c)) : u_far.held_responses(5'(c));
-        if (held == count)
+        if (held == count && c != skip)
           context_number = c;
       end
       if (cycle - start > 2000) begin
@@ -1726,6 +1803,7 @@ module lme_tb;
     fault_behind_report();
 
     retry_after_clear();
+    clear_against_release();
     refused_beside_release();
     error_release_elsewhere();
     strays_before_address();
@@ -2050,6 +2128,135 @@ module lme_tb;
     drain(5000);
     if (redirects_port[FAR] - far_before != 4)
       fail($sformatf("%s: %0d of 4 reads of the evicted page went far", what, redirects_port[FAR] - far_before));
+  endtask
+
+  // ------------------------------------------------------------ clear against an error release
+  // Four pages of a set get lines 5 and 6 promoted and written, so that a miss to a fifth tag
+  // evicts two dirty lines in one batch, and both far writes answer SLVERR. The first response
+  // is let go and logged, and a read then parks on the second line. ERR_STATUS is cleared from
+  // the same AHB clock edge in every round, and the second response is let go one cycle later
+  // in each round, so that the clear falls before, at and after its report and error release.
+  //
+  // A clear taken after the second line's report moves the line again. The parked read is
+  // answered with error only if the error release went out before the clear, and otherwise
+  // goes far after the retried write. ERR_STATUS still names the line after the clear when the
+  // report came in the clear's cycle or later, and the release came later still. If the line is
+  // then moved again without a second clear, the read must not be answered with error. The
+  // offsets at which the read goes far form one run.
+  task automatic clear_against_release();
+    string       what;
+    logic [63:0] line;
+    logic [31:0] status;
+    logic [31:0] address_low;
+    logic [31:0] address_high;
+    int          context_number;
+    int          set;
+    int          offset;
+    int          first_offset;
+    int          rounds;
+    int          first_far;
+    int          last_far;
+    longint      start;
+    bit          logged;
+    bit          moved;
+
+    first_offset = 1;
+    rounds = 11;
+    first_far = -1;
+    last_far = -1;
+    for (int round = 0; round < rounds; round++) begin
+      set = 460 + round;
+      offset = first_offset + round;
+      what = $sformatf("read parked on an evicted line whose SLVERR is let go %0d cycles after the clear write",
+                       offset);
+      reg_write(REG_THRESHOLD, 32'd2);
+      set_latency(4);
+      for (int t = 0; t < 4; t++) begin
+        send(addr_of(t, set, 5), 1'b0);
+        send(addr_of(t, set, 6), 1'b0);
+      end
+      wait_idle(5000);
+      for (int t = 0; t < 4; t++) begin
+        send(addr_of(t, set, 5), 1'b1);
+        send(addr_of(t, set, 6), 1'b1);
+      end
+      wait_idle(5000);
+
+      // eviction with both far write responses held, the first let go
+      far_writes.delete();
+      resp_hold[FAR] = 1'b1;
+      bresp_plan[FAR] = '{2'd2, 2'd2};
+      send(addr_of(4, set, 0), 1'b0);
+      held_context(2, what, context_number, FAR);
+      line = far_writes[1];
+      release_id[FAR] = 5'(context_number);
+      resp_release[FAR] = 1;
+      while (resp_release[FAR] > 0)
+        @(posedge clk);
+      check_log(what);
+
+      follow(line);
+      send(line, 1'b0);
+      start = cycle;
+      while (!follow_valid && cycle - start < 2000)
+        @(posedge clk);
+      clocks(10);
+
+      // clear and the second response
+      @(posedge ahb_hclk);
+      resp_at[FAR] = cycle + offset;
+      log_valid = 1'b0;
+      reg_write(REG_ERR_STATUS, 32'd1);
+      start = cycle;
+      while (follow_rsp_cycle < 0 && cycle - start < 2000)
+        @(posedge clk);
+      reg_read(REG_ERR_STATUS, status);
+      reg_read(REG_ERR_ADDR_LO, address_low);
+      reg_read(REG_ERR_ADDR_HI, address_high);
+      logged = status[0] && {address_high, address_low} == line;
+      start = cycle;
+      while (!u_far.okay_cycle.exists(key(line)) && cycle - start < 400)
+        @(posedge clk);
+      moved = u_far.okay_cycle.exists(key(line));
+
+      if (follow_rsp_cycle < 0) begin
+        fail($sformatf("%s: no answer", what));
+      end else if (logged && !moved) begin
+        if (!follow_rsp_error)
+          fail($sformatf("%s: line logged and not moved again, but the read was not answered with error", what));
+        reg_write(REG_ERR_STATUS, 32'd1);
+      end else if (!moved) begin
+        fail($sformatf("%s: line not moved again within 400 cycles of the clear", what));
+      end else if (logged && follow_rsp_error) begin
+        fail($sformatf("%s: line logged after the clear and moved again, but the read was answered with error", what));
+      end else if (!follow_rsp_error && follow_redirect_cycle <= u_far.okay_cycle[key(line)]) begin
+        fail($sformatf("%s: sent far at cycle %0d, before the OKAY of the retried far write at %0d", what,
+                       follow_redirect_cycle, u_far.okay_cycle[key(line)]));
+      end
+
+      // offsets at which the read went far form one run
+      if (follow_rsp_cycle >= 0 && !follow_rsp_error) begin
+        if (last_far >= 0 && last_far != round - 1)
+          fail($sformatf("%s: the read went far at offsets %0d and %0d but not between", what,
+                         first_offset + last_far, offset));
+        if (first_far < 0)
+          first_far = round;
+        last_far = round;
+      end
+
+      resp_hold[FAR] = 1'b0;
+      resp_at[FAR] = 0;
+      wait_idle(5000, what);
+      reg_write(REG_ERR_STATUS, 32'd1);
+      log_valid = 1'b0;
+      expect_reg(REG_ERR_STATUS, 32'd0, what);
+    end
+    if (first_far < 0)
+      fail($sformatf("clear against an error release: the read went far at none of the offsets %0d to %0d",
+                     first_offset, first_offset + rounds - 1));
+    else
+      $display("clear against an error release: the read went far at offsets %0d to %0d of %0d to %0d",
+               first_offset + first_far, first_offset + last_far, first_offset, first_offset + rounds - 1);
   endtask
 
   // ------------------------------------------------------------ eviction errors by context
