@@ -92,8 +92,8 @@ signoff/lme_slice.toml --only lock,design,bench` on that commit.
 | Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% on the final database | scripts/check_utilization.tcl in run 21 (7_final.odb) |
 | Routing | M1 to M7, power on M8 and M9 | first global route 14 tracks of overflow (run 20); detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 21, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the final netlist | run 21, signoff run |
-| Coverage | 90% lines and branches | 99.64% lines, 99.61% branches | run 21, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2, commit 32538f8) the bench caught 21 of 30 and 18 of 20, below the bar for all mutants | run 21, signoff mutants; --seed 2 by hand |
+| Coverage | 90% lines and branches | 99.89% lines, 99.75% branches on the mended RTL (99.64% and 99.61% before) | `make mutants` on commit dee054a; run 21, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 on the mended RTL, and one more mutant proved equivalent, as in run 21 before the mends. On a second draw (--seed 2, commit 32538f8) the bench caught 21 of 30 and 18 of 20, below the bar for all mutants | `make mutants` on commit dee054a; run 21, signoff mutants; --seed 2 by hand |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
@@ -145,10 +145,18 @@ final database of each `make signoff`, and the pin order for the
 memory-controller owners is `doc/pin_order.rst`.
 
 Open: the items of the table under State of closure, each with its figure
-in `signoff/pending`. The ECO stage has not been through a `make signoff`
-from an empty build folder (run 21 started from run 20's routed database),
-and its repairs of the new nets are judged on placement estimates, which
-the route did not bear out for hold (run record 21, section 4).
+in `signoff/pending`. The mended RTL has not been through a whole `make
+signoff` (run 22 had reached the detailed route), so the sign-off figures
+above are of the RTL before the mends. The ECO stage has not been through
+a `make signoff` from an empty build folder, and its repairs of the new
+nets are judged on placement estimates, which the route did not bear out
+for hold (run record 21, section 4).
+
+A weakness found by reading the scheduler, with no test yet: a log clear
+on the same edge as the mark that starts a retry of an errored eviction
+line sets the line's retry again. After that retry, the line would be
+moved once more, and the near copy could then overwrite a newer far copy
+written by a host request that was released in between.
 
 ## Building and testing
 
