@@ -15,8 +15,8 @@ empty build folder and an empty HOME, with openroad on 8 threads. The
 commit holds the RTL change that mends seven defects at the ports (README,
 RTL freeze) and the port-register trace that counts the main reset
 synchronizer. It is the first layout of the mended RTL, so every stage ran
-from synthesis. When this record was written the run had finished the
-detailed route, and the following table gives its stages up to there.
+from synthesis. When this record was written the run was in the third pass of
+its detailed route, and the following table gives its stages up to there.
 
 ==================  ===========  =============================================
 Stage               Time         Result
@@ -30,25 +30,30 @@ hold stage          2 min 28 s   setup -10.4 ps
 global route        1 h 30 min   first route setup -236.9 ps, 103 tracks of
                                  overflow; after repair setup -11.1 ps, TNS
                                  -33.6 ps
-detailed route      ROUTE_TIME   ROUTE_RESULT
+detailed route      running      54,717 violations after the first pass (31
+                                 min) and 9,289 after the second (40 min),
+                                 peak 41.2 GB
 ==================  ===========  =============================================
 
-Run 20 built the RTL before the mends with the same flow scripts, apart
-from the port-register trace, which only the ECO stage and the clock report
-read. The following table sets the two side by side at the stages where
+Run 20 built the RTL before the mends with the same scripts for every
+stage up to the detailed route. The ECO stage and the port-register trace,
+which came later, are read only after the route and by the clock report. The following table sets the two side by side at the stages where
 both were measured.
 
-=============================  ==============  ==============
-Figure                         Run 20          Run 22
-=============================  ==============  ==============
-synthesized area               10,824 um2      10,949 um2
-setup after the clock tree     -15.8 ps        -20.9 ps
-setup after the hold stage     -24.0 ps        -10.4 ps
-setup after the first route    -485.3 ps       -236.9 ps
-first route overflow           14 tracks       103 tracks
-setup after global route       -64.8 ps        -11.1 ps
-slew misses after global route 58 pins         48 pins
-=============================  ==============  ==============
+================================  ==============  ==============
+Figure                            Run 20          Run 22
+================================  ==============  ==============
+synthesized area                  10,824 um2      10,949 um2
+setup after the clock tree        -15.8 ps        -20.9 ps
+setup after the hold stage        -24.0 ps        -10.4 ps
+setup after the first route       -485.3 ps       -236.9 ps
+first route overflow              14 tracks       103 tracks
+setup after global route          -64.8 ps        -11.1 ps
+slew misses after global route    58 pins         48 pins
+================================  ==============  ==============
+
+The detailed route keeps pace with run 20's, whose first two passes left
+48,834 and 9,347 violations.
 
 The worst path after global route runs from the scheduler's page-check
 register chk_page[3] through a wide AND cone into the enable of a fine
@@ -113,8 +118,20 @@ test=hazards and test=errors, and both are caught there.
 4 Not run
 =========
 
-The ECO stage, the final views, the sign-off command and the project's
-checks on the final views of the mended RTL had not run when this record
-was written. Crossings, equivalence and the gate-level bench on its
+The end of the detailed route, the ECO stage, the final views, the
+sign-off command and the project's checks on the final views of the
+mended RTL had not run when this record was written. Crossings, equivalence and the gate-level bench on its
 netlists are therefore not yet known, and every sign-off figure in the
 README is still run 21's, of the RTL before the mends.
+A second mutant draw (--seed 2) on the mended RTL was started and stopped
+before its mutants ran, to keep memory for the detailed route.
+
+5 What follows
+==============
+
+Run 22 is to be finished from its global-route database: the detailed
+route, the ECO stage with the port-register trace that now keeps the main
+reset synchronizer off far-sink buffers, the final views and the sign-off
+command, after which the README and the pending rows take its figures.
+The fine-gate enable behind chk_page and the slew misses that global route
+already shows are the first paths to read on its routed database.

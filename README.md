@@ -26,7 +26,14 @@ stage.
 
 ## State of closure
 
-**The design is not signed off.** Since release 1.0 the ECO stage runs in
+**The design is not signed off.** The RTL has changed since run 21: one
+change mends seven defects at the ports (RTL freeze, below), and run 22
+(`runs/22-port-defect-mends.rst`), the first `make signoff` of the mended
+RTL from an empty build folder, was in its detailed route when this was
+written, with 11.1 ps of setup left after global route. Until it ends,
+the figures below are run 21's, of the RTL before the mends.
+
+Since release 1.0 the ECO stage runs in
 `make signoff` on the extracted routed database, and 7_finish reads its
 result. Run 21 (`runs/21-eco-in-the-chain.rst`) is `make signoff` on
 commit 6c6a17d, started from run 20's routed database, which the flow up
