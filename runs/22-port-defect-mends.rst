@@ -109,6 +109,20 @@ coverage                           99.89% of lines, 99.75% of branches
 mutants                            30 of 30, 20 of 20 control
 =================================  ==========================================
 
+The bench of commit 5d1e18d, run against the RTL of commit cf7cf83, fails
+each new check, as these lines from its errors, hazards and resets runs
+show. Every run passes on the mended RTL.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 60414: requests to line 5 of a page in the same set, 1 cycles after an eviction write error: first accepted 1 cycles after the response, 1 of 4 answered with error, 3 sent far
+   BENCH FAIL cycle 59404: refused request 2 cycles after a far write response, 6 requests parked: accepted 2 cycles after it, answered error=0 tier=1, redirected 1
+   BENCH FAIL cycle 58372: read of a retried eviction line after the clear: answered error=1 tier=1, expected a far redirect
+   BENCH FAIL cycle 22313: promotion under a stream of reads to its page: first far read 812 cycles after the trigger, at most 200 expected
+   BENCH FAIL cycle 62918: near B ahead of a promotion's near AW, -1 cycles from the address, OKAY (arrived -1): ERR_STATUS 00000000, expected 00000005
+   BENCH FAIL cycle 11410: IDLE with ahb_hsel in the first cycle after a fabric reset released 0.6 ns after the edge: ahb_hreadyout low or ahb_hresp high after hclk edge 1 of the reset (6 in reset)
+   BENCH FAIL cycle 19816: register read across a main reset: 16 of 80 ended OKAY with a value the register never held, first with rst_n 11 cycles after the address phase, held 5, read 00000000
+
 On commit f4a5439 two control mutants survived, both in code of the mends:
 the page compare of the wait-buffer term of the page check (lme_inflight,
 drawn on entry 15 alone) and the term that drops a stale error release
