@@ -506,6 +506,28 @@ module lme_tb;
     end
   end
 
+  // ============================================================== moves of one line
+  logic [63:0] moved_line;
+  logic [63:0] moved_near;
+  int          moved_reads;
+  int          moved_writes;
+  longint      moved_read_cycle;
+
+  initial begin
+    moved_line = '1;
+    moved_near = '1;
+  end
+
+  always @(posedge clk) begin
+    if (near_axi_arvalid && near_axi_arready && near_axi_araddr == moved_near) begin
+      if (moved_reads == 0)
+        moved_read_cycle = cycle;
+      moved_reads++;
+    end
+    if (far_axi_awvalid && far_axi_awready && far_axi_awaddr == moved_line)
+      moved_writes++;
+  end
+
   // ============================================================== register access
   task automatic ahb_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                          output logic [31:0] rdata, output logic error, output bit aborted,
@@ -1804,6 +1826,7 @@ module lme_tb;
 
     retry_after_clear();
     clear_against_release();
+    clear_on_retry_start();
     refused_beside_release();
     error_release_elsewhere();
     strays_before_address();
@@ -2257,6 +2280,142 @@ module lme_tb;
     else
       $display("clear against an error release: the read went far at offsets %0d to %0d of %0d to %0d",
                first_offset + first_far, first_offset + last_far, first_offset, first_offset + rounds - 1);
+  endtask
+
+  // ------------------------------------------------------------ clear on a retry's start
+  // Four pages of a set get lines 0 and 1 promoted and written, so that a miss to a fifth tag
+  // evicts both in one batch. Line 1 fails its near read while the far write response of line
+  // 0 is held, and the clear puts line 1 up for a retry that starts once line 0 is released. A
+  // stray R beat then fills the log again, and its clear is swept against the release of the
+  // held response, so that in one round it lands on the edge at which the retry marks line 1.
+  // From the first clear on, line 1 must be read near and written far once, and a host write
+  // sent after the retry must still be the far copy when the slice is idle. The first round
+  // lets the response go well after the clear, and the retry's near read places the sweep.
+  task automatic clear_on_retry_start();
+    localparam int ROUNDS = 6;
+
+    // A retry marked on the same edge as the clear shows its near AR 21 cycles after the edge
+    // that queues the clear, 15 of them before the clear reaches the scheduler and 6 from the mark.
+    localparam int CLEAR_TO_READ = 21;
+
+    string       what;
+    string       failed_offsets;
+    logic [63:0] line;
+    token_t      first;
+    longint      start;
+    longint      release_edge;
+    longint      retry_okay;
+    int          context_number;
+    int          set;
+    int          offset;
+    int          first_offset;
+    int          lag;
+    int          failures_before;
+
+    set_latency(4);
+    failed_offsets = "";
+    lag = 0;
+    first_offset = 0;
+    for (int round = -1; round < ROUNDS; round++) begin
+      set = 481 + round;
+      offset = round < 0 ? 48 : first_offset + round;
+      what = round < 0 ? "clear_on_retry_start, timing round" :
+             $sformatf("clear_on_retry_start, response let go %0d cycles after the clear", offset);
+      failures_before = failures;
+
+      // two dirty lines per page
+      reg_write(REG_THRESHOLD, 32'd2);
+      for (int t = 0; t < 4; t++) begin
+        send(addr_of(t, set, 0), 1'b0);
+        send(addr_of(t, set, 1), 1'b0);
+      end
+      wait_idle(5000, what);
+      for (int t = 0; t < 4; t++) begin
+        send(addr_of(t, set, 0), 1'b1);
+        send(addr_of(t, set, 1), 1'b1);
+      end
+      wait_idle(5000, what);
+
+      // eviction with a failing line
+      resp_hold[FAR] = 1'b1;
+      ar_hold[NEAR] = 1'b1;
+      send(addr_of(4, set, 0), 1'b0);
+      start = cycle;
+      while (!near_axi_arvalid && cycle - start < 2000)
+        @(posedge clk);
+      first = memory_read(NEAR, near_axi_araddr);
+      line = {first.line[63:12], 6'd1, 6'd0};
+      rerr_at[NEAR] = line;
+      rerr_resp[NEAR] = 2'd3;
+      ar_hold[NEAR] = 1'b0;
+      held_context(1, what, context_number, FAR);
+      check_log(what);
+      rerr_resp[NEAR] = 2'd2;
+
+      // first clear and a second error
+      moved_line = line;
+      moved_near = log_addr;
+      moved_reads = 0;
+      moved_writes = 0;
+      u_far.okay_cycle.delete(key(line));
+      reg_write(REG_ERR_STATUS, 32'd1);
+      log_valid = 1'b0;
+      send_strays(FAR, 1, 0, 5'(contexts + 1), 2'd2);
+      expect_reg(REG_ERR_STATUS, 32'h13, {what, ", log after a stray R beat"});
+
+      // The clear is queued 1 ns after a fabric edge, so the AHB master takes it at the next
+      // edge whatever the order of processes.
+      @(posedge ahb_hclk);
+      #1;
+      release_edge = cycle + offset;
+      resp_at[FAR] = release_edge;
+      reg_write(REG_ERR_STATUS, 32'd1);
+
+      // host write after the retry
+      start = cycle;
+      while (!u_far.okay_cycle.exists(key(line)) && cycle - start < 2000)
+        @(posedge clk);
+      if (!u_far.okay_cycle.exists(key(line))) begin
+        fail($sformatf("%s: no OKAY for the retried far write of %h", what, line));
+      end else begin
+        retry_okay = u_far.okay_cycle[key(line)];
+        follow(line);
+        send(line, 1'b1);
+        drain(5000);
+        if (follow_rsp_cycle < 0 || follow_rsp_error || !follow_rsp_tier)
+          fail($sformatf("%s: write to %h after the retry answered error=%b tier=%b, expected a far redirect",
+                         what, line, follow_rsp_error, follow_rsp_tier));
+        else if (follow_redirect_cycle <= retry_okay)
+          fail($sformatf("%s: write sent far at cycle %0d, before the OKAY of the retried far write at %0d",
+                         what, follow_redirect_cycle, retry_okay));
+      end
+      wait_idle(5000, what);
+      resp_hold[FAR] = 1'b0;
+      resp_at[FAR] = 0;
+
+      // one move of the line
+      if (moved_reads != 1 || moved_writes != 1)
+        fail($sformatf("%s: line %h read near %0d times and written far %0d times after the first clear, expected once each",
+                       what, line, moved_reads, moved_writes));
+      if (memory_read(FAR, line) != expected_newest(line))
+        fail($sformatf("%s: far copy of %h is %s, the host write after the retry was %s", what, line,
+                       token_text(memory_read(FAR, line)), token_text(expected_newest(line))));
+      send(line, 1'b0);
+      drain(5000);
+      expect_reg(REG_ERR_STATUS, 32'd0, what);
+      moved_line = '1;
+      moved_near = '1;
+
+      // sweep placed around the clear meeting the mark
+      if (round < 0 && moved_reads > 0) begin
+        lag = int'(moved_read_cycle - release_edge);
+        first_offset = CLEAR_TO_READ - lag - ROUNDS / 2;
+      end else if (round >= 0 && failures > failures_before) begin
+        failed_offsets = {failed_offsets, $sformatf(" %0d", offset)};
+      end
+    end
+    $display("clear on a retry's start: retry read %0d cycles after its release, responses let go %0d to %0d cycles after the clear, failures at%s",
+             lag, first_offset, first_offset + ROUNDS - 1, failed_offsets == "" ? " none" : failed_offsets);
   endtask
 
   // ------------------------------------------------------------ eviction errors by context
