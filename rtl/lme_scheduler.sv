@@ -732,8 +732,10 @@ module lme_scheduler #(
 
           // A line is retried only after software has cleared an error that
           // was logged after the line failed. An error release still owed
-          // is dropped, so the line stays in flight until the retry.
-          if (err_clear && (slot_q[c][j] == S_ERR) && !report_q[c][j]) begin
+          // is dropped, so the line stays in flight until the retry. A line
+          // that the same edge's mark starts is already on its retry and
+          // must not be put up for a second one.
+          if (err_clear && (slot_q[c][j] == S_ERR) && !report_q[c][j] && !(mark_hit && start_q[c][j])) begin
             retry_q[c][j]   <= 1'b1;
             rel_err_q[c][j] <= 1'b0;
           end
