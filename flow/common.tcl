@@ -610,7 +610,8 @@ proc move_terminal {iterm net} {
 # sit at the macro pin edges on long leaves of the directory register
 # tree, and the collar compare register of L[0][0] stood 3 ps from the
 # mean after the tree of run 19's trial F, on placement estimates, and
-# 159 ps late on run 18's extracted route.
+# 159 ps late on run 18's extracted route. Nor does a synchronizer's first
+# stage, whose output must reach its second stage alone.
 proc move_scan_ends {window} {
     set clock_pins [all_registers -edge_triggered -clock clk -clock_pins]
     set sum 0.0
@@ -636,7 +637,7 @@ proc move_scan_ends {window} {
                 set candidate [lindex $elements $index]
                 if {$candidate eq "" || ![string match SDFH* [[$candidate getMaster] getName]]} break
                 if {[clock_root [[$candidate findITerm CLK] getNet]] ne "clk"} break
-                if {[regexp {\.u_(loc|tag|ram)\.} [$candidate getName]]} continue
+                if {[regexp {\.u_(loc|tag|ram)\.|sync_meta_q} [$candidate getName]]} continue
                 set deviation [expr {[clock_arrival $candidate] - $mean}]
                 if {abs($deviation) < $limit} { lappend candidates [list $index $deviation [expr {abs($deviation)}]] }
             }

@@ -47,14 +47,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach flop $ordered {
         if {[lindex $flop 1] eq "clk"} { lappend main_part $flop } else { lappend fabric_part $flop }
     }
-    set ordered [concat $main_part $fabric_part]
 
-    # A synchronizer's first stage never ends a chain
-    set tail [lindex $ordered end]
-    if {[string match *sync_meta_q* [[lindex $tail 0] getName]]} {
-        set ordered [concat [lrange $ordered 0 end-2] [list $tail] [list [lindex $ordered end-1]]]
+    # A synchronizer's first stage is never the last flop of its clock in
+    # a chain, where its output would reach the scan port or a lockup
+    # latch beside the second stage. Run 22 put u_regs.u_sync.sync_meta_q
+    # ahead of chain 8's lockup latch, which the crossings check fails.
+    set parts {}
+    foreach part [list $main_part $fabric_part] {
+        set tail [lindex $part end]
+        if {[llength $part] > 1 && [string match *sync_meta_q* [[lindex $tail 0] getName]]} {
+            set part [concat [lrange $part 0 end-2] [list $tail] [list [lindex $part end-1]]]
+        }
+        lappend parts $part
     }
-    lappend chain_lists $ordered
+    lappend chain_lists [concat {*}$parts]
 }
 
 # ----------------------------------------------------------------------------

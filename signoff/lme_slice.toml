@@ -88,10 +88,11 @@ reason = "htrans[1] alone tells a transfer from IDLE and BUSY"
 # ---------------------------------------------------------------- crossings
 # Scan outputs first, so that chain ends in the fabric domain do not take
 # the handshake entries below. The names are the fabric flops that end a
-# chain in the stitch of run 14's placement (chains 8 to 10).
+# chain in the stitch of run 22's placement (chains 7 to 9), and a new
+# placement needs them again.
 [[crossing]]
 scheme = "other"
-from   = ["ahb_hrdata[*]_reg", "ahb_hresp_reg"]
+from   = ["u_ahb_if.xaddr[*]_reg", "ahb_hreadyout_reg", "ahb_hrdata[*]_reg"]
 to     = ["scan_out"]
 reason = "scan_out is read only in shift mode, where both clocks come from one tester source"
 
