@@ -40,7 +40,7 @@ foreach name $retry_cells {
 # net keeps its wires. A kept wire can end on a pin whose access points lie
 # outside the router's window (DRT-1231, run 19), and then that cell's nets
 # lose their wires too and the route starts again in a new session. The
-# make rule allows three attempts.
+# make rule allows six attempts.
 utl::teeStringBegin
 set failed [catch {
     detailed_route -output_drc $out_dir/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1

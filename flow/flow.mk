@@ -83,7 +83,7 @@ $(FLOW_OUT)/6_eco_grt.odb: $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/6_route.spef $(ca
 # Exit status 3 asks for another attempt (flow/6_eco_route.tcl)
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco_grt.odb $(call stamps,flow/6_eco_route.tcl flow/fill.tcl $(FLOW_SHARE))
 	@rm -f $(FLOW_OUT)/6_eco_retry.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5 6; do \
 	    log=$(FLOW_OUT)/logs/6_eco_route_$$attempt.log; \
 	    echo "ECO route attempt $$attempt: $$log"; \
 	    $(OPENROAD) flow/6_eco_route.tcl > $$log 2>&1; status=$$?; \
@@ -91,7 +91,7 @@ $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco_grt.odb $(call stamps,flow/6_eco_route.
 	    [ $$status -eq 3 ] || { tail -20 $$log; exit 1; }; \
 	    grep "^ECO route" $$log; \
 	done; \
-	echo "ECO route: no clean attempt in three"; exit 1
+	echo "ECO route: no clean attempt in six"; exit 1
 
 $(FLOW_OUT)/7_final.odb: $(FLOW_OUT)/6_eco.odb $(call stamps,flow/7_finish.tcl flow/stream.py $(FLOW_SHARE))
 	$(OPENROAD) flow/7_finish.tcl > $(FLOW_OUT)/logs/7_finish.log 2>&1 \
