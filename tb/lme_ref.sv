@@ -92,6 +92,8 @@ package lme_ref;
   logic [4:0]  stray_id      [2];
   logic [1:0]  stray_resp    [2];
   longint      stray_at      [2];
+  int          stray_split   [2];
+  logic [4:0]  split_id      [2];
   bit          measure_latency;
   bit          ahb_select_idle;
 
@@ -442,6 +444,8 @@ package lme_ref;
       stray_id[p] = '0;
       stray_resp[p] = '0;
       stray_at[p] = 0;
+      stray_split[p] = 0;
+      split_id[p] = '0;
     end
     measure_latency = 1'b0;
     ahb_select_idle = 1'b0;

@@ -528,6 +528,18 @@ module lme_tb;
       moved_writes++;
   end
 
+  // ============================================================== far redirects by line
+  bit     redirect_logging;
+  longint far_redirect_cycle [logic [57:0]];
+
+  initial
+    redirect_logging = 1'b0;
+
+  always @(posedge clk) begin
+    if (redirect_logging && far_req_valid && far_req_ready)
+      far_redirect_cycle[key(far_req_addr)] = cycle;
+  end
+
   // ============================================================== register access
   task automatic ahb_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                          output logic [31:0] rdata, output logic error, output bit aborted,
@@ -924,6 +936,7 @@ module lme_tb;
     expect_count(REG_FREE_BLOCKS, 2044, "free blocks");
 
     clean_release_rounds();
+    dirty_lines_across_clean_release();
   endtask
 
   // Set 210 holds four pages of four lines with the page in way 0 dirty, and set 212 four pages
@@ -974,6 +987,58 @@ module lme_tb;
     end
     watch_accept_addr = '1;
     watch_far_addr = '1;
+  endtask
+
+  // Page 0 of set 215 has lines 0, 21, 29, 37, 42 and 58 near, all but line 0 dirty, and is
+  // evicted by a fifth page. The walk releases line 0, and the dirty lines move as a batch of
+  // four and a batch of line 58 alone. Reads of the dirty lines sent once the first near read
+  // is out must stay parked until their own far write is done, line 58 across the whole first
+  // batch.
+  task automatic dirty_lines_across_clean_release();
+    int     lines [6];
+    longint start;
+    string  what;
+
+    lines = '{0, 21, 29, 37, 42, 58};
+    set_latency(40);
+    reg_write(REG_THRESHOLD, 32'd6);
+    for (int t = 0; t < 4; t++) begin
+      foreach (lines[i])
+        send(addr_of(t, 215, lines[i]), 1'b0);
+    end
+    wait_idle(5000);
+    for (int i = 1; i < 6; i++)
+      send(addr_of(0, 215, lines[i]), 1'b1);
+    wait_idle(5000);
+
+    watch_address = 1;
+    shown_cycle = -1;
+    send(addr_of(4, 215, 0), 1'b0);
+    start = cycle;
+    while (shown_cycle < 0 && cycle - start < 2000)
+      @(posedge clk);
+    watch_address = -1;
+    if (shown_cycle < 0) begin
+      fail("eviction of a page with a clean line and five dirty lines issued no near read");
+      return;
+    end
+
+    far_redirect_cycle.delete();
+    redirect_logging = 1'b1;
+    for (int i = 1; i < 6; i++)
+      send(addr_of(0, 215, lines[i]), 1'b0);
+    wait_idle(5000);
+    redirect_logging = 1'b0;
+    for (int i = 1; i < 6; i++) begin
+      logic [57:0] line;
+      line = key(addr_of(0, 215, lines[i]));
+      what = $sformatf("read of dirty line %0d of an evicted page, sent after the clean line's release", lines[i]);
+      if (!u_far.okay_cycle.exists(line) || !far_redirect_cycle.exists(line))
+        fail($sformatf("%s: no far write or no far redirect of the line", what));
+      else if (far_redirect_cycle[line] <= u_far.okay_cycle[line])
+        fail($sformatf("%s: left far at cycle %0d, its write-back completed at %0d", what,
+                       far_redirect_cycle[line], u_far.okay_cycle[line]));
+    end
   endtask
 
   // ------------------------------------------------------------ hazards
@@ -1830,6 +1895,7 @@ module lme_tb;
     refused_beside_release();
     error_release_elsewhere();
     strays_before_address();
+    stray_between_beats();
   endtask
 
   // ------------------------------------------------------------ pages for one eviction
@@ -1965,6 +2031,43 @@ module lme_tb;
           break;
       end
     end
+  endtask
+
+  // ------------------------------------------------------------ stray between two beats
+  // Slow promotions hold every context but the last, which then takes the promotion of page
+  // 900 + last. Its first far read gets a stray R burst with SLVERR between its two beats. The
+  // stray must be logged as a bus fault and leave the promotion to commit.
+  task automatic stray_between_beats();
+    string  what;
+    int     last;
+    longint start;
+
+    what = "stray R burst between the two beats of the last context's far read";
+    last = contexts - 1;
+    reg_write(REG_THRESHOLD, 32'd4);
+    set_latency(200);
+    wait_idle(5000);
+    for (int i = 0; i < last; i++)
+      send_page(900 + i, 488 + i, 0, 4, 1'b0);
+    drain(5000);
+    clocks(20);
+
+    stray_id[FAR] = 5'(contexts + 1);
+    stray_resp[FAR] = 2'd2;
+    split_id[FAR] = 5'(last);
+    stray_split[FAR] = 1;
+    send_page(900 + last, 488 + last, 0, 4, 1'b0);
+    start = cycle;
+    while (stray_split[FAR] > 0 && cycle - start < 2000)
+      @(posedge clk);
+    if (stray_split[FAR] > 0) begin
+      fail($sformatf("%s: no far read with ID %0d reached the port", what, last));
+      stray_split[FAR] = 0;
+      return;
+    end
+    expect_fault(FAR, 1'b0, 2'd2, what);
+    wait_idle(10000, what);
+    expect_near_reads(900 + last, 488 + last, 0, 4, what);
   endtask
 
   // ------------------------------------------------------------ held responses and accepts
@@ -3433,6 +3536,7 @@ module lme_tb;
     for (int t = 0; t < 4; t++)
       send_page(t, 54, 0, 4, 1'b1);
     wait_idle(5000);
+    bank1_ages_setup();
     while (cycle < 65636)
       @(posedge clk);
     for (int t = 0; t < 3; t++)
@@ -3450,8 +3554,46 @@ module lme_tb;
     end
     for (int t = 0; t < 3; t++)
       expect_near_reads(t, 54, 0, 4, "pages touched in the newer epoch");
+    bank1_ages_check();
     expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
     expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ ages in bank 1
+  // Set 55 lies in bank 1. Its four pages are promoted and written in the first epoch. In the
+  // next, pages 0 to 2 are hit on a line not accessed before, so that each hit writes its tag
+  // entry with the new age. A miss must then evict page 3, the only way of the old epoch.
+  task automatic bank1_ages_setup();
+    reg_write(REG_THRESHOLD, 32'd4);
+    for (int t = 0; t < 4; t++)
+      send_page(t, 55, 0, 4, 1'b0);
+    wait_idle(5000);
+    for (int t = 0; t < 4; t++)
+      send_page(t, 55, 0, 4, 1'b1);
+    wait_idle(5000);
+    if (cycle > 65500)
+      fail($sformatf("pages of bank 1 written up to cycle %0d, too close to the epoch change", cycle));
+  endtask
+
+  task automatic bank1_ages_check();
+    logic [31:0] evictions;
+
+    for (int t = 0; t < 3; t++)
+      send(addr_of(t, 55, 5), 1'b0);
+    wait_idle(5000);
+    reg_read(REG_CNT_EVICT, evictions);
+    far_writes.delete();
+    send(addr_of(5, 55, 0), 1'b0);
+    wait_idle(5000);
+    expect_count(REG_CNT_EVICT, evictions + 1, "evictions after the aged miss in bank 1");
+    if (far_writes.size() != 4)
+      fail($sformatf("%0d far writes for the eviction of a page of bank 1 with 4 dirty lines", far_writes.size()));
+    foreach (far_writes[i]) begin
+      if (far_writes[i][63:12] != addr_of(3, 55, 0) >> 12)
+        fail($sformatf("eviction in bank 1 wrote back line %h, the oldest page is %h", far_writes[i], addr_of(3, 55, 0)));
+    end
+    for (int t = 0; t < 3; t++)
+      expect_near_reads(t, 55, 0, 4, "pages of bank 1 touched in the newer epoch");
   endtask
 
   // ------------------------------------------------------------ random

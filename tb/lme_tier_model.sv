@@ -84,6 +84,8 @@ module lme_tier_model #(
   bit           read_active;
   bit           read_beat;
   bit           read_stray;
+  pending_t     split_burst;
+  bit           split_open;
   pending_t     write_response;
   bit           response_active;
   bit           response_stray;
@@ -108,6 +110,7 @@ module lme_tier_model #(
     name = PORT == NEAR ? "near" : "far";
     read_active = 1'b0;
     read_stray = 1'b0;
+    split_open = 1'b0;
     response_active = 1'b0;
     response_stray = 1'b0;
     second_beat = 1'b0;
@@ -194,6 +197,7 @@ module lme_tier_model #(
       lines_read = 0;
       read_active = 1'b0;
       read_stray = 1'b0;
+      split_open = 1'b0;
       response_active = 1'b0;
       response_stray = 1'b0;
       running_q <= 1'b0;
@@ -249,9 +253,13 @@ module lme_tier_model #(
       end
       arready <= ready_draw(axi_ready_pct[PORT]) && !ar_hold[PORT];
 
-      // read data, one burst at a time
+      // read data, one burst at a time, unless a stray burst goes between two beats
       if (read_active && rvalid && rready) begin
-        if (read_beat && read_stray) begin
+        if (read_beat && read_stray && split_open) begin
+          read_burst = split_burst;
+          read_stray = 1'b0;
+          split_open = 1'b0;
+        end else if (read_beat && read_stray) begin
           read_active = 1'b0;
           read_stray = 1'b0;
           if (stray_r[PORT] > 0)
@@ -268,6 +276,18 @@ module lme_tier_model #(
           read_beat = 1'b1;
           if (read_stray)
             stray_cycle = cycle;
+          else if (stray_split[PORT] > 0 && read_burst.id == split_id[PORT]) begin
+            // AXI4 lets another ID's beats come between two beats of a burst
+            stray_split[PORT]--;
+            split_burst = read_burst;
+            split_open = 1'b1;
+            read_burst.id = stray_id[PORT];
+            read_burst.addr = '0;
+            read_burst.token = token_of('0, 32'd0);
+            read_burst.resp = stray_resp[PORT];
+            read_stray = 1'b1;
+            read_beat = 1'b0;
+          end
         end
       end
       if (!read_active) begin
