@@ -833,6 +833,9 @@ core   355.968 x 222.480       79,196
 die    360.288 x 225.180       81,130
 =====  ======================  ==========
 
+Later RTL keeps this outline. The RTL of the port mends gives 11,920 um2 of
+cells after the scan swap, which fill 53.1% of the core with the macros.
+
 Macros take 38% of the core. Outside them the standard cells sit at about 24%
 density, which leaves room for the SRAM buses and the hold buffers. The
 plan's figure of 7,500 um2 of cells, which gave a core of 337 x 211 um, is

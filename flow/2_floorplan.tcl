@@ -72,9 +72,11 @@ puts "Scan flops: $swapped swapped to SDFH"
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized from the cell area after the scan swap, at 53% with the
-# macros. Core and die share the 1.6:1 aspect, because the margins are in
-# the same ratio (4 rows and 40 sites each side).
+# The outline was fixed at RTL freeze from the cell area after the scan
+# swap, at 53% with the macros and 1.6:1 (824 rows), and the limits hold
+# the die to it. A later RTL keeps it, and its starting utilization is
+# reported. Core and die share the aspect, because the margins are in the
+# same ratio (5 rows and their width times 1.6 each side).
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -87,21 +89,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.53
+set rows        824
 set aspect      1.6
 set row_height  0.270
 set margin_y    [expr {5 * $row_height}]
 set margin_x    [expr {$aspect * $margin_y}]
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows        [expr {int(ceil(sqrt($core_target / $aspect) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$aspect * $core_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "Outline: cells %.1f um2 + macros %.1f um2 at %.0f%% = %.1f um2" \
-    $cell_area $macro_area [expr {100 * $utilization}] $core_target]
+puts [format "Outline: cells %.1f um2 + macros %.1f um2, %.1f%% of the core" \
+    $cell_area $macro_area [expr {100 * $utilization}]]
 puts [format "Outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
     $core_width $core_height $rows $die_width $die_height]
 
