@@ -42,11 +42,9 @@ same figures as run 18 of its own `make signoff`. Run 21 gives slack from
 the whole sign-off run on its final views, after the ECO stage on run
 20's routed database, the overflow of run 20's first global route, the
 violation count after the ECO route's last pass, and the cell area of
-the sign-off command. Run 22 gives slack and hold at the end of its
-global-route stage under the flow constraints, the overflow of its first
-global route, the violation count after the second pass of its detailed
-route, which was still running, and the cell area at global route less
-the macros. The following table lists the runs.
+the sign-off command. Run 22 gives the same figures of its own `make
+signoff` from an empty build folder, with the overflow of its own first
+global route. The following table lists the runs.
 
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
 Run  Record                               Stage reached  WNS func/mbist  TNS func/mbist  Hold   Overflow  DRC     Area
@@ -73,5 +71,5 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 19   19-eco-extraction                    ECO route      -228.9 (flow)   -90.6 (flow)    -220   --        0       --
 20   20-release-1-0                       GDS            -91.8 / -91.8   -4.39 / -3.69   -19.5  14        0       14,307
 21   21-eco-in-the-chain                  GDS            -45.8 / -45.8   -1.76 / -1.51   -32.9  14        0       14,189
-22   22-port-defect-mends                 detail route   -11.1 (flow)    -0.03 (flow)    -7.6   103       9,289   14,446
+22   22-port-defect-mends                 GDS            -97.1 / -97.1   -3.27 / -3.27   -14.0  103       0       14,343
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
