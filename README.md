@@ -9,11 +9,11 @@ two AXI4 manager ports. Four 64x256 line buffers and a free-block pool in two
 on every macro input, full scan and two levels of clock gating. Configuration
 and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
 
-![lme_slice final database of run 21: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run21_final.png)
+![lme_slice final database of run 22: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run22_final.png)
 
-The picture is the final database of run 21 (die 360 x 225 um), drawn with
-its wires hidden. Its detailed route and its ECO route ended with no
-violation.
+The picture is the final database of run 22 (die 360.720 x 225.450 um),
+drawn with its wires hidden. Its detailed route and its ECO route ended
+with no violation.
 
 ## Release 1.0
 
@@ -26,42 +26,45 @@ stage.
 
 ## State of closure
 
-**The design is not signed off.** The RTL has changed since run 21: one
-change mends seven defects at the ports (RTL freeze, below), and run 22
-(`runs/22-port-defect-mends.rst`), the first `make signoff` of the mended
-RTL from an empty build folder, was in its detailed route when this was
-written, with 11.1 ps of setup left after global route. Until it ends,
-the figures below are run 21's, of the RTL before the mends.
+**The design is not signed off.** Run 22 (`runs/22-port-defect-mends.rst`)
+is the first `make signoff` of the RTL that mends seven defects at the
+ports (RTL freeze, below), in a clean clone of commit 3128cdc with an empty
+build folder and HOME, and its bench is that of commit 51a0b75. It ended
+with SIGNOFF FAIL: 21 checks pass, among them equivalence, the gate-level
+bench (a clean March C- on all 22 macros and then an injected fault, on
+the final netlist), LVS, routing, power, IR drop, coverage and mutants (30
+of 30, 20 of 20). Crossings and the die-area goal fail, and slack, clocks,
+electrical and DRC stay open. Every project check passes except the
+lookup-pipeline timing.
 
-Since release 1.0 the ECO stage runs in
-`make signoff` on the extracted routed database, and 7_finish reads its
-result. Run 21 (`runs/21-eco-in-the-chain.rst`) is `make signoff` on
-commit 6c6a17d, started from run 20's routed database, which the flow up
-to the route writes again byte for byte. It ended with SIGNOFF OPEN: 23
-checks pass, among them equivalence, the gate-level bench (a clean March
-C- on all 22 macros and then an injected fault, on the final netlist),
-crossings, routing, LVS, power, IR drop, coverage and mutants (30 of 30,
-20 of 20). Every project check passes except the lookup-pipeline timing.
-The open items are given in the following table, each with its cause as
-far as it is known.
+Three commits after run 22 mend what failed outside the pending list and
+are not yet laid out: the floorplan holds the outline of the RTL freeze
+(commit 0de7e4c), the scan stitch keeps a synchronizer's first stage off
+the last place of its clock in a chain (commit 6645654), and the crossing
+entry of the scan outputs names run 22's chain ends. Commit 0d20fe3 mends
+a further scheduler defect (RTL freeze). The table gives the open items,
+each with its cause as far as it is known, and each stands in
+`signoff/pending`.
 
-| Item | Run 21 (run 20) | Limit | Cause |
+| Item | Run 22 (run 21) | Limit | Cause |
 |---|---|---|---|
-| setup, SS, func and mbist | -45.8 ps, 102 endpoints, 1.76 ns (-91.8 ps, 200, 4.39 ns) | 0 | the worst path ends on the enable of the in-flight unit's clock gate, from a register; the flavour swaps did not close it, and the gate and the register stay out of them; the scheduler's far read data path passes a delay cell that the ECO's hold repair put on a net of 12 loads (199 ps on the route) |
-| hold, SS / TT / FF | -10.9 / -22.4 / -32.9 ps (-31.4 / -14.3 / -19.5 ps) | 0 | a scan hop into a BIST stage register of tag macro T[0][0], whose clock the ECO's far-sink buffer delays more on the route than on the placement estimate that its hold repair read |
-| lookup bound in functional timing | -41.6 ps, 44 endpoints (-91.8 ps, 8) | 0 | directory and lookup paths that the flavour swaps alone did not close |
-| port-register skew, SS | 82.6 ps, 1 of 1,926 over (159.4 ps, 4) | 62.5 ps | the first flop of the main reset synchronizer, which rst_n makes a port register; the flow's port-register trace leaves rst_n out, so the ECO put the flop behind a far-sink clock buffer |
-| clock-pin slew, TT | 184.4 ps, 9 of 13,211 pins (194.0 ps, 212) | 60 ps | sinks that the ECO leaves on long branch nets; the worst is a lookup register on a branch net of 12 sinks over 156 um |
-| data slew, SS | 367 pins, worst 524 ps (695, 661 ps) | 320 ps | nets routed at a median of 1.77 times their half perimeter; the ECO swaps their drivers to SLVT but does not size or buffer them |
-| DRC | 286 markers of M4.S.2 | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
-| move rate, one traffic draw | 4.035 on +seed=4 with the mended RTL (4.021 before) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 with the mended RTL as before |
+| setup, SS, func and mbist | -97.1 ps, 143 endpoints, 3.27 ns (-45.8 ps, 102, 1.76 ns) | 0 | the worst path runs from the input far_axi_wready to a credit counter of the far port, whose clock arrives 112 ps before the mean that the port budget counts from, through a hold buffer on the shared input net; the scheduler's registers clock 60 to 80 ps ahead of the lookup's and the in-flight unit's, and the in-flight unit's clock gate takes its enable across the die against a clock 386 ps ahead of the launching register |
+| hold, SS / TT / FF | -4.2 / -9.5 / -14.0 ps (-10.9 / -22.4 / -32.9 ps) | 0 | scan hops into BIST registers of location macro L[0][0]; the ECO repairs hold on placement estimates of the nets that it changes |
+| lookup bound in functional timing | -41.6 ps, 10 endpoints (-41.6 ps, 44) | 0 | directory and lookup paths that the flavour swaps alone did not close |
+| clock-pin slew, TT | 183.8 ps, 26 of 13,332 pins (184.4 ps, 9) | 60 ps | sinks that the ECO leaves on long branch nets; port-register skew now passes at every corner |
+| data slew and capacitance, SS | 187 pins, worst 815 ps; 1 pin at 98.7 fF (367, 524 ps; none) | 320 ps, 92.2 fF | long routed nets whose drivers the ECO only swaps to SLVT |
+| crossings | the first stage of the register request synchronizer feeds chain 8's lockup latch | none | the stitch of run 22's placement; mended in the stitch, not yet laid out |
+| die area | 81,324 um2 (81,130) | 81,130 um2 | the floorplan sized the core from the mended RTL's synthesis (825 rows); now held at 824 rows, not yet laid out |
+| DRC | 254 markers of M4.S.2 (286) | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
+| move rate, one traffic draw | 4.035 on +seed=4 with the mended RTL (4.021 before) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 |
 
-The DRC row is a fault of the sign-off command as it serves this design:
-all 286 markers of its one rule beyond a stock block's (M4.S.2) lie between
-a signal pin and a supply stripe 24 nm apart inside the kit's own SRAM
-abstracts, which the design cannot change.
-`scripts/check_macro_spacing.py` stands in for that rule and fails on any
-marker elsewhere; the row stays open with a `tool:` reason.
+The DRC row is a fault of the sign-off command as it serves this design,
+tried again with signoff 1.6d in run 22: all 254 markers of its one rule
+beyond a stock block's (M4.S.2) lie between a signal pin and a supply
+stripe 24 nm apart inside the kit's own SRAM abstracts, which the design
+cannot change. `scripts/check_macro_spacing.py` stands in for that rule
+and fails on any marker elsewhere; the row stays open with a `tool:`
+reason.
 
 The ECO stage (`make eco`) works on the extracted routed database and
 keeps every wire that it does not have to change. It buffers the far
@@ -69,38 +72,39 @@ sinks of slow clock leaf nets, moves late scan-chain ends, repairs setup
 by threshold-voltage swaps alone in rounds judged on the extracted wires,
 with the clock network and the registers kept out, swaps the drivers of
 slew misses to SLVT and repairs hold. Its detailed route is started again,
-up to three times, when the router stops with DRT-1231 on a kept wire's
-pin. In run 21 the first attempt stopped so and the second ended clean.
+up to six times, when the router stops with DRT-1231 on a kept wire's
+pin. In run 22 the first two attempts stopped so and the third ended
+clean.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Run 21 is `make signoff` on
-commit 6c6a17d from run 20's routed database, and its figures come from the
-sign-off run and the project's checks on its final views. Run 20 is `make
-signoff` in a clean clone of commit 18f1842 (release 1.0). Bench figures
-come from the sign-off run, whose bench equals `signoff run
-signoff/lme_slice.toml --only lock,design,bench` on that commit.
+Each figure names the run that gave it. Run 22 is `make signoff` in a
+clean clone of commit 3128cdc, with the bench of commit 51a0b75, and its
+figures come from the sign-off run and the project's checks on its final
+views. Bench figures come from the sign-off run, whose bench equals
+`signoff run signoff/lme_slice.toml --only lock,design,bench` on that
+commit, and `make bench` on the current RTL gives the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -45.8 ps in func (102 endpoints, 1.76 ns), -45.8 ps in mbist (88, 1.51 ns) (open); port-register skew 82.6 ps at SS against 62.5 ps (1 of 1,926, the first flop of the main reset synchronizer), 59.1 ps at TT, 47.8 ps at FF; clock slew 184.4 ps at TT against 60 ps (9 of 13,211 pins) (open) | run 21, signoff slack and clocks |
-| Hold | at SS and FF | extracted: -10.9 ps at SS (1 endpoint), -22.4 ps at TT (9), -32.9 ps at FF (28), the worst on a scan hop into a BIST stage register of tag macro T[0][0] (open) | run 21, signoff slack |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -97.1 ps in func and mbist (143 endpoints, 3.27 ns) (open); port-register skew 60.9 ps at SS, 46.4 ps at TT and 40.8 ps at FF against 62.5 ps, over 1,929 port registers; clock slew 183.8 ps at TT against 60 ps (26 of 13,332 pins) (open) | run 22, signoff slack and clocks; clock report |
+| Hold | at SS and FF | extracted: -4.2 ps at SS (1 endpoint), -9.5 ps at TT (4), -14.0 ps at FF (25), the worst on a scan hop into a BIST register of location macro L[0][0] (open) | run 22, signoff slack |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 01826cf |
-| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, `make bench` on commit e1bb24f and run 21 sign-off |
-| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 10.180 x 6.341 / 16 = 4.035 on +seed=4 (open, `signoff/pending`) | bench test=workload, `make bench` on commit e1bb24f and run 21 sign-off; +seed=1 to 6 by hand on commit f4a5439 |
-| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 41.6 ps at SS on 44 endpoints (open) | bench test=latency, `make bench` on commit e1bb24f and run 21 sign-off; `make lookup-timing` in run 21 |
-| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 21 sign-off |
-| SLVT share | at most 32% of cells | 4.5% | scripts/check_slvt.py in run 21 (7_final.v) |
-| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 21 (7_final.v) |
-| Idle power | at most 15% of full-load cell power | 9.7% (idle 1.179 mW, full load 12.165 mW of standard cells) | scripts/check_idle_power.py in run 21 (7_final.v, 7_final.spef) |
-| Scan | 16 chains within 5% | 16 chains of 825 to 826 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 21 (7_final.odb) |
-| Static IR drop | at most 3% per rail | VDD 2.42% (16.9 mV), VSS 2.72% (19.0 mV) | run 21, signoff ir |
-| Outline | 1.6:1 at 53% starting utilization | die 360.288 x 225.180 um, core 355.968 x 222.480 um, 1.600:1; 56.3% on the final database | scripts/check_utilization.tcl in run 21 (7_final.odb) |
-| Routing | M1 to M7, power on M8 and M9 | first global route 14 tracks of overflow (run 20); detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 21, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
-| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | all pass on the final netlist | run 21, signoff run |
-| Coverage | 90% lines and branches | 99.89% lines, 99.75% branches on the mended RTL (99.64% and 99.61% before) | `make mutants` on commit dee054a; run 21, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 on the mended RTL, and one more mutant proved equivalent, as in run 21 before the mends. On a second draw (--seed 2, commit 32538f8) the bench caught 21 of 30 and 18 of 20, below the bar for all mutants | `make mutants` on commit dee054a; run 21, signoff mutants; --seed 2 by hand |
+| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 22 sign-off and `make mutants` on commit 0d20fe3 |
+| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 10.180 x 6.341 / 16 = 4.035 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 22 sign-off; +seed=1 to 6 by hand on commit f4a5439 |
+| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 41.6 ps at SS on 10 endpoints (open) | bench test=latency, run 22 sign-off; `make lookup-timing` in run 22 |
+| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 22 sign-off |
+| SLVT share | at most 32% of cells | 4.8% | scripts/check_slvt.py in run 22 (7_final.v) |
+| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 22 (7_final.v) |
+| Idle power | at most 15% of full-load cell power | 9.5% (idle 1.178 mW, full load 12.338 mW of standard cells) | scripts/check_idle_power.py in run 22 (7_final.v, 7_final.spef) |
+| Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 22 (7_final.odb) |
+| Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.72% (19.0 mV) | run 22, signoff ir |
+| Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.720 x 225.450 um (81,324 um2 against the limits' 81,130, open), core 356.400 x 222.750 um, 1.600:1; 56.4% on the final database. The floorplan now holds 824 rows (die 360.288 x 225.180 um), which the mended RTL fills to 53.1%, not yet laid out | run 22, signoff goals; scripts/check_utilization.tcl in run 22 (7_final.odb) |
+| Routing | M1 to M7, power on M8 and M9 | first global route 103 tracks of overflow; detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 254 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 22, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
+| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench and structure pass on the final netlist; crossings fails on the scan stitch (open) | run 22, signoff run |
+| Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 22 sign-off; `make mutants` on commit 0d20fe3 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 23 of 30 and 19 of 20 with the checks of commit 988100d, below the bar for all mutants | run 22 sign-off; `make mutants` on commit 0d20fe3; --seed 2 by hand on commits 0d20fe3 and 988100d |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
@@ -123,7 +127,7 @@ After run 21, directed tests at the ports showed seven defects, and one RTL
 change (commits 74de2bb, 99b5636 and a01e6c8) mends them. Each is shown by a
 check of the bench that fails on the RTL of commit cf7cf83 and passes on the
 mended RTL, as the following table gives. The mended RTL synthesizes to
-86,943 cells and 10,949 um2 (run 22), and the outline is unchanged.
+86,943 cells and 10,949 um2 (run 22). Run 22 lays it out.
 
 | Defect | Change | Bench check |
 |---|---|---|
@@ -134,6 +138,15 @@ mended RTL, as the following table gives. The mended RTL synthesizes to
 | an R or B beat that arrived before its burst's address had passed the port was taken by the context | a burst is outstanding from its AR or AW handshake at the port, and an earlier beat is a logged stray | test=errors, strays before the address, on both ports |
 | ahb_hreadyout was low during a fabric reset and for three cycles after | ready is high from the first ahb_hclk edge of the reset, and a transfer shown from its second edge is taken and waits for the crossing | test=resets, fabric reset with IDLE, ID and STATUS in the first cycle |
 | a main reset during a register read ended it OKAY with 0 | the crossing's read data and error have no reset and hold from the acknowledge to the next request | test=resets, reads of ID and THRESHOLD across a main reset |
+
+Commit 0d20fe3 then mends a defect in the scheduler that was found by
+reading. A log clear on the edge at which a retry of an errored eviction
+line starts put the line up for a second retry, which moved the old near
+data over the far copy that a host write had put there after the first.
+The bench case clear_on_retry_start of test=errors sweeps the clear
+against that edge and fails on the RTL of run 22 (the line read near and
+written far twice, and the far copy older than the host write), and it
+passes after the change. This change is not yet laid out.
 
 ## Closed and open
 
@@ -152,18 +165,20 @@ final database of each `make signoff`, and the pin order for the
 memory-controller owners is `doc/pin_order.rst`.
 
 Open: the items of the table under State of closure, each with its figure
-in `signoff/pending`. The mended RTL has not been through a whole `make
-signoff` (run 22 had reached the detailed route), so the sign-off figures
-above are of the RTL before the mends. The ECO stage has not been through
-a `make signoff` from an empty build folder, and its repairs of the new
-nets are judged on placement estimates, which the route did not bear out
-for hold (run record 21, section 4).
+in `signoff/pending`. The floorplan, scan stitch and crossing entry that
+mend the crossings and die-area failures of run 22, and the scheduler
+change of commit 0d20fe3, have not been through a `make signoff`. The
+ECO stage repairs the nets that it changes on placement estimates, which
+the route did not bear out for hold (run records 21 and 22).
 
-A weakness found by reading the scheduler, with no test yet: a log clear
-on the same edge as the mark that starts a retry of an errored eviction
-line sets the line's retry again. After that retry, the line would be
-moved once more, and the near copy could then overwrite a newer far copy
-written by a host request that was released in between.
+Weaknesses left: eight mutants of the second mutant draw survive. Two of
+them cannot change the ports, as reasoning and a lockstep simulation of
+all twelve runs against the unmutated RTL show: one holds the directory's
+unit clock gate open, and one adds a write to the free-block buffer that a
+refill always overwrites first. A third stops the free-block buffers'
+BIST, which shows only with a stuck bit in one of them, and no run of the
+bench places one there. Five, in the in-flight unit and the lookup, have
+no check yet.
 
 ## Building and testing
 
@@ -179,7 +194,7 @@ installs Debian's `rumur`.
 | `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
 | `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
-| `make eco` | extraction of the routed database in a session of its own, far-sink clock buffers, scan-chain ends, flavour swaps for setup and slew, and hold repair on it, then a detailed route that keeps every other wire, started again up to three times when the router stops with DRT-1231 (`build/flow/6_eco.odb`, which 7_finish reads) |
+| `make eco` | extraction of the routed database in a session of its own, far-sink clock buffers, scan-chain ends, flavour swaps for setup and slew, and hold repair on it, then a detailed route that keeps every other wire, started again up to six times when the router stops with DRT-1231 (`build/flow/6_eco.odb`, which 7_finish reads) |
 | `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views, the clock report, the lookup-pipeline timing and the hand-off views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
 | `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization); `make signoff` also matches the M4.S.2 DRC markers against the SRAM abstracts (`scripts/check_macro_spacing.py`) |
 | `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
