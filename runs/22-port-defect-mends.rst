@@ -245,8 +245,12 @@ crossings check alone, run again with it on the same final views (`signoff
 run signoff/lme_slice.toml --only crossings`), passes 7 of its 8 items,
 and only the synchronizer item fails. The stitch now keeps a
 synchronizer's first stage off the last place of its clock in a chain, and
-the ECO's chain-end moves never pick one, which only a new placement can
-show.
+the ECO's chain-end moves never pick one. A by-hand look at the flop ahead
+of each lockup latch and scan output finds u_regs.u_sync.sync_meta_q ahead
+of scan_lockup_8 in run 22's final database, and no synchronizer stage
+there in the placed database of the CI run on commit 47aeb3b. The
+crossings check of a laid-out database of the new stitch is still to
+come.
 
 The goals check failed on the die area, 81,324 um2 against the 81,130 um2
 that the limits fix at RTL freeze (section 1). Commit 0de7e4c holds the
