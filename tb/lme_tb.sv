@@ -1136,6 +1136,8 @@ module lme_tb;
     stream_over_promotion();
     held_release_round(1'b1, 480);
     held_release_round(1'b0, 484);
+    late_entry_rounds();
+    retaken_entry_order();
 
     reg_read(REG_CNT_PARKED, parked);
     if (parked == 0)
@@ -1463,6 +1465,158 @@ module lme_tb;
       foreach (expected[i])
         $display("  accepted %h %h, near %h %h", expected[i].tag, expected[i].addr,
                  i < seen.size() ? seen[i].tag : 16'hxxxx, i < seen.size() ? seen[i].addr : 64'hx);
+    end
+  endtask
+
+  // ------------------------------------------------------------ commit at a late entry
+  // Three reads park on a held promotion block and take entries 0 to 2, and eleven requests on
+  // a second held block take entries 3 to 13. near_req is held, and the second block's write
+  // responses are let go one accept later in each round, so that in one round its commit meets
+  // the request that enters entry 13. Once near_req shows the first release, a read of the first
+  // block takes entry 3, while entry 11 still holds its near redirect because the released
+  // entries have filled the near queue. Every request of a round must go near.
+  task automatic late_entry_round(input int round, input int release_at);
+    string  what;
+    int     hold_tag;
+    int     hold_set;
+    int     block_tag;
+    int     block_set;
+    int     hold_context;
+    int     block_context;
+    longint first_accept;
+    longint near_before;
+
+    what = $sformatf("commit at a late wait-buffer entry, round %0d", round);
+    hold_tag = 130 + 2 * round;
+    hold_set = 500 + 2 * round;
+    block_tag = 131 + 2 * round;
+    block_set = 501 + 2 * round;
+    set_latency(4);
+    wait_idle(5000, what);
+
+    // two promotions with their near write responses held
+    resp_hold[NEAR] = 1'b1;
+    send_page(hold_tag, hold_set, 0, 4, 1'b0);
+    held_context(4, what, hold_context);
+    send_page(block_tag, block_set, 0, 4, 1'b0);
+    held_context(4, what, block_context, NEAR, hold_context);
+
+    // parked requests, the second block committed from accept release_at on
+    req_hold[NEAR] = 1'b1;
+    near_before = redirects_port[NEAR];
+    first_accept = accepted;
+    for (int i = 0; i < 3; i++)
+      send(addr_of(hold_tag, hold_set, i), 1'b0);
+    for (int i = 0; i < 11; i++)
+      send(addr_of(block_tag, block_set, i % 4), i % 3 != 2);
+    while (accepted < first_accept + release_at)
+      @(posedge clk);
+    release_writes(block_context, 4);
+    while (!near_req_valid)
+      @(posedge clk);
+    send(addr_of(hold_tag, hold_set, 3), 1'b0);
+    clocks(60);
+
+    req_hold[NEAR] = 1'b0;
+    release_writes(hold_context, 4);
+    resp_hold[NEAR] = 1'b0;
+    wait_idle(5000, what);
+    if (redirects_port[NEAR] - near_before != 15)
+      fail($sformatf("%s: %0d of 15 requests on the two committed blocks went near", what,
+                     redirects_port[NEAR] - near_before));
+    expect_near_reads(block_tag, block_set, 0, 4, what);
+  endtask
+
+  // Responses let go at the ninth accept of a round bring the commit to S4 together with the
+  // fourteenth request, which takes entry 13. The rounds start two accepts earlier.
+  task automatic late_entry_rounds();
+    for (int round = 0; round < 5; round++)
+      late_entry_round(round, 7 + round);
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 30;
+    end
+  endtask
+
+  // ------------------------------------------------------------ age of a re-taken entry
+  // Thirteen requests park on a held promotion block and one on a second held block, which
+  // takes entry 8. The second block commits first, and one more request on the first block
+  // then takes entry 8 again, younger than entries 9 to 13. At the first block's commit all
+  // fourteen are ready together and must leave in the order of acceptance.
+  task automatic retaken_entry_order();
+    string       what;
+    logic [63:0] page_long;
+    logic [63:0] page_short;
+    int          long_context;
+    int          short_context;
+    int          lines_long;
+    order_t      expected [$];
+    order_t      seen [$];
+    bit          mismatch;
+
+    what = "release order with entry 8 taken again";
+    page_long = addr_of(150, 520, 0);
+    page_short = addr_of(151, 521, 0);
+    set_latency(4);
+    wait_idle(5000, what);
+
+    // two promotions with their near write responses held
+    resp_hold[NEAR] = 1'b1;
+    send_page(150, 520, 0, 4, 1'b0);
+    held_context(4, what, long_context);
+    send_page(151, 521, 0, 4, 1'b0);
+    held_context(4, what, short_context, NEAR, long_context);
+
+    // entries 0 to 13, entry 8 on the short block
+    order_logging = 1'b1;
+    accept_log.delete();
+    near_log.delete();
+    lines_long = 0;
+    for (int e = 0; e < 14; e++) begin
+      if (e == 8) begin
+        send(page_short, 1'b0);
+      end else begin
+        send(page_long + 64'(64 * (lines_long % 4)), lines_long % 3 == 1);
+        lines_long++;
+      end
+    end
+    while (host_queue.size() > 0 || host_req_valid)
+      @(posedge clk);
+    clocks(10);
+
+    // entry 8 freed by the short commit and taken again
+    release_writes(short_context, 4);
+    wait_released(page_short, what);
+    send(page_long + 64'(64 * (lines_long % 4)), 1'b1);
+    while (host_queue.size() > 0 || host_req_valid)
+      @(posedge clk);
+    clocks(10);
+
+    release_writes(long_context, 4);
+    resp_hold[NEAR] = 1'b0;
+    wait_released(page_long, what);
+    wait_idle(5000, what);
+    order_logging = 1'b0;
+
+    foreach (accept_log[i]) begin
+      if (accept_log[i].addr[63:12] == page_long[63:12])
+        expected.push_back(accept_log[i]);
+    end
+    foreach (near_log[i]) begin
+      if (near_log[i].addr[63:12] == page_long[63:12])
+        seen.push_back(near_log[i]);
+    end
+    mismatch = seen.size() != expected.size();
+    foreach (expected[i]) begin
+      if (i < seen.size() && seen[i] != expected[i])
+        mismatch = 1'b1;
+    end
+    if (mismatch)
+      fail($sformatf("%s: %0d near redirects of %0d requests on the long block, not in the order of acceptance",
+                     what, seen.size(), expected.size()));
+    for (int p = 0; p < 2; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 30;
     end
   endtask
 
@@ -3450,8 +3604,31 @@ module lme_tb;
     end
     for (int t = 0; t < 3; t++)
       expect_near_reads(t, 54, 0, 4, "pages touched in the newer epoch");
+    hot_set_past_empty_byte();
     expect_count(REG_CNT_LOOKUPS, accepted, "lookup counter");
     expect_count(REG_CNT_MOVED, lines_moved, "lines moved counter");
+  endtask
+
+  // ------------------------------------------------------------ hot set past an empty byte
+  // Each way of a set gets a page with lines 0 to 13 and 24 read, and a lone read of line 25
+  // then brings its count to the threshold of 16. Lines 16 to 23 have no access, so lines 24
+  // and 25 rank 15th and 16th and belong to the hot set. The trigger is sent alone, so that its
+  // lookup counts the accessed bits read from the directory rather than a forwarded entry.
+  task automatic hot_set_past_empty_byte();
+    string what;
+
+    reg_write(REG_THRESHOLD, 32'd16);
+    for (int t = 7; t < 11; t++) begin
+      what = $sformatf("hot set of page %0d with no access to lines 16 to 23", t);
+      send_page(t, 64, 0, 14, 1'b0);
+      send(addr_of(t, 64, 24), 1'b0);
+      wait_idle(5000, what);
+      send(addr_of(t, 64, 25), 1'b0);
+      wait_idle(5000, what);
+      expect_near_reads(t, 64, 0, 14, what);
+      expect_near_reads(t, 64, 24, 2, what);
+    end
+    reg_write(REG_THRESHOLD, 32'd4);
   endtask
 
   // ------------------------------------------------------------ random
