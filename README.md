@@ -37,10 +37,10 @@ of 30, 20 of 20). Crossings and the die-area goal fail, and slack, clocks,
 electrical and DRC stay open. Every project check passes except the
 lookup-pipeline timing.
 
-Three commits after run 22 mend what failed outside the pending list and
-are not yet laid out: the floorplan holds the outline of the RTL freeze
-(commit 0de7e4c), the scan stitch keeps a synchronizer's first stage off
-the last place of its clock in a chain (commit 6645654), and the crossing
+Two commits after run 22 mend what failed outside the pending list and
+are not yet laid out. In commit 0de7e4c the floorplan holds the outline of
+the RTL freeze. In commit 6645654 the scan stitch keeps a synchronizer's
+first stage off the last place of its clock in a chain, and the crossing
 entry of the scan outputs names run 22's chain ends. Commit 0d20fe3 mends
 a further scheduler defect (RTL freeze). The table gives the open items,
 each with its cause as far as it is known, and each stands in
