@@ -99,12 +99,22 @@ module lme_ahb_if (
 
   // A transfer is taken from the second edge of a reset on, because the
   // synchronized reset outlasts the pin by two edges and a manager in reset
-  // shows only IDLE. It waits in ST_DATA until the synchronizers settle.
+  // shows only IDLE. A transfer taken at the previous edge is held in ST_DATA
+  // over the last reset edge and then waits until the synchronizers settle.
+  logic taken_q;
+  logic hold;
+
+  assign hold = (state_q == ST_DATA) && taken_q;
+
+  always_ff @(posedge ahb_hclk) begin
+    taken_q <= hrst && accept && hrst_q;
+  end
+
   always_ff @(posedge ahb_hclk) begin
     if (hrst) begin
       hresp_q <= 1'b0;
       xreq_q  <= 1'b0;
-      if (accept && hrst_q) begin
+      if ((accept && hrst_q) || hold) begin
         state_q     <= ST_DATA;
         hreadyout_q <= 1'b0;
       end else begin
