@@ -12,8 +12,8 @@ Run 22: first layout of the mended RTL
 
 Run 22 is `make signoff` on commit 3128cdc, in a clean clone of it with an
 empty build folder and an empty HOME, with openroad on 8 threads. The
-commit holds the RTL change that mends seven defects at the ports (README,
-RTL freeze) and the port-register trace that counts the main reset
+commit holds the RTL change that mends seven defects at the ports (table
+below) and the port-register trace that counts the main reset
 synchronizer. It is the first layout of the mended RTL, so every stage ran
 from synthesis. The first session stopped the run in the third pass of its
 detailed route. The second started make again in the same folder, after
@@ -21,6 +21,38 @@ the clone had been moved to commit 51a0b75, which changes only the bench,
 the documents and this record, so make took every stage up to global
 route as it stood and ran the detailed route again from its start. The
 bench that the sign-off command ran is therefore that of 51a0b75.
+
+The change (commits 74de2bb, 99b5636 and a01e6c8) mends the defects in the
+following table. Each bench check fails on the RTL of commit cf7cf83 and
+passes on the mended RTL.
+
+=================================  ====================================  ==============================
+Defect                             Change                                Bench check
+=================================  ====================================  ==============================
+error answer for another page      a commit or release affects a probe   test=errors, release with
+                                   only through the page match of its    error beside requests to other
+                                   own context                           pages
+refused request sent far           the slice check qualifies every       test=errors, refused request
+                                   probe result that can park or         beside a release
+                                   redirect a request
+error answer after the clear       errored lines are in flight again     test=errors, read of a retried
+                                   from the ERR_STATUS clear, so         line after the clear
+                                   requests park until the retried
+                                   write's response
+page stream held its promotion     host accepts are withheld once a      test=hazards, stream over a
+                                   context's page check has been busy    promotion
+                                   for 16 cycles, until it passes
+early stray R or B beat taken      a burst is outstanding from its AR    test=errors, strays before the
+                                   or AW handshake at the port, and an   address, on both ports
+                                   earlier beat is a logged stray
+ahb_hreadyout low in fabric reset  ready is high from the first          test=resets, fabric reset with
+                                   ahb_hclk edge of the reset, and a     IDLE, ID and STATUS in the
+                                   transfer shown from its second edge   first cycle
+                                   is taken and waits for the crossing
+read across main reset OKAY, 0     the crossing's read data and error    test=resets, reads of ID and
+                                   have no reset and hold from the       THRESHOLD across a main reset
+                                   acknowledge to the next request
+=================================  ====================================  ==============================
 
 ==================  ===========  =============================================
 Stage               Time         Result
@@ -283,8 +315,8 @@ with setup -93.4 ps and hold -14.0 ps in their functional constraints.
 
 A whole `make signoff` of the mended floorplan, stitch and crossing entry
 has not run, nor has one of commit 0d20fe3, which mends a further
-scheduler defect (README, RTL freeze). The second mutant draw is in the
-README; it ran on the RTL of commit 0d20fe3, not on the RTL of this run.
+scheduler defect (run record 23). The second mutant draw ran on the RTL of
+commit 0d20fe3, not on the RTL of this run.
 
 8 What follows
 ==============
