@@ -294,19 +294,53 @@ module lme_tb;
     .rlast     (far_axi_rlast)
   );
 
+  logic         manager_hsel;
+  logic [11:0]  manager_haddr;
+  logic [1:0]   manager_htrans;
+  logic         manager_hwrite;
+  logic [2:0]   manager_hsize;
+  logic [31:0]  manager_hwdata;
+
   lme_ahb_master u_ahb (
     .hclk      (ahb_hclk),
     .hresetn   (ahb_hresetn),
-    .hsel      (ahb_hsel),
-    .haddr     (ahb_haddr),
-    .htrans    (ahb_htrans),
-    .hwrite    (ahb_hwrite),
-    .hsize     (ahb_hsize),
-    .hwdata    (ahb_hwdata),
+    .hsel      (manager_hsel),
+    .haddr     (manager_haddr),
+    .htrans    (manager_htrans),
+    .hwrite    (manager_hwrite),
+    .hsize     (manager_hsize),
+    .hwdata    (manager_hwdata),
     .hreadyout (ahb_hreadyout),
     .hrdata    (ahb_hrdata),
     .hresp     (ahb_hresp)
   );
+
+  // The manager model starts a transfer only at an edge it sees out of reset, so a transfer
+  // in the cycle of a fabric reset release is driven onto the bus by the test itself.
+  bit           bus_direct;
+  logic         direct_hsel;
+  logic [11:0]  direct_haddr;
+  logic [1:0]   direct_htrans;
+  logic         direct_hwrite;
+  logic [2:0]   direct_hsize;
+  logic [31:0]  direct_hwdata;
+
+  initial begin
+    bus_direct = 1'b0;
+    direct_hsel = 1'b0;
+    direct_haddr = '0;
+    direct_htrans = 2'b00;
+    direct_hwrite = 1'b0;
+    direct_hsize = 3'd2;
+    direct_hwdata = '0;
+  end
+
+  assign ahb_hsel   = bus_direct ? direct_hsel   : manager_hsel;
+  assign ahb_haddr  = bus_direct ? direct_haddr  : manager_haddr;
+  assign ahb_htrans = bus_direct ? direct_htrans : manager_htrans;
+  assign ahb_hwrite = bus_direct ? direct_hwrite : manager_hwrite;
+  assign ahb_hsize  = bus_direct ? direct_hsize  : manager_hsize;
+  assign ahb_hwdata = bus_direct ? direct_hwdata : manager_hwdata;
 
   // ============================================================== port rules
   logic   rst_n_q;
@@ -3161,9 +3195,10 @@ module lme_tb;
 
   // ------------------------------------------------------------ ready through a fabric reset
   // ahb_hreadyout must be high and ahb_hresp low from the first ahb_hclk edge of a fabric reset.
-  // The manager shows an IDLE with ahb_hsel high, or a read of ID or STATUS, in the first
-  // cycle after the release. The IDLE ends OKAY at once, and the read is taken and returns
-  // the register's value.
+  // The manager model shares the reset, so it shows an IDLE with ahb_hsel high, or a read of ID
+  // or STATUS, from the first edge after the release, and the address phase is sampled at the
+  // second edge after it. The IDLE ends OKAY at once, and the read is taken and returns the
+  // register's value.
   task automatic fabric_reset_ready();
     string       kinds [3];
     string       what;
@@ -3230,6 +3265,121 @@ module lme_tb;
           break;
       end
     end
+  endtask
+
+  // ------------------------------------------------------------ transfer in the release cycle
+  // ahb_hresetn is released a little after hclk edge N and a word transfer is shown in the same
+  // cycle, so its address phase is sampled at edge N+1. It must be taken and end OKAY after
+  // wait states, with the register read or written. THRESHOLD holds 5 apart from the write of 9.
+  task automatic release_cycle_transfer();
+    string       kinds [3];
+    string       what;
+    logic [11:0] addr;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        error;
+    bit          ended;
+    int          hold;
+    int          waits;
+    int          low_edge;
+    real         assert_ns;
+    real         release_ns;
+    int          failures_before;
+
+    kinds = '{"ID read", "THRESHOLD write of 9", "THRESHOLD read"};
+    wait_idle(20000);
+    set_enable(1'b0);
+    reg_write(REG_THRESHOLD, 32'd5);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i < 3; i++) begin
+        hold = 4 + (6 * kind + 2 * i) % 5;
+        assert_ns = 1.1 + 0.9 * i;
+        release_ns = 0.2 + 0.75 * i + 0.25 * kind;
+        what = $sformatf("%s shown in the release cycle of a fabric reset held %0d cycles, released %0.2f ns after the edge",
+                         kinds[kind], hold, release_ns);
+        addr = kind == 0 ? REG_ID : REG_THRESHOLD;
+        expected = kind == 0 ? ID_VALUE : 32'd5;
+        failures_before = failures;
+        low_edge = 0;
+
+        // reset asserted between edges
+        @(posedge ahb_hclk);
+        direct_hsel = 1'b0;
+        direct_htrans = 2'b00;
+        bus_direct = 1'b1;
+        #(assert_ns);
+        ahb_hresetn = 1'b0;
+
+        // ready from the first edge in reset to edge N
+        for (int edge_count = 1; edge_count <= hold; edge_count++) begin
+          @(posedge ahb_hclk);
+          if (edge_count > 1 && low_edge == 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+            low_edge = edge_count - 1;
+          #0.1;
+          if (low_edge == 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+            low_edge = edge_count;
+        end
+
+        // release and address phase in the same cycle
+        #(release_ns - 0.1);
+        ahb_hresetn = 1'b1;
+        direct_hsel = 1'b1;
+        direct_haddr = addr;
+        direct_htrans = 2'b10;
+        direct_hwrite = kind == 1;
+        direct_hsize = 3'd2;
+
+        // edge N+1 takes the address phase
+        @(posedge ahb_hclk);
+        if (low_edge == 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          low_edge = hold;
+        #0.2;
+        direct_hsel = 1'b0;
+        direct_htrans = 2'b00;
+        direct_hwdata = kind == 1 ? 32'd9 : 32'd0;
+
+        // data phase
+        waits = 0;
+        ended = 1'b0;
+        while (!ended && waits < 200) begin
+          @(posedge ahb_hclk);
+          if (ahb_hreadyout) begin
+            ended = 1'b1;
+            error = ahb_hresp;
+            data = ahb_hrdata;
+          end else begin
+            waits++;
+          end
+        end
+        #0.2;
+        bus_direct = 1'b0;
+
+        if (low_edge > 0)
+          fail($sformatf("%s: ahb_hreadyout low or ahb_hresp high after hclk edge %0d of the reset (%0d in reset)",
+                         what, low_edge, hold));
+        if (!ended)
+          fail($sformatf("%s: no response within 200 cycles", what));
+        else if (error)
+          fail($sformatf("%s: ended in ERROR", what));
+        else if (waits == 0)
+          fail($sformatf("%s: ended OKAY without a wait state", what));
+        else if (kind != 1 && data !== expected)
+          fail($sformatf("%s: ended OKAY with %h, expected %h", what, data, expected));
+
+        // the write must have reached THRESHOLD
+        if (kind == 1) begin
+          reg_read(REG_THRESHOLD, data);
+          if (ended && !error && data !== 32'd9)
+            fail($sformatf("%s: ended OKAY, then THRESHOLD reads %h", what, data));
+          reg_write(REG_THRESHOLD, 32'd5);
+        end
+        clocks(8);
+        if (failures > failures_before)
+          break;
+      end
+    end
+    reg_write(REG_THRESHOLD, 32'd3);
+    set_enable(1'b1);
   endtask
 
   // ------------------------------------------------------------ register read across a main reset
@@ -3352,6 +3502,7 @@ module lme_tb;
 
     slow_clock_fabric_resets();
     fabric_reset_ready();
+    release_cycle_transfer();
     read_across_main_reset();
 
     // fabric reset during a BIST run
