@@ -123,30 +123,9 @@ a die of 360.288 x 225.180 um (specification, section 8.1). Every RTL change
 from here on needs a reason from a report, a review or a failing test, and
 coverage runs in CI.
 
-After run 21, directed tests at the ports showed seven defects, and one RTL
-change (commits 74de2bb, 99b5636 and a01e6c8) mends them. Each is shown by a
-check of the bench that fails on the RTL of commit cf7cf83 and passes on the
-mended RTL, as the following table gives. The mended RTL synthesizes to
-86,943 cells and 10,949 um2 (run 22). Run 22 lays it out.
-
-| Defect | Change | Bench check |
-|---|---|---|
-| a release with error of one context answered requests to the same line of other pages with error | a commit or release affects a probe only through the page match of its own context | test=errors, release with error beside requests to other pages |
-| a refused request probed while its line was released was redirected far with no error | the slice check qualifies every probe result that can park or redirect a request | test=errors, refused request beside a release |
-| an errored eviction line still answered with error after ERR_STATUS was cleared | errored lines are in flight again from the clear, so requests park until the retried write's response | test=errors, read of a retried line after the clear |
-| a steady stream to a page held its promotion and the requests parked on it | host accepts are withheld once a context's page check has been busy for 16 cycles, until it passes | test=hazards, stream over a promotion |
-| an R or B beat that arrived before its burst's address had passed the port was taken by the context | a burst is outstanding from its AR or AW handshake at the port, and an earlier beat is a logged stray | test=errors, strays before the address, on both ports |
-| ahb_hreadyout was low during a fabric reset and for three cycles after | ready is high from the first ahb_hclk edge of the reset, and a transfer shown from its second edge is taken and waits for the crossing | test=resets, fabric reset with IDLE, ID and STATUS in the first cycle |
-| a main reset during a register read ended it OKAY with 0 | the crossing's read data and error have no reset and hold from the acknowledge to the next request | test=resets, reads of ID and THRESHOLD across a main reset |
-
-Commit 0d20fe3 then mends a defect in the scheduler that was found by
-reading. A log clear on the edge at which a retry of an errored eviction
-line starts put the line up for a second retry, which moved the old near
-data over the far copy that a host write had put there after the first.
-The bench case clear_on_retry_start of test=errors sweeps the clear
-against that edge and fails on the RTL of run 22 (the line read near and
-written far twice, and the far copy older than the host write), and it
-passes after the change. This change is not yet laid out.
+The RTL changes made after the freeze, each with the bench check that
+fails before it and passes after it, are given in the record of the run
+that first laid them out (run records 22 and 23).
 
 ## Closed and open
 
