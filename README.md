@@ -41,8 +41,9 @@ Two commits after run 22 mend what failed outside the pending list and
 are not yet laid out. In commit 0de7e4c the floorplan holds the outline of
 the RTL freeze. In commit 6645654 the scan stitch keeps a synchronizer's
 first stage off the last place of its clock in a chain, and the crossing
-entry of the scan outputs names run 22's chain ends. Commit 0d20fe3 mends
-a further scheduler defect (RTL freeze). The table gives the open items,
+entry of the scan outputs names run 22's chain ends. Commits 0d20fe3 and
+f93ec10 mend a scheduler defect and a dropped AHB transfer after a fabric
+reset (run record 23). The table gives the open items,
 each with its cause as far as it is known, and each stands in
 `signoff/pending`.
 
@@ -104,7 +105,7 @@ commit, and `make bench` on the current RTL gives the same.
 | Routing | M1 to M7, power on M8 and M9 | first global route 103 tracks of overflow; detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 254 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 22, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench and structure pass on the final netlist; crossings fails on the scan stitch (open) | run 22, signoff run |
 | Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 22 sign-off; `make mutants` on commit 0d20fe3 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add | run 22 sign-off; `make mutants` on commit 0d20fe3; --seed 2 by hand on commits 0d20fe3 and b1b84e3 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add, the same on the RTL of commit f93ec10 | run 22 sign-off; `make mutants` on commit 0d20fe3; --seed 2 by hand on commits 0d20fe3, b1b84e3 and 8234800 |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
@@ -145,8 +146,9 @@ memory-controller owners is `doc/pin_order.rst`.
 
 Open: the items of the table under State of closure, each with its figure
 in `signoff/pending`. The floorplan, scan stitch and crossing entry that
-mend the crossings and die-area failures of run 22, and the scheduler
-change of commit 0d20fe3, have not been through a `make signoff`. The
+mend the crossings and die-area failures of run 22, and the RTL changes
+of commits 0d20fe3 and f93ec10, have not been through a whole `make
+signoff` (run 23 lays them out). The
 ECO stage repairs the nets that it changes on placement estimates, which
 the route did not bear out for hold (run records 21 and 22).
 
