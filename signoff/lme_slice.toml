@@ -88,11 +88,11 @@ reason = "htrans[1] alone tells a transfer from IDLE and BUSY"
 # ---------------------------------------------------------------- crossings
 # Scan outputs first, so that chain ends in the fabric domain do not take
 # the handshake entries below. The names are the fabric flops that end a
-# chain in the stitch of run 22's placement (chains 7 to 9), and a new
+# chain in run 23's stitch after its ECO (chains 7 to 9), and a new
 # placement needs them again.
 [[crossing]]
 scheme = "other"
-from   = ["u_ahb_if.xaddr[*]_reg", "ahb_hreadyout_reg", "ahb_hrdata[*]_reg"]
+from   = ["u_ahb_if.xaddr[*]_reg", "u_ahb_if.hrst_q_reg", "ahb_hrdata[*]_reg"]
 to     = ["scan_out"]
 reason = "scan_out is read only in shift mode, where both clocks come from one tester source"
 
