@@ -75,3 +75,143 @@ RTL. On the RTL before the change:
 
 On the changed RTL all nine transfers end OKAY after 9 wait states with
 the register's value, or with the write applied.
+
+2 Stages
+========
+
+The clone was moved to commit f21a211 before the sign-off stage. The
+commits after f93ec10 change only the bench, the documents and the
+crossing entry of the scan outputs, so make kept every stage. The stages
+took the following times.
+
+==================  ===========  =============================================
+Stage               Time         Result
+==================  ===========  =============================================
+synthesis           2 min        87,354 cells, 10,976 um2
+floorplan, grid     3 min        core 355.968 x 222.480 um (824 rows), die
+                                 360.288 x 225.180 um, 53.1% of the core
+global placement    6 min        16 chains of 832 to 833 flops
+legal placement     10 min       setup +13.2 ps
+clock tree          15 min       setup -66.9 ps
+hold stage          3 min        setup -128.8 ps
+global route        1 h 26 min   first route setup -385.6 ps, 17 tracks of
+                                 overflow; after repair setup -117.6 ps,
+                                 TNS -2.32 ns
+detailed route      1 h 33 min   no violation after eight passes, peak
+                                 41.1 GB
+extraction          2 min        setup -190.1 ps, hold -63.2 ps (flow view)
+ECO repair          22 min       estimate: setup -95.6 ps, hold -1.8 ps
+ECO route           1 h 3 min    the first attempt ended with no violation
+                                 after five passes (57 min, peak 41.5 GB);
+                                 setup -97.1 ps, TNS -1.74 ns, hold -36.2 ps
+                                 (flow view)
+final views         13 min       setup -97.1 ps, TNS -1.74 ns at SS, hold
+                                 -36.2 ps, TNS -0.20 ns at FF, in func and
+                                 mbist (flow constraints)
+==================  ===========  =============================================
+
+The detailed route printed 49,864, 8,971, 7,315, 247, 5, 1, 1 and 0
+violations after its eight passes.
+
+3 Timing against run 22
+=======================
+
+The following table sets the two runs side by side at the stages where
+both were measured. Run 22's floorplan had 825 rows.
+
+================================  ==============  ==============
+Figure                            Run 22          Run 23
+================================  ==============  ==============
+synthesized area                  10,949 um2      10,976 um2
+setup after the clock tree        -20.9 ps        -66.9 ps
+setup after the hold stage        -10.4 ps        -128.8 ps
+setup after the first route       -236.9 ps       -385.6 ps
+first route overflow              103 tracks      17 tracks
+setup after global route          -11.1 ps        -117.6 ps
+setup, routed and extracted       -96.0 ps        -190.1 ps
+hold, routed and extracted        -23.6 ps        -63.2 ps
+ECO estimate, setup               -69.9 ps        -95.6 ps
+ECO hold buffers                  180             766
+ECO cells changed, nets rerouted  1,931, 1,878    2,211, 2,179
+================================  ==============  ==============
+
+After the hold stage the worst path ran from the input far_axi_rvalid to
+the scheduler's read-data register port_r_data[457]. Its input delay
+counts from the clock pin of u_directory.g_way[2].g_half[0].loc_bank_q,
+at 733.9 ps, and the capturing register's clock arrives at 598.9 ps. In
+run 22 the same path counted from a scheduler register at 661.2 ps
+against a capture at 605.1 ps, and missed by 4.9 ps.
+
+.. code-block:: text
+
+   733.9 ^ u_directory.g_way[2].g_half[0].loc_bank_q_reg/CLK (SDFHx2_ASAP7_75t_L)
+   680.0 1413.9 v input external delay
+   ...
+   1910.4 ^ u_scheduler.port_r_data[457]_reg/D (SDFHx2_ASAP7_75t_R)
+   -128.8   slack (VIOLATED)
+
+The port budgets count from the clock pin nearest the mean arrival,
+which the SDC picks when it is read. Every stage reads the SDC before it
+estimates the wires, so the pick is made with no wire load, and on this
+placement it lands on a register whose clock is 64 ps later than the
+mean once the wires are estimated. Sign-off reads its SPEF before the
+SDC. On the hold-stage database, with the same scripts otherwise, the
+pick and the worst slack come out as follows.
+
+============================================  ===============  ===============
+Order                                         SS mean, pick    worst setup
+============================================  ===============  ===============
+SDC, then wire estimate (the flow)            627.1, 691.0 ps  -128.8 ps
+wire estimate, then SDC (as sign-off)         627.1, 627.2 ps  -61.8 ps
+============================================  ===============  ===============
+
+The same comparison on run 22's final database and SPEF gives -69.0 ps
+in the flow's order and -93.4 ps in sign-off's, where sign-off measured
+-97.1 ps. The flow's view and sign-off's disagreed in run 22 for this
+reason. The flow was not changed in this run, which lays out the RTL and
+scripts as they stand. Reading the wires before the SDC in every stage
+after the clock tree is the first change for the next run.
+
+After global route the worst path runs inside the lookup unit, from
+r2_ahead_way_q[3] to s4_loc_we_q, through an OR2 and an AO21 of 185 ps
+and 147 ps on long nets after the incremental route.
+
+The ECO moved 7 scan-chain ends, swapped 602 cells to faster flavours in
+two rounds (-196.8 to -95.6 ps on extracted wires), swapped the drivers
+of 178 of 663 slew pins to SLVT (302 pins left over the limit) and put in
+766 hold buffers for 2,331 endpoints. It reports 27 port registers more
+than 62.5 ps from the mean clock arrival.
+
+.. code-block:: text
+
+   6_eco: tns max -1738.1, wns max -97.1, worst slack max -97.1
+   worst slack min -36.2
+   Clock pins: 1930 port registers -52.4 to 135.8 ps from the mean of 646.2 ps, 26 beyond 62.5 ps; 73 of 13256 clock pins over 60 ps of slew
+
+The port registers were within 69.1 ps of the mean after the clock tree
+(one beyond 62.5 ps). The routed clock wires put 29 of them beyond 62.5 ps
+and up to 135.0 ps late, and the ECO, whose far-sink buffers served the
+port registers of run 22, left 26.
+
+4 Not run
+=========
+
+The sign-off stage of this `make signoff` (the sign-off command, the
+project's checks on the final views, the clock report, the lookup-pipeline
+timing and the hand-off views) started on the final views and had
+not ended when this record was written, so none of its figures are here,
+and the bench case release_cycle_transfer has not yet run on this run's
+final netlist. The crossings item of the scan stitch was probed by hand on
+the ECO database, where no synchronizer first stage feeds a lockup latch
+or a scan output.
+
+5 What follows
+==============
+
+* Read the wires before the SDC in every stage after the clock tree
+  (estimated wires, or the SPEF where the stage reads one), so that the
+  pin that the port budgets count from is the one that sign-off picks.
+* Hold the port registers within 62.5 ps of the mean after the route, in
+  the ECO, as far-sink buffers did in run 22.
+* Balance the gated branches by unit after the tree, as run record 22
+  gives.

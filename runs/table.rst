@@ -44,7 +44,10 @@ the whole sign-off run on its final views, after the ECO stage on run
 violation count after the ECO route's last pass, and the cell area of
 the sign-off command. Run 22 gives the same figures of its own `make
 signoff` from an empty build folder, with the overflow of its own first
-global route. The following table lists the runs.
+global route. Run 23 gives the flow's timing of its final views, because
+its sign-off had not ended, the overflow of its first global route, the
+violation count after the ECO route's last pass and the cell area of the
+flow's final report less the macros. The following table lists the runs.
 
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
 Run  Record                               Stage reached  WNS func/mbist  TNS func/mbist  Hold   Overflow  DRC     Area
@@ -72,4 +75,5 @@ Run  Record                               Stage reached  WNS func/mbist  TNS fun
 20   20-release-1-0                       GDS            -91.8 / -91.8   -4.39 / -3.69   -19.5  14        0       14,307
 21   21-eco-in-the-chain                  GDS            -45.8 / -45.8   -1.76 / -1.51   -32.9  14        0       14,189
 22   22-port-defect-mends                 GDS            -97.1 / -97.1   -3.27 / -3.27   -14.0  103       0       14,343
+23   23-release-cycle-transfer            GDS            -97.1 (flow)    -1.74 (flow)    -36.2  17        0       14,765
 ===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========

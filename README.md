@@ -9,9 +9,9 @@ two AXI4 manager ports. Four 64x256 line buffers and a free-block pool in two
 on every macro input, full scan and two levels of clock gating. Configuration
 and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
 
-![lme_slice final database of run 22: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run22_final.png)
+![lme_slice final database of run 23: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run23_final.png)
 
-The picture is the final database of run 22 (die 360.720 x 225.450 um),
+The picture is the final database of run 23 (die 360.288 x 225.180 um),
 drawn with its wires hidden. Its detailed route and its ECO route ended
 with no violation.
 
@@ -43,9 +43,20 @@ the RTL freeze. In commit 6645654 the scan stitch keeps a synchronizer's
 first stage off the last place of its clock in a chain, and the crossing
 entry of the scan outputs names run 22's chain ends. Commits 0d20fe3 and
 f93ec10 mend a scheduler defect and a dropped AHB transfer after a fabric
-reset (run record 23). The table gives the open items,
-each with its cause as far as it is known, and each stands in
+reset (run record 23). The table gives the open items of run 22's
+sign-off, each with its cause as far as it is known, and each stands in
 `signoff/pending`.
+
+Run 23 (`runs/23-release-cycle-transfer.rst`) is `make signoff` in a clean
+clone of commit f93ec10 and lays out all of these changes. It has reached
+the final database, netlist, SPEF and GDS, with a detailed route and an
+ECO route that end with no violation, but its sign-off stage has not yet
+run to the end. On its final views the flow's own timing gives setup
+-97.1 ps (TNS -1.74 ns) and hold -36.2 ps, against -69.0 ps and -14.0 ps
+for run 22, and 26 port registers lie more than 62.5 ps from the mean
+clock arrival. Each stage reads the SDC before it estimates the wires,
+so the pin that the port budgets count from is picked on unloaded
+clocks, and on run 23's placement that pin is 64 ps late.
 
 | Item | Run 22 (run 21) | Limit | Cause |
 |---|---|---|---|
@@ -101,7 +112,7 @@ commit, and `make bench` on the current RTL gives the same.
 | Idle power | at most 15% of full-load cell power | 9.5% (idle 1.178 mW, full load 12.338 mW of standard cells) | scripts/check_idle_power.py in run 22 (7_final.v, 7_final.spef) |
 | Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 22 (7_final.odb) |
 | Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.72% (19.0 mV) | run 22, signoff ir |
-| Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.720 x 225.450 um (81,324 um2 against the limits' 81,130, open), core 356.400 x 222.750 um, 1.600:1; 56.4% on the final database. The floorplan now holds 824 rows (die 360.288 x 225.180 um), which the mended RTL fills to 53.1%, not yet laid out | run 22, signoff goals; scripts/check_utilization.tcl in run 22 (7_final.odb) |
+| Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.720 x 225.450 um (81,324 um2 against the limits' 81,130, open), core 356.400 x 222.750 um, 1.600:1; 56.4% on the final database. The floorplan now holds 824 rows (die 360.288 x 225.180 um), which the current RTL fills to 53.1%, laid out in run 23, whose sign-off has not yet ended | run 22, signoff goals; scripts/check_utilization.tcl in run 22 (7_final.odb) |
 | Routing | M1 to M7, power on M8 and M9 | first global route 103 tracks of overflow; detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 254 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 22, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench and structure pass on the final netlist; crossings fails on the scan stitch (open) | run 22, signoff run |
 | Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 22 sign-off; `make mutants` on commit 0d20fe3 |
