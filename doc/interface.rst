@@ -451,8 +451,9 @@ partner resets                  must be asserted with the host-side owner, both 
                                 controllers and both AXI subordinates
 ==============================  ================================================================  ================================================================
 
-At power-up, when the interface state is arbitrary, ahb_hreadyout can be
-low after the first ahb_hclk edge of the reset and is high from the second.
+At power-up, when the interface state is arbitrary, and in a reset asserted
+within three ahb_hclk cycles of the previous release, ahb_hreadyout can be low
+after the first ahb_hclk edge of the reset and is high from the second.
 
 A main reset cuts AXI bursts short and is only valid together with the
 resets of all agents on the request and AXI ports. A register transfer in

@@ -3194,7 +3194,8 @@ module lme_tb;
   endtask
 
   // ------------------------------------------------------------ ready through a fabric reset
-  // ahb_hreadyout must be high and ahb_hresp low from the first ahb_hclk edge of a fabric reset.
+  // ahb_hreadyout must be high and ahb_hresp low from the first ahb_hclk edge of a fabric reset
+  // asserted with the interface idle.
   // The manager model shares the reset, so it shows an IDLE with ahb_hsel high, or a read of ID
   // or STATUS, from the first edge after the release, and the address phase is sampled at the
   // second edge after it. The IDLE ends OKAY at once, and the read is taken and returns the
