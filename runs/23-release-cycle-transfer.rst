@@ -193,17 +193,79 @@ The port registers were within 69.1 ps of the mean after the clock tree
 and up to 135.0 ps late, and the ECO, whose far-sink buffers served the
 port registers of run 22, left 26.
 
-4 Not run
-=========
+4 Sign-off
+==========
 
-The sign-off stage of this `make signoff` (the sign-off command, the
-project's checks on the final views, the clock report, the lookup-pipeline
-timing and the hand-off views) started on the final views and had
-not ended when this record was written, so none of its figures are here,
-and the bench case release_cycle_transfer has not yet run on this run's
-final netlist. The crossings item of the scan stitch was probed by hand on
-the ECO database, where no synchronizer first stage feeds a lockup latch
-or a scan output.
+The first sign-off stage, on commit f21a211, was stopped before it
+ended. It ran again in the same clone, moved to commit 4bcd0e0, whose
+changes after f21a211 are to documents and `signoff/pending` only, so
+make kept every flow stage. It took 60 min. The command printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lme_slice (not signed off): 22 passed; failed: crossings, goals; open: drc, slack, clocks, electrical
+
+Crossings and goals failed only on their pending rows, under which
+nothing failed any more, so both rows are removed.
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 208 s
+           fail pending/*: nothing fails under the pending row lme_slice:crossings: remove the row
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail pending/*: nothing fails under the pending row lme_slice:goals: remove the row
+
+The gate-level bench passed all 24 items, so release_cycle_transfer
+passes on the final netlist too. The following table sets the sign-off
+figures of runs 22 and 23 side by side.
+
+===================================  ============================  ============================
+Figure                               Run 22                        Run 23
+===================================  ============================  ============================
+crossings                            fail, a synchronizer first    pass
+                                     stage before a lockup latch
+die area                             81,324.3 um2 (fail)           81,129.7 um2 (pass)
+setup, SS, func and mbist            -97.1 ps, 143 endpoints,      -123.4 ps, 138 endpoints,
+                                     3.27 ns                       4.18 ns
+hold, SS / TT / FF                   -4.2 / -9.5 / -14.0 ps        -11.9 / -23.1 / -36.2 ps
+port-register skew, SS / TT / FF     60.9 ps, passes               130.4 / 88.9 / 67.9 ps
+clock-pin slew, TT                   183.8 ps, 26 pins             104.2 ps, 26 pins
+data slew misses, SS / TT / FF       187 / 76 / 62                 285 / 158 / 151
+capacitance misses                   1                             1
+M4.S.2 markers, all in SRAMs         254                           286
+lookup pipeline setup                -41.6 ps, 10 endpoints        -23.8 ps, 4 endpoints
+cell area                            14,343.3 um2                  14,466.0 um2
+idle power share                     9.5%                          9.2%
+SLVT share                           4.8%                          5.2%
+===================================  ============================  ============================
+
+Equivalence, the RTL comparison, coverage, mutants (30 of 30, 20 of 20),
+LVS, routing, power, IR drop, the grid, placement and the macros pass, as
+do the project's checks other than the lookup-pipeline timing.
+
+The worst setup path is the one that section 3 traced to the reference
+pin. It runs from near_axi_awready through a hold cell of 204 ps, which
+the ECO put on the input net, into the enable of a fine clock gate. The
+far_axi_rdata inputs pass two hold cells (410 ps) on their way into the
+far port's read-data registers. The ECO read the SDC before the SPEF, so
+its reference pin was picked on ideal wires, and it measured these paths
+with more setup slack and less hold slack than sign-off does. Read in
+sign-off's order on the final views, the flow's timing gives -122.8 ps,
+within 0.6 ps of sign-off.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.12339 ns (at least 0), near_axi_awready to _152618_/ENA; 138 of 30235 endpoints miss, by 4.177 ns in all
+   fail hold/func/FF: -0.036212 ns (at least 0), s3_page[46]_reg/QN to s4_addr[61]_reg/D; 23 of 30189 endpoints miss, by 0.1989 ns in all
+   fail port_skew/func/SS/clk: 0.13042 ns (at most 0.0625), u_directory.g_way[0].g_half[0].loc_bank_q_reg/CLK at 0.7375, mean 0.6071; 25 of 1930 port registers over
+
+The worst hold path ends at a register that the ECO moved behind a
+far-sink clock buffer, which adds 76 ps at FF after the route. The ECO
+had repaired hold to -1.8 ps on placement estimates of the nets that it
+changed. Of the port registers beyond 62.5 ps at SS, loc_bank_q lies
+114 um from its leaf buffer, and most of the others sit on four leaf
+nets of the tree that clocks registers straight from clk, 60 to 90 ps
+late.
 
 5 What follows
 ==============

@@ -44,36 +44,34 @@ the whole sign-off run on its final views, after the ECO stage on run
 violation count after the ECO route's last pass, and the cell area of
 the sign-off command. Run 22 gives the same figures of its own `make
 signoff` from an empty build folder, with the overflow of its own first
-global route. Run 23 gives the flow's timing of its final views, because
-its sign-off had not ended, the overflow of its first global route, the
-violation count after the ECO route's last pass and the cell area of the
-flow's final report less the macros. The following table lists the runs.
+global route. Run 23 gives the same figures of its own `make signoff`.
+The following table lists the runs.
 
-===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
-Run  Record                               Stage reached  WNS func/mbist  TNS func/mbist  Hold   Overflow  DRC     Area
-                                                         (ps)            (ns)            (ps)   (GRT)             (um2 cells)
-===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
-01   01-scan-enable-stall                 global place   --              --              --     --        --      --
-02   02-grid-check-before-legalization    global place   --              --              --     --        --      --
-03   03-unloaded-slice-entries            legal place    +12.7 / +12.7   0 / 0           -0.8   16,382    --      12,723
-04   04-facing-banks                      legal place    +19.2 / --      0 / --          +5.1   2,069     --      12,570
-05   05-clock-tree-latency                clock tree     -443 (flow)     -249 (flow)     -204   2,699     --      --
-06   06-register-enables-and-sram-clocks  clock tree     -51.1 / -51.1   -0.33 / -0.33   -153   739       --      14,245
-07   07-first-full-pass                   detail route   -76.9 / -76.9   -2.30 / -2.30   +8.8   65        80,646  14,474
-08   08-routed-timing                     detail route   -227.2 (flow)   -42.3 (flow)    -82.0  65        32,167  14,474
-09   09-spread-placement                  global route   -30.5 (flow)    -0.33 (flow)    +5.0   312       12,121  13,982
-10   10-capped-repair                     GDS            -202.7/-202.7   -16.8 / -16.8   -51.8  351       53,435  14,620
-11   11-padded-placement                  global route   -109.2 (flow)   -14.6 (flow)    -29.3  105       --      --
-12   12-idle-clock-tree                   GDS            -128.5/-128.5   -34.5 / -17.9   -41.8  190       0       14,089
-13   13-reset-enable-gating               clock tree     -39.6 / -39.6   -0.86 / -0.69   +4.9   35        --      --
-14   14-whole-make-signoff                GDS            -231.4/-165.8   -29.6 / -25.7   -47.4  33        0       13,959
-15   15-tree-buffers-and-eco              detail route   -131.1 (flow)   -23.4 (flow)    -39.7  26        0       14,281
-16   16-eco-route-without-guides          ECO route      --              --              --     --        2.5 M   --
-17   17-incremental-second-route          GDS            -92.6 / -86.7   -4.04 / -3.15   -21.4  43        0       14,278
-18   18-sram-halo-grid                    GDS            -91.8 / -91.8   -4.39 / -3.69   -19.5  14        0       14,307
-19   19-eco-extraction                    ECO route      -228.9 (flow)   -90.6 (flow)    -220   --        0       --
-20   20-release-1-0                       GDS            -91.8 / -91.8   -4.39 / -3.69   -19.5  14        0       14,307
-21   21-eco-in-the-chain                  GDS            -45.8 / -45.8   -1.76 / -1.51   -32.9  14        0       14,189
-22   22-port-defect-mends                 GDS            -97.1 / -97.1   -3.27 / -3.27   -14.0  103       0       14,343
-23   23-release-cycle-transfer            GDS            -97.1 (flow)    -1.74 (flow)    -36.2  17        0       14,765
-===  ===================================  =============  ==============  ==============  =====  ========  ======  ===========
+===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========
+Run  Record                               Stage reached  WNS func/mbist   TNS func/mbist  Hold   Overflow  DRC     Area
+                                                         (ps)             (ns)            (ps)   (GRT)             (um2 cells)
+===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========
+01   01-scan-enable-stall                 global place   --               --              --     --        --      --
+02   02-grid-check-before-legalization    global place   --               --              --     --        --      --
+03   03-unloaded-slice-entries            legal place    +12.7 / +12.7    0 / 0           -0.8   16,382    --      12,723
+04   04-facing-banks                      legal place    +19.2 / --       0 / --          +5.1   2,069     --      12,570
+05   05-clock-tree-latency                clock tree     -443 (flow)      -249 (flow)     -204   2,699     --      --
+06   06-register-enables-and-sram-clocks  clock tree     -51.1 / -51.1    -0.33 / -0.33   -153   739       --      14,245
+07   07-first-full-pass                   detail route   -76.9 / -76.9    -2.30 / -2.30   +8.8   65        80,646  14,474
+08   08-routed-timing                     detail route   -227.2 (flow)    -42.3 (flow)    -82.0  65        32,167  14,474
+09   09-spread-placement                  global route   -30.5 (flow)     -0.33 (flow)    +5.0   312       12,121  13,982
+10   10-capped-repair                     GDS            -202.7/-202.7    -16.8 / -16.8   -51.8  351       53,435  14,620
+11   11-padded-placement                  global route   -109.2 (flow)    -14.6 (flow)    -29.3  105       --      --
+12   12-idle-clock-tree                   GDS            -128.5/-128.5    -34.5 / -17.9   -41.8  190       0       14,089
+13   13-reset-enable-gating               clock tree     -39.6 / -39.6    -0.86 / -0.69   +4.9   35        --      --
+14   14-whole-make-signoff                GDS            -231.4/-165.8    -29.6 / -25.7   -47.4  33        0       13,959
+15   15-tree-buffers-and-eco              detail route   -131.1 (flow)    -23.4 (flow)    -39.7  26        0       14,281
+16   16-eco-route-without-guides          ECO route      --               --              --     --        2.5 M   --
+17   17-incremental-second-route          GDS            -92.6 / -86.7    -4.04 / -3.15   -21.4  43        0       14,278
+18   18-sram-halo-grid                    GDS            -91.8 / -91.8    -4.39 / -3.69   -19.5  14        0       14,307
+19   19-eco-extraction                    ECO route      -228.9 (flow)    -90.6 (flow)    -220   --        0       --
+20   20-release-1-0                       GDS            -91.8 / -91.8    -4.39 / -3.69   -19.5  14        0       14,307
+21   21-eco-in-the-chain                  GDS            -45.8 / -45.8    -1.76 / -1.51   -32.9  14        0       14,189
+22   22-port-defect-mends                 GDS            -97.1 / -97.1    -3.27 / -3.27   -14.0  103       0       14,343
+23   23-release-cycle-transfer            GDS            -123.4 / -123.4  -4.18 / -4.18   -36.2  17        0       14,466
+===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========

@@ -26,52 +26,35 @@ stage.
 
 ## State of closure
 
-**The design is not signed off.** Run 22 (`runs/22-port-defect-mends.rst`)
-is the first `make signoff` of the RTL that mends seven defects at the
-ports (RTL freeze, below), in a clean clone of commit 3128cdc with an empty
-build folder and HOME, and its bench is that of commit 51a0b75. It ended
-with SIGNOFF FAIL: 21 checks pass, among them equivalence, the gate-level
-bench (a clean March C- on all 22 macros and then an injected fault, on
-the final netlist), LVS, routing, power, IR drop, coverage and mutants (30
-of 30, 20 of 20). Crossings and the die-area goal fail, and slack, clocks,
-electrical and DRC stay open. Every project check passes except the
-lookup-pipeline timing.
+**The design is not signed off.** Run 23 (`runs/23-release-cycle-transfer.rst`)
+is `make signoff` in a clean clone of commit f93ec10, with the bench and
+documents of commit 4bcd0e0, on an empty build folder and with an empty
+HOME. It lays out the RTL as it stands, the floorplan at the outline of
+the RTL freeze and the scan stitch that keeps synchronizer first stages
+off the chain ends. It ended with SIGNOFF FAIL: 22 checks pass, among
+them equivalence, the gate-level bench (a clean March C- on all 22 macros
+and then an injected fault, on the final netlist), LVS, routing, power, IR
+drop, coverage and mutants (30 of 30, 20 of 20). Crossings and the die
+area now pass, and failed only because their pending rows had nothing
+left under them. Slack, clocks, electrical and DRC stay open. Every
+project check passes except the lookup-pipeline timing.
 
-Two commits after run 22 mend what failed outside the pending list and
-are not yet laid out. In commit 0de7e4c the floorplan holds the outline of
-the RTL freeze. In commit 6645654 the scan stitch keeps a synchronizer's
-first stage off the last place of its clock in a chain, and the crossing
-entry of the scan outputs names run 22's chain ends. Commits 0d20fe3 and
-f93ec10 mend a scheduler defect and a dropped AHB transfer after a fabric
-reset (run record 23). The table gives the open items of run 22's
-sign-off, each with its cause as far as it is known, and each stands in
-`signoff/pending`.
+The table gives the open items, each with its cause as far as it is
+known, and each stands in `signoff/pending`.
 
-Run 23 (`runs/23-release-cycle-transfer.rst`) is `make signoff` in a clean
-clone of commit f93ec10 and lays out all of these changes. It has reached
-the final database, netlist, SPEF and GDS, with a detailed route and an
-ECO route that end with no violation, but its sign-off stage has not yet
-run to the end. On its final views the flow's own timing gives setup
--97.1 ps (TNS -1.74 ns) and hold -36.2 ps, against -69.0 ps and -14.0 ps
-for run 22, and 26 port registers lie more than 62.5 ps from the mean
-clock arrival. Each stage reads the SDC before it estimates the wires,
-so the pin that the port budgets count from is picked on unloaded
-clocks, and on run 23's placement that pin is 64 ps late.
-
-| Item | Run 22 (run 21) | Limit | Cause |
+| Item | Run 23 (run 22) | Limit | Cause |
 |---|---|---|---|
-| setup, SS, func and mbist | -97.1 ps, 143 endpoints, 3.27 ns (-45.8 ps, 102, 1.76 ns) | 0 | the worst path runs from the input far_axi_wready to a credit counter of the far port, whose clock arrives 112 ps before the mean that the port budget counts from, through a hold buffer on the shared input net; the scheduler's registers clock 60 to 80 ps ahead of the lookup's and the in-flight unit's, and the in-flight unit's clock gate takes its enable across the die against a clock 386 ps ahead of the launching register |
-| hold, SS / TT / FF | -4.2 / -9.5 / -14.0 ps (-10.9 / -22.4 / -32.9 ps) | 0 | scan hops into BIST registers of location macro L[0][0]; the ECO repairs hold on placement estimates of the nets that it changes |
-| lookup bound in functional timing | -41.6 ps, 10 endpoints (-41.6 ps, 44) | 0 | directory and lookup paths that the flavour swaps alone did not close |
-| clock-pin slew, TT | 183.8 ps, 26 of 13,332 pins (184.4 ps, 9) | 60 ps | sinks that the ECO leaves on long branch nets; port-register skew now passes at every corner |
-| data slew and capacitance, SS | 187 pins, worst 815 ps; 1 pin at 98.7 fF (367, 524 ps; none) | 320 ps, 92.2 fF | long routed nets whose drivers the ECO only swaps to SLVT |
-| crossings | the first stage of the register request synchronizer feeds chain 8's lockup latch | none | the stitch of run 22's placement; mended in the stitch, not yet laid out |
-| die area | 81,324 um2 (81,130) | 81,130 um2 | the floorplan sized the core from the mended RTL's synthesis (825 rows); now held at 824 rows, not yet laid out |
-| DRC | 254 markers of M4.S.2 (286) | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
-| move rate, one traffic draw | 4.035 on +seed=4 with the mended RTL (4.021 before) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 |
+| setup, SS, func and mbist | -123.4 ps, 138 endpoints, 4.18 ns (-97.1 ps, 143, 3.27 ns) | 0 | inputs from near_axi and far_axi pass hold cells of about 200 ps each, one of them on its way to a clock-gate enable; the ECO read the SDC before the SPEF, so the pin that the port budgets count from was picked on ideal wires, and its repairs saw input hold worse and input setup better than sign-off does |
+| hold, SS / TT / FF | -11.9 / -23.1 / -36.2 ps (-4.2 / -9.5 / -14.0 ps) | 0 | the worst ends at a register that the ECO put behind a far-sink clock buffer; the ECO repairs hold on placement estimates of the nets that it changes |
+| lookup bound in functional timing | -23.8 ps, 4 endpoints (-41.6 ps, 10) | 0 | lookup paths that the flavour swaps alone did not close |
+| port-register skew, SS / TT / FF | 130.4 / 88.9 / 67.9 ps, 25 / 2 / 1 registers (60.9 ps at SS, passes) | 62.5 ps | a location-array register 114 um from its leaf buffer, and four leaf nets of clk's own register tree 60 to 90 ps late after the route |
+| clock-pin slew, TT | 104.2 ps, 26 of 13,333 pins (183.8 ps, 26) | 60 ps | sinks that the ECO leaves on long branch nets |
+| data slew and capacitance, SS | 285 pins, worst 799 ps; 1 pin at 29.8 fF (187, 815 ps; 1) | 320 ps, 23.0 fF | long routed nets whose drivers the ECO only swaps to SLVT |
+| DRC | 286 markers of M4.S.2 (254) | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
+| move rate, one traffic draw | 4.035 on +seed=4 (4.021 before the RTL change of commit f4a5439) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 |
 
 The DRC row is a fault of the sign-off command as it serves this design,
-tried again with signoff 1.6d in run 22: all 254 markers of its one rule
+tried again with signoff 1.6d in run 23: all 286 markers of its one rule
 beyond a stock block's (M4.S.2) lie between a signal pin and a supply
 stripe 24 nm apart inside the kit's own SRAM abstracts, which the design
 cannot change. `scripts/check_macro_spacing.py` stands in for that rule
@@ -90,8 +73,8 @@ clean.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Run 22 is `make signoff` in a
-clean clone of commit 3128cdc, with the bench of commit 51a0b75, and its
+Each figure names the run that gave it. Run 23 is `make signoff` in a
+clean clone of commit f93ec10, with the bench of commit 4bcd0e0, and its
 figures come from the sign-off run and the project's checks on its final
 views. Bench figures come from the sign-off run, whose bench equals
 `signoff run signoff/lme_slice.toml --only lock,design,bench` on that
@@ -99,24 +82,24 @@ commit, and `make bench` on the current RTL gives the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -97.1 ps in func and mbist (143 endpoints, 3.27 ns) (open); port-register skew 60.9 ps at SS, 46.4 ps at TT and 40.8 ps at FF against 62.5 ps, over 1,929 port registers; clock slew 183.8 ps at TT against 60 ps (26 of 13,332 pins) (open) | run 22, signoff slack and clocks; clock report |
-| Hold | at SS and FF | extracted: -4.2 ps at SS (1 endpoint), -9.5 ps at TT (4), -14.0 ps at FF (25), the worst on a scan hop into a BIST register of location macro L[0][0] (open) | run 22, signoff slack |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -123.4 ps in func and mbist (138 endpoints, 4.18 ns) (open); port-register skew 130.4 ps at SS, 88.9 ps at TT and 67.9 ps at FF against 62.5 ps, over 1,930 port registers (open); clock slew 104.2 ps at TT against 60 ps (26 of 13,333 pins) (open) | run 23, signoff slack and clocks |
+| Hold | at SS and FF | extracted: -11.9 ps at SS (9 endpoints), -23.1 ps at TT (10), -36.2 ps at FF (23), the worst into s4_addr[61], a register behind a far-sink clock buffer (open) | run 23, signoff slack |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 01826cf |
-| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 22 sign-off and `make mutants` on commit 0d20fe3 |
-| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 10.180 x 6.341 / 16 = 4.035 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 22 sign-off; +seed=1 to 6 by hand on commit f4a5439 |
-| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 41.6 ps at SS on 10 endpoints (open) | bench test=latency, run 22 sign-off; `make lookup-timing` in run 22 |
-| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 22 sign-off |
-| SLVT share | at most 32% of cells | 4.8% | scripts/check_slvt.py in run 22 (7_final.v) |
-| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 22 (7_final.v) |
-| Idle power | at most 15% of full-load cell power | 9.5% (idle 1.178 mW, full load 12.338 mW of standard cells) | scripts/check_idle_power.py in run 22 (7_final.v, 7_final.spef) |
-| Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 22 (7_final.odb) |
-| Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.72% (19.0 mV) | run 22, signoff ir |
-| Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.720 x 225.450 um (81,324 um2 against the limits' 81,130, open), core 356.400 x 222.750 um, 1.600:1; 56.4% on the final database. The floorplan now holds 824 rows (die 360.288 x 225.180 um), which the current RTL fills to 53.1%, laid out in run 23, whose sign-off has not yet ended | run 22, signoff goals; scripts/check_utilization.tcl in run 22 (7_final.odb) |
-| Routing | M1 to M7, power on M8 and M9 | first global route 103 tracks of overflow; detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 254 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 22, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
-| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench and structure pass on the final netlist; crossings fails on the scan stitch (open) | run 22, signoff run |
-| Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 22 sign-off; `make mutants` on commit 0d20fe3 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add, the same on the RTL of commit f93ec10 | run 22 sign-off; `make mutants` on commit 0d20fe3; --seed 2 by hand on commits 0d20fe3, b1b84e3 and 8234800 |
+| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 23 sign-off |
+| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 10.180 x 6.341 / 16 = 4.035 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 23 sign-off; +seed=1 to 6 by hand on commit f4a5439 |
+| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 23.8 ps at SS on 4 endpoints (open) | bench test=latency, run 23 sign-off; `make lookup-timing` in run 23 |
+| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 23 sign-off |
+| SLVT share | at most 32% of cells | 5.2% | scripts/check_slvt.py in run 23 (7_final.v) |
+| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 23 (7_final.v) |
+| Idle power | at most 15% of full-load cell power | 9.2% (idle 1.142 mW, full load 12.352 mW of standard cells) | scripts/check_idle_power.py in run 23 (7_final.v, 7_final.spef) |
+| Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 23 (7_final.odb) |
+| Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.71% (19.0 mV) | run 23, signoff ir |
+| Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.288 x 225.180 um (81,129.7 um2, 824 rows), core 355.968 x 222.480 um, 1.600:1; 53.1% after synthesis, 56.7% on the final database | run 23, signoff goals; scripts/check_utilization.tcl in run 23 (7_final.odb) |
+| Routing | M1 to M7, power on M8 and M9 | first global route 17 tracks of overflow; detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 23, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
+| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench, structure and crossings pass on the final netlist | run 23, signoff run |
+| Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 23 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add, the same on the RTL of commit f93ec10 | run 23 sign-off; --seed 2 by hand on commits 0d20fe3, b1b84e3 and 8234800 |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
@@ -151,17 +134,16 @@ route with an incremental second route, a detailed route that ends with
 no violation (run 20) and the ECO stage on the routed database (run 21),
 then the whole sign-off command and the project's checks. Routing, LVS, power, IR drop, the gate-level bench with MBIST on
 the final netlist, idle power, gating, SLVT share, scan and utilization
-pass. The hand-off views (`make handoff`) are built and read back from the
+pass, and so do crossings and the die area since run 23. The hand-off
+views (`make handoff`) are built and read back from the
 final database of each `make signoff`, and the pin order for the
 memory-controller owners is `doc/pin_order.rst`.
 
 Open: the items of the table under State of closure, each with its figure
-in `signoff/pending`. The floorplan, scan stitch and crossing entry that
-mend the crossings and die-area failures of run 22, and the RTL changes
-of commits 0d20fe3 and f93ec10, have not been through a whole `make
-signoff` (run 23 lays them out). The
-ECO stage repairs the nets that it changes on placement estimates, which
-the route did not bear out for hold (run records 21 and 22).
+in `signoff/pending`. The ECO stage repairs the nets that it changes on
+placement estimates, which the route did not bear out for hold (run
+records 21 to 23), and it read the SDC before the SPEF in run 23, so its
+port budgets counted from a different clock pin than sign-off's.
 
 Weaknesses left: four mutants of the second mutant draw survive. Three of
 them cannot change the ports, as reasoning and simulation of all twelve
