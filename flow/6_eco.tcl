@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint $out_dir/6_route.odb $root/sdc/flow.sdc
+load_checkpoint $out_dir/6_route.odb ""
 set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 
@@ -13,8 +13,14 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
+# The port budgets count from the clock pin nearest the mean arrival, which
+# the SDC picks when it is read. Sign-off reads its SPEF first, so the SPEF
+# goes in here before the SDC. In the other order run 23's pick was made on
+# ideal wires, and the ECO measured setup at -97.1 ps where sign-off's order
+# gave -122.8 ps.
 read_spef -corner ss $out_dir/6_route.spef
 read_spef -corner ff $out_dir/6_route.spef
+read_constraints $root/sdc/flow.sdc
 report_stage 6_route_extracted
 report_worst_slack -min -digits 1
 report_clock_pins 62.5 60.0
@@ -95,6 +101,48 @@ report_clock_pins 62.5 60.0
 # trial of run 19.
 move_scan_ends 40.0
 estimate_changed_nets
+
+# ----------------------------------------------------------------------------
+# Hold buffers on the request and AXI inputs
+# ----------------------------------------------------------------------------
+
+# Earlier stages repaired input hold against a reference pin picked on
+# other wires. In run 23 two HB4 cells on far_axi_rdata[128] added 410 ps
+# at SS, and one on near_axi_awready also fed a clock-gate enable, which
+# then missed setup by 122.8 ps. The hold cells between these inputs and
+# their first gate become plain SLVT buffers, and the hold repair below
+# puts back only what the extracted view needs, on the loads that miss
+# hold. A swap keeps every net, where removing the buffers stopped the
+# incremental router with GRT-0703.
+proc input_hold_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![regexp {^(host_|near_|far_)} [$bterm getName]]} continue
+        set queue [list [$bterm getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(HB|BUF)} $master]} continue
+                if {[string match HB* $master]} { lappend found $inst }
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set input_holds [input_hold_buffers]
+set plain_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
+foreach inst $input_holds { replace_cell [get_cells [$inst getName]] $plain_buffer }
+estimate_changed_nets
+puts "ECO: [llength $input_holds] hold cells on the request and AXI inputs made plain buffers"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
 # Setup and slew by threshold voltage
