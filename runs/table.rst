@@ -45,7 +45,10 @@ violation count after the ECO route's last pass, and the cell area of
 the sign-off command. Run 22 gives the same figures of its own `make
 signoff` from an empty build folder, with the overflow of its own first
 global route. Run 23 gives the same figures of its own `make signoff`.
-The following table lists the runs.
+Run 24 gives the same figures of a `make signoff` that ran the ECO stage
+and what follows again in a copy of run 23's build folder, with the
+overflow of run 23's first global route. The following table lists the
+runs.
 
 ===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========
 Run  Record                               Stage reached  WNS func/mbist   TNS func/mbist  Hold   Overflow  DRC     Area
@@ -74,4 +77,5 @@ Run  Record                               Stage reached  WNS func/mbist   TNS fu
 21   21-eco-in-the-chain                  GDS            -45.8 / -45.8    -1.76 / -1.51   -32.9  14        0       14,189
 22   22-port-defect-mends                 GDS            -97.1 / -97.1    -3.27 / -3.27   -14.0  103       0       14,343
 23   23-release-cycle-transfer            GDS            -123.4 / -123.4  -4.18 / -4.18   -36.2  17        0       14,466
+24   24-eco-spef-first                    GDS            -97.4 / -97.4    -0.71 / -0.70   -35.4  17        0       14,487
 ===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========

@@ -9,11 +9,10 @@ two AXI4 manager ports. Four 64x256 line buffers and a free-block pool in two
 on every macro input, full scan and two levels of clock gating. Configuration
 and BIST results are reached over AHB-Lite on a separate 200 MHz fabric clock.
 
-![lme_slice final database of run 23: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run23_final.png)
+![lme_slice final database of run 24: tag array north, location array south, lookup band between, line buffers north-east](doc/images/lme_slice_run24_final.png)
 
-The picture is the final database of run 23 (die 360.288 x 225.180 um),
-drawn with its wires hidden. Its detailed route and its ECO route ended
-with no violation.
+The picture is the final database of run 24 (die 360.288 x 225.180 um),
+drawn with its wires hidden.
 
 ## Release 1.0
 
@@ -35,71 +34,82 @@ off the chain ends. It ended with SIGNOFF FAIL: 22 checks pass, among
 them equivalence, the gate-level bench (a clean March C- on all 22 macros
 and then an injected fault, on the final netlist), LVS, routing, power, IR
 drop, coverage and mutants (30 of 30, 20 of 20). Crossings and the die
-area now pass, and failed only because their pending rows had nothing
-left under them. Slack, clocks, electrical and DRC stay open. Every
-project check passes except the lookup-pipeline timing.
+area pass, and failed only because their pending rows had nothing left
+under them.
+
+Run 24 (`runs/24-eco-spef-first.rst`) is `make signoff` on commit 9903a88
+in a copy of run 23's build folder, so it ran the ECO stage and what
+follows again. Its ECO reads the SPEF before the SDC, as sign-off does,
+and turns the hold cells on the host, near and far inputs into plain
+buffers before it repairs hold. It ended with SIGNOFF FAIL: 23 checks
+pass, routing fails on one marker that its ECO route left, and slack,
+clocks, electrical and DRC stay open. Every project check passes except
+the lookup-pipeline timing.
 
 The table gives the open items, each with its cause as far as it is
 known, and each stands in `signoff/pending`.
 
-| Item | Run 23 (run 22) | Limit | Cause |
+| Item | Run 24 (run 23) | Limit | Cause |
 |---|---|---|---|
-| setup, SS, func and mbist | -123.4 ps, 138 endpoints, 4.18 ns (-97.1 ps, 143, 3.27 ns) | 0 | inputs from near_axi and far_axi pass hold cells of about 200 ps each, one of them on its way to a clock-gate enable; the ECO read the SDC before the SPEF, so the pin that the port budgets count from was picked on ideal wires, and its repairs saw input hold worse and input setup better than sign-off does |
-| hold, SS / TT / FF | -11.9 / -23.1 / -36.2 ps (-4.2 / -9.5 / -14.0 ps) | 0 | the worst ends at a register that the ECO put behind a far-sink clock buffer; the ECO repairs hold on placement estimates of the nets that it changes |
-| lookup bound in functional timing | -23.8 ps, 4 endpoints (-41.6 ps, 10) | 0 | lookup paths that the flavour swaps alone did not close |
-| port-register skew, SS / TT / FF | 130.4 / 88.9 / 67.9 ps, 25 / 2 / 1 registers (60.9 ps at SS, passes) | 62.5 ps | a location-array register 114 um from its leaf buffer, and four leaf nets of clk's own register tree 60 to 90 ps late after the route |
-| clock-pin slew, TT | 104.2 ps, 26 of 13,333 pins (183.8 ps, 26) | 60 ps | sinks that the ECO leaves on long branch nets |
-| data slew and capacitance, SS | 285 pins, worst 799 ps; 1 pin at 29.8 fF (187, 815 ps; 1) | 320 ps, 23.0 fF | long routed nets whose drivers the ECO only swaps to SLVT |
-| DRC | 286 markers of M4.S.2 (254) | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
+| setup, SS, func and mbist | -97.4 ps, 33 endpoints, 0.71 ns (-123.4 ps, 138, 4.18 ns) | 0 | the in-flight unit's clock gate sits near the root, and its clock arrives 481 ps ahead of the register that launches its enable; fine clock-gate enables follow. In run 23 input paths through hold cells came first |
+| hold, SS / TT / FF | -10.6 / -22.3 / -35.4 ps (-11.9 / -23.1 / -36.2 ps) | 0 | the worst ends at a register that the ECO put behind a far-sink clock buffer, the others are scan hops; the ECO repairs hold on placement estimates of the nets that it changes |
+| lookup bound in functional timing | -25.6 ps, 4 endpoints (-23.8 ps, 4) | 0 | lookup paths that the flavour swaps alone did not close |
+| port-register skew, SS / TT / FF | 129.2 / 87.4 / 66.3 ps, 25 / 2 / 1 registers (130.4 / 88.9 / 67.9 ps) | 62.5 ps | a location-array register 114 um from its leaf buffer, and four leaf nets of clk's own register tree 60 to 90 ps late after the route |
+| clock-pin slew, TT | 104.0 ps, 25 of 13,333 pins (104.2 ps, 26) | 60 ps | sinks that the ECO leaves on long branch nets |
+| data slew and capacitance, SS | 302 pins, worst 793 ps; 1 pin at 29.8 fF (285, 799 ps; 1) | 320 ps, 23.0 fF | long routed nets whose drivers the ECO only swaps to SLVT |
+| routing | 1 marker of M4 spacing (none) | none | a far-sink clock net that the ECO route left too near a VDD stripe on M4, which its last pass did not report |
+| DRC | 286 markers of M4.S.2 (286) | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
 | move rate, one traffic draw | 4.035 on +seed=4 (4.021 before the RTL change of commit f4a5439) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 |
 
 The DRC row is a fault of the sign-off command as it serves this design,
-tried again with signoff 1.6d in run 23: all 286 markers of its one rule
+tried again with signoff 1.6d in runs 23 and 24: all 286 markers of its one rule
 beyond a stock block's (M4.S.2) lie between a signal pin and a supply
 stripe 24 nm apart inside the kit's own SRAM abstracts, which the design
 cannot change. `scripts/check_macro_spacing.py` stands in for that rule
 and fails on any marker elsewhere; the row stays open with a `tool:`
 reason.
 
-The ECO stage (`make eco`) works on the extracted routed database and
-keeps every wire that it does not have to change. It buffers the far
+The ECO stage (`make eco`) works on the extracted routed database, read
+before the constraints so that the port budgets count from the pin that
+sign-off picks, and keeps every wire that it does not have to change. It
+makes the hold cells on the host, near and far inputs plain buffers,
+buffers the far
 sinks of slow clock leaf nets, moves late scan-chain ends, repairs setup
 by threshold-voltage swaps alone in rounds judged on the extracted wires,
 with the clock network and the registers kept out, swaps the drivers of
 slew misses to SLVT and repairs hold. Its detailed route is started again,
 up to six times, when the router stops with DRT-1231 on a kept wire's
 pin. In run 22 the first two attempts stopped so and the third ended
-clean.
+clean, and in runs 23 and 24 the first ended clean.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Run 23 is `make signoff` in a
-clean clone of commit f93ec10, with the bench of commit 4bcd0e0, and its
-figures come from the sign-off run and the project's checks on its final
-views. Bench figures come from the sign-off run, whose bench equals
+Each figure names the run that gave it. Run 24 is `make signoff` on
+commit 9903a88 from run 23's routed database, and its figures come from
+the sign-off run and the project's checks on its final views. Bench figures come from the sign-off run, whose bench equals
 `signoff run signoff/lme_slice.toml --only lock,design,bench` on that
 commit, and `make bench` on the current RTL gives the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -123.4 ps in func and mbist (138 endpoints, 4.18 ns) (open); port-register skew 130.4 ps at SS, 88.9 ps at TT and 67.9 ps at FF against 62.5 ps, over 1,930 port registers (open); clock slew 104.2 ps at TT against 60 ps (26 of 13,333 pins) (open) | run 23, signoff slack and clocks |
-| Hold | at SS and FF | extracted: -11.9 ps at SS (9 endpoints), -23.1 ps at TT (10), -36.2 ps at FF (23), the worst into s4_addr[61], a register behind a far-sink clock buffer (open) | run 23, signoff slack |
+| Clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted: setup WNS -97.4 ps in func and mbist (33 endpoints, 0.71 ns) (open); port-register skew 129.2 ps at SS, 87.4 ps at TT and 66.3 ps at FF against 62.5 ps, over 1,930 port registers (open); clock slew 104.0 ps at TT against 60 ps (25 of 13,333 pins) (open) | run 24, signoff slack and clocks |
+| Hold | at SS and FF | extracted: -10.6 ps at SS (11 endpoints), -22.3 ps at TT (12), -35.4 ps at FF (31), the worst into s4_addr[61], a register behind a far-sink clock buffer (open) | run 24, signoff slack |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC | sdc/lme_slice.sdc |
 | Port budgets | host 500, near 560, far 680, AHB 2,500 ps | in every SDC; early sign-off passes sdc, constrained, exceptions in all three modes | signoff --early on 4_gpl.odb, `make ci` run on commit 01826cf |
-| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 23 sign-off |
-| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 10.180 x 6.341 / 16 = 4.035 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 23 sign-off; +seed=1 to 6 by hand on commit f4a5439 |
-| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 23.8 ps at SS on 4 endpoints (open) | bench test=latency, run 23 sign-off; `make lookup-timing` in run 23 |
-| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 23 sign-off |
-| SLVT share | at most 32% of cells | 5.2% | scripts/check_slvt.py in run 23 (7_final.v) |
-| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 23 (7_final.v) |
-| Idle power | at most 15% of full-load cell power | 9.2% (idle 1.142 mW, full load 12.352 mW of standard cells) | scripts/check_idle_power.py in run 23 (7_final.v, 7_final.spef) |
-| Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 23 (7_final.odb) |
-| Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.71% (19.0 mV) | run 23, signoff ir |
-| Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.288 x 225.180 um (81,129.7 um2, 824 rows), core 355.968 x 222.480 um, 1.600:1; 53.1% after synthesis, 56.7% on the final database | run 23, signoff goals; scripts/check_utilization.tcl in run 23 (7_final.odb) |
-| Routing | M1 to M7, power on M8 and M9 | first global route 17 tracks of overflow; detailed route and ECO route to no violation; the routing and LVS checks pass; DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 23, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
-| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench, structure and crossings pass on the final netlist | run 23, signoff run |
-| Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 23 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add, the same on the RTL of commit f93ec10 | run 23 sign-off; --seed 2 by hand on commits 0d20fe3, b1b84e3 and 8234800 |
+| Lookup interval | at most 2 cycles | 2.000 | bench test=workload, run 24 sign-off |
+| Move rate | move interval x migrations in flight / 16 at most 4 | 9.983 x 6.387 / 16 = 3.99 on the sign-off draw; 10.180 x 6.341 / 16 = 4.035 on +seed=4 (open, `signoff/pending`) | bench test=workload, run 24 sign-off; +seed=1 to 6 by hand on commit f4a5439 |
+| Lookup latency | at most 6 cycles | 4 cycles on the bench; in functional timing the lookup pipeline misses setup by 25.6 ps at SS on 4 endpoints (open) | bench test=latency, run 24 sign-off; `make lookup-timing` in run 24 |
+| MBIST | March C- on 22 macros in under 20,000 cycles, result per macro | 2,820 cycles with result 0 on all 22 macros read over AHB, then a stuck read bit in location macro 8 read back as result 0x100, on RTL and on the final netlist from all ones and three random starts | bench test=mbist and gatesim, run 24 sign-off |
+| SLVT share | at most 32% of cells | 5.9% | scripts/check_slvt.py in run 24 (7_final.v) |
+| Flops behind clock gates | at least 90% | 99.3% | scripts/check_gating.py in run 24 (7_final.v) |
+| Idle power | at most 15% of full-load cell power | 9.4% (idle 1.160 mW, full load 12.373 mW of standard cells) | scripts/check_idle_power.py in run 24 (7_final.v, 7_final.spef) |
+| Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 24 (7_final.odb) |
+| Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.71% (19.0 mV) | run 24, signoff ir |
+| Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.288 x 225.180 um (81,129.7 um2, 824 rows), core 355.968 x 222.480 um, 1.600:1; 53.1% after synthesis, 56.7% on the final database | run 24, signoff goals; scripts/check_utilization.tcl in run 24 (7_final.odb) |
+| Routing | M1 to M7, power on M8 and M9 | first global route 17 tracks of overflow (run 23); detailed route and ECO route to no violation by the router's count; LVS passes; the routing check finds one M4 spacing marker on a far-sink clock net (open); DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 24, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
+| Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench, structure and crossings pass on the final netlist | run 24, signoff run |
+| Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 24 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add, the same on the RTL of commit f93ec10 | run 24 sign-off; --seed 2 by hand on commits 0d20fe3, b1b84e3 and 8234800 |
 
 NUM_MIGRATIONS is 8, the value in the allowed range of 8 to 24 that comes
 nearest the planned 50,000 cells: synthesis gave 110,640 cells at 16 contexts
@@ -132,18 +142,20 @@ signoff`, which runs from a clean checkout to the final database, netlist,
 SPEF and GDS with scan, clock trees, hold repair, a capped repair at global
 route with an incremental second route, a detailed route that ends with
 no violation (run 20) and the ECO stage on the routed database (run 21),
-then the whole sign-off command and the project's checks. Routing, LVS, power, IR drop, the gate-level bench with MBIST on
-the final netlist, idle power, gating, SLVT share, scan and utilization
-pass, and so do crossings and the die area since run 23. The hand-off
-views (`make handoff`) are built and read back from the
-final database of each `make signoff`, and the pin order for the
-memory-controller owners is `doc/pin_order.rst`.
+then the whole sign-off command and the project's checks. LVS, power, IR
+drop, the gate-level bench with MBIST on the final netlist, idle power,
+gating, SLVT share, scan and utilization pass, and so do crossings and
+the die area since run 23. Routing passed in run 23 and fails on one
+marker in run 24. The hand-off views (`make handoff`) are built and read
+back from the final database of each `make signoff`, and the pin order
+for the memory-controller owners is `doc/pin_order.rst`.
 
 Open: the items of the table under State of closure, each with its figure
 in `signoff/pending`. The ECO stage repairs the nets that it changes on
 placement estimates, which the route did not bear out for hold (run
-records 21 to 23), and it read the SDC before the SPEF in run 23, so its
-port budgets counted from a different clock pin than sign-off's.
+records 21 to 24). The stages before it still read the SDC before the
+wires, so up to the route the port budgets count from a different clock
+pin than sign-off's, and so do the flow's reports of the final views.
 
 Weaknesses left: four mutants of the second mutant draw survive. Three of
 them cannot change the ports, as reasoning and simulation of all twelve
@@ -169,7 +181,7 @@ installs Debian's `rumur`.
 | `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
 | `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
-| `make eco` | extraction of the routed database in a session of its own, far-sink clock buffers, scan-chain ends, flavour swaps for setup and slew, and hold repair on it, then a detailed route that keeps every other wire, started again up to six times when the router stops with DRT-1231 (`build/flow/6_eco.odb`, which 7_finish reads) |
+| `make eco` | extraction of the routed database in a session of its own, then on it, with the SPEF read before the constraints, far-sink clock buffers, scan-chain ends, plain buffers for the input hold cells, flavour swaps for setup and slew, and hold repair, then a detailed route that keeps every other wire, started again up to six times when the router stops with DRT-1231 (`build/flow/6_eco.odb`, which 7_finish reads) |
 | `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views, the clock report, the lookup-pipeline timing and the hand-off views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
 | `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization); `make signoff` also matches the M4.S.2 DRC markers against the SRAM abstracts (`scripts/check_macro_spacing.py`) |
 | `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
