@@ -248,12 +248,15 @@ for {set way 0} {$way < 4} {incr way} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# clk and rst_n sit at the middle of the south edge, near the clock root
+# clk and rst_n sit at the middle of the south edge, near the clock root.
+# Their pins take the M5 minimum width, because a width of an even multiple
+# of it breaks rule M5.W.3.
 set middle [expr {$die_width / 2}]
+set m5_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getWidth]]
 place_pin -pin_name clk   -layer M5 -location [list $middle 0] \
-    -pin_size {0.048 0.4} -force_to_die_boundary
+    -pin_size [list $m5_width 0.4] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 2.016}] 0] \
-    -pin_size {0.048 0.4} -force_to_die_boundary
+    -pin_size [list $m5_width 0.4] -force_to_die_boundary
 
 # Each edge holds its interfaces in the order of the port tables, every bus
 # contiguous with bit 0 at the lower coordinate. The pin placer lays an
