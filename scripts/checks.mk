@@ -16,8 +16,9 @@ LAYOUT_DB     ?= $(FLOW_OUT)/4_place.odb
 POWER_NETLIST ?= $(FLOW_OUT)/1_synth.v
 POWER_SPEF    ?=
 XPROP_NETLIST ?=
+LAYOUT_GDS    ?= $(FLOW_OUT)/7_final.gds
 
-CHECKS := check-slvt check-gating check-xprop check-scan check-idle-power check-utilization
+CHECKS := check-slvt check-gating check-xprop check-scan check-idle-power check-utilization check-tip-spacing
 
 .PHONY: checks clock-report lookup-timing $(CHECKS)
 
@@ -53,6 +54,11 @@ check-idle-power: $(POWER_NETLIST) $(POWER_SPEF)
 
 check-utilization: $(LAYOUT_DB)
 	ODB=$(LAYOUT_DB) openroad -no_init -exit scripts/check_utilization.tcl
+
+# The kit's deck drops most tip-to-side and tip-to-tip gaps on M1 to M3,
+# so the whole GDS is measured here against the design rule manual
+check-tip-spacing: $(LAYOUT_GDS)
+	python3 scripts/check_tip_spacing.py $(LAYOUT_GDS)
 
 # ----------------------------------------------------------------------------
 # Clock report

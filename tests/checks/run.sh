@@ -15,7 +15,7 @@ work=build/checks_bad
 mkdir -p "$work" || exit 2
 
 # Idle power builds the netlist in Verilator and took 69 minutes
-fast_checks=(slvt gating xprop utilization scan macro-spacing pin-order)
+fast_checks=(slvt gating xprop utilization scan macro-spacing pin-order tip-spacing)
 checks=("${@:-${fast_checks[@]}}")
 [ "${checks[*]}" = all ] && checks=("${fast_checks[@]}" idle-power)
 
@@ -77,6 +77,13 @@ case_macro_spacing() {
 # bist_done placed inside the die, off every edge
 case_pin_order() {
     python3 scripts/pin_order.py tests/cases/pin_order/off_edge.def "$work/pin_order.rst" "a faulty DEF"
+}
+
+# M2 line end 20 nm from the side of another M2 shape
+case_tip_spacing() {
+    local bad=$work/tip_spacing.gds
+    python3 tests/cases/tip_spacing/make_case.py "$bad" || return 3
+    python3 scripts/check_tip_spacing.py "$bad"
 }
 
 # Every clock gate bypassed, enables kept as multiplexers
