@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint $out_dir/6_eco.odb $root/sdc/flow.sdc
+load_checkpoint $out_dir/6_drc_fix.odb $root/sdc/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Views

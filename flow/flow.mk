@@ -93,7 +93,12 @@ $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco_grt.odb $(call stamps,flow/6_eco_route.
 	done; \
 	echo "ECO route: no clean attempt in six"; exit 1
 
-$(FLOW_OUT)/7_final.odb: $(FLOW_OUT)/6_eco.odb $(call stamps,flow/7_finish.tcl flow/stream.py $(FLOW_SHARE))
+$(FLOW_OUT)/6_drc_fix.odb: $(FLOW_OUT)/6_eco.odb $(call stamps,flow/6_drc_fix.tcl $(FLOW_SHARE))
+	$(OPENROAD) flow/6_drc_fix.tcl > $(FLOW_OUT)/logs/6_drc_fix.log 2>&1 \
+	    || (tail -20 $(FLOW_OUT)/logs/6_drc_fix.log; exit 1)
+	@grep "^DRC fix" $(FLOW_OUT)/logs/6_drc_fix.log
+
+$(FLOW_OUT)/7_final.odb: $(FLOW_OUT)/6_drc_fix.odb $(call stamps,flow/7_finish.tcl flow/stream.py $(FLOW_SHARE))
 	$(OPENROAD) flow/7_finish.tcl > $(FLOW_OUT)/logs/7_finish.log 2>&1 \
 	    || (tail -20 $(FLOW_OUT)/logs/7_finish.log; exit 1)
 
@@ -119,7 +124,7 @@ $(FLOW_OUT)/reports/%_summary.rpt: $(FLOW_OUT)/%.odb flow/report.tcl flow/checks
 check_floorplan: $(FLOW_OUT)/4_gpl.odb
 	ODB=$(FLOW_OUT)/4_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn gpl place cts hold grt route eco finish check_floorplan FORCE
+.PHONY: synth floorplan pdn gpl place cts hold grt route eco drc_fix finish check_floorplan FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -131,4 +136,5 @@ hold:      $(FLOW_OUT)/5_hold.odb $(FLOW_OUT)/reports/5_hold_summary.rpt
 grt:       $(FLOW_OUT)/6_grt.odb
 route:     $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/reports/6_route_summary.rpt
 eco:       $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/reports/6_eco_summary.rpt
+drc_fix:   $(FLOW_OUT)/6_drc_fix.odb
 finish:    $(FLOW_OUT)/7_final.odb $(FLOW_OUT)/reports/7_final_summary.rpt

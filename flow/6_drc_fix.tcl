@@ -1,0 +1,111 @@
+# ============================================================================
+# 6_drc_fix.tcl  Router markers cleared on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint $out_dir/6_eco.odb $root/sdc/flow.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Markers
+# ----------------------------------------------------------------------------
+
+# Each marker of a router report as {type layer x1 y1 x2 y2 nets}, in um
+proc read_markers {file} {
+    set markers {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+            set nets {}
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} { lappend nets $name }
+            }
+        } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} \
+                       $line -> x1 y1 x2 y2 layer]} {
+            lappend markers [list [string trim $type] $layer $x1 $y1 $x2 $y2 [lsort -unique $nets]]
+        }
+    }
+    close $handle
+    return $markers
+}
+
+# The whole-die check also reports markers at its tiles' edges that are not
+# there. A marker stands only if a check of a window around it finds it too.
+proc check_window {marker file} {
+    lassign $marker type layer x1 y1 x2 y2
+    set margin 2.0
+    set box {}
+    foreach value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
+        lappend box [ord::microns_to_dbu $value]
+    }
+    drt::check_drc -output_file $file -box $box
+    foreach found [read_markers $file] {
+        lassign $found found_type found_layer fx1 fy1 fx2 fy2
+        if {$found_layer eq $layer && $fx1 <= $x2 && $fx2 >= $x1 && $fy1 <= $y2 && $fy2 >= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc confirmed_markers {name} {
+    global out_dir
+    set file $out_dir/reports/$name.rpt
+    drt::check_drc -output_file $file
+    set confirmed {}
+    foreach marker [read_markers $file] {
+        if {[check_window $marker $out_dir/reports/${name}_window.rpt]} {
+            lappend confirmed $marker
+        }
+    }
+    puts "DRC fix: $name, [llength [read_markers $file]] markers on the die, [llength $confirmed] confirmed"
+    foreach marker $confirmed { puts "DRC fix:   $marker" }
+    return $confirmed
+}
+
+set markers [confirmed_markers 6_drc_fix_before]
+
+# ----------------------------------------------------------------------------
+# Route again
+# ----------------------------------------------------------------------------
+
+# The router can leave a wire on the M4 track 12 nm beside the M4 pad of a
+# supply via stack, which sits on the M2 rail between two tracks, and report
+# no violation. The signal nets of each marker lose their wires, and the
+# marker's box becomes a blockage on its layer while they are routed again,
+# so that the router cannot lay the same wire a second time.
+set rerouted {}
+set blockages {}
+foreach marker $markers {
+    lassign $marker type layer x1 y1 x2 y2 nets
+    set signal 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} { continue }
+        set signal 1
+        if {[lsearch -exact $rerouted $name] >= 0} { continue }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend rerouted $name
+    }
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {!$signal || $tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} { continue }
+    set box [list [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    if {[lindex $box 2] == [lindex $box 0]} { lset box 2 [expr {[lindex $box 0] + 1}] }
+    if {[lindex $box 3] == [lindex $box 1]} { lset box 3 [expr {[lindex $box 1] + 1}] }
+    lappend blockages [odb::dbObstruction_create $block $tech_layer {*}$box]
+}
+puts "DRC fix: [llength $rerouted] nets routed again: $rerouted"
+
+if {[llength $rerouted]} {
+    detailed_route -output_drc $out_dir/reports/6_drc_fix_route.rpt -droute_end_iter 64 -verbose 1
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    set left [confirmed_markers 6_drc_fix_after]
+    puts "DRC fix: [llength $left] markers left"
+}
+
+global_connect
+save_checkpoint 6_drc_fix
