@@ -16,14 +16,13 @@ set block [ord::get_db_block]
 # Each marker of a router report as {type layer x1 y1 x2 y2 nets}, in um
 proc read_markers {file} {
     set markers {}
+    if {![file exists $file]} { error "DRC fix: the router wrote no report $file" }
     set handle [open $file]
     while {[gets $handle line] >= 0} {
         if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
             set nets {}
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(.+)$} $source -> name]} { lappend nets $name }
-            }
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] { lappend nets $name }
         } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} \
                        $line -> x1 y1 x2 y2 layer]} {
             lappend markers [list [string trim $type] $layer $x1 $y1 $x2 $y2 [lsort -unique $nets]]
@@ -42,6 +41,7 @@ proc check_window {marker file} {
     foreach value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
         lappend box [ord::microns_to_dbu $value]
     }
+    file delete $file
     drt::check_drc -output_file $file -box $box
     foreach found [read_markers $file] {
         lassign $found found_type found_layer fx1 fy1 fx2 fy2
@@ -55,6 +55,7 @@ proc check_window {marker file} {
 proc confirmed_markers {name} {
     global out_dir
     set file $out_dir/reports/$name.rpt
+    file delete $file
     drt::check_drc -output_file $file
     set confirmed {}
     foreach marker [read_markers $file] {
