@@ -47,8 +47,11 @@ signoff` from an empty build folder, with the overflow of its own first
 global route. Run 23 gives the same figures of its own `make signoff`.
 Run 24 gives the same figures of a `make signoff` that ran the ECO stage
 and what follows again in a copy of run 23's build folder, with the
-overflow of run 23's first global route. The following table lists the
-runs.
+overflow of run 23's first global route. Run 25 gives slack at the end
+of its global-route stage under the flow constraints, the overflow of its
+first global route and the violation count after the first pass of its
+detailed route, which was stopped in the third pass. The following table
+lists the runs.
 
 ===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========
 Run  Record                               Stage reached  WNS func/mbist   TNS func/mbist  Hold   Overflow  DRC     Area
@@ -78,4 +81,5 @@ Run  Record                               Stage reached  WNS func/mbist   TNS fu
 22   22-port-defect-mends                 GDS            -97.1 / -97.1    -3.27 / -3.27   -14.0  103       0       14,343
 23   23-release-cycle-transfer            GDS            -123.4 / -123.4  -4.18 / -4.18   -36.2  17        0       14,466
 24   24-eco-spef-first                    GDS            -97.4 / -97.4    -0.71 / -0.70   -35.4  17        0       14,487
+25   25-pin-width-and-line-ends           detail route   -142.3 (flow)    -1.78 (flow)    --     17        8,794   --
 ===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========

@@ -46,6 +46,12 @@ pass, routing fails on one marker that its ECO route left, and slack,
 clocks, electrical and DRC stay open. Every project check passes except
 the lookup-pipeline timing.
 
+Run 24's final GDS also breaks M4.S.1 at that marker and M5.W.3 at the
+clk and rst_n pins, outside the windows that sign-off's DRC drew. The pins
+now take the M5 minimum width, and a stage after the ECO route reroutes
+the nets of the router's markers (run record 25). Run 25 laid these out
+only as far as the detailed route, so no final GDS carries them yet.
+
 The table gives the open items, each with its cause as far as it is
 known, and each stands in `signoff/pending`.
 
@@ -57,8 +63,8 @@ known, and each stands in `signoff/pending`.
 | port-register skew, SS / TT / FF | 129.2 / 87.4 / 66.3 ps, 25 / 2 / 1 registers (130.4 / 88.9 / 67.9 ps) | 62.5 ps | a location-array register 114 um from its leaf buffer, and four leaf nets of clk's own register tree 60 to 90 ps late after the route |
 | clock-pin slew, TT | 104.0 ps, 25 of 13,333 pins (104.2 ps, 26) | 60 ps | sinks that the ECO leaves on long branch nets |
 | data slew and capacitance, SS | 302 pins, worst 793 ps; 1 pin at 29.8 fF (285, 799 ps; 1) | 320 ps, 23.0 fF | long routed nets whose drivers the ECO only swaps to SLVT |
-| routing | 1 marker of M4 spacing (none) | none | a far-sink clock net that the ECO route left too near a VDD stripe on M4, which its last pass did not report |
-| DRC | 286 markers of M4.S.2 (286) | none beyond a stock block's | `tool:` every marker lies inside a kit SRAM abstract |
+| routing | 1 marker of M4 spacing (none) | none | a far-sink clock net that the ECO route left 12 nm below the M4 pad of a VDD via stack, which its last pass did not report; the DRC fix stage is not yet laid out |
+| DRC | 286 markers of M4.S.2 (286); outside the drawn windows, M4.S.1 once and M5.W.3 at two pins | none beyond a stock block's | `tool:` the 286 markers lie inside kit SRAM abstracts, and the deck's M1 to M3 rules leave most gaps at line ends unjudged; the M4.S.1 and M5.W.3 places are fixed in the flow and not yet laid out |
 | move rate, one traffic draw | 4.035 on +seed=4 (4.021 before the RTL change of commit f4a5439) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 |
 
 The DRC row is a fault of the sign-off command as it serves this design,
@@ -67,7 +73,12 @@ beyond a stock block's (M4.S.2) lie between a signal pin and a supply
 stripe 24 nm apart inside the kit's own SRAM abstracts, which the design
 cannot change. `scripts/check_macro_spacing.py` stands in for that rule
 and fails on any marker elsewhere; the row stays open with a `tool:`
-reason.
+reason. The deck's spacing rules for M1 to M3 also drop every marker that
+touches an edge of the other length class, so most tip-to-side and
+tip-to-tip gaps go unjudged. `scripts/check_tip_spacing.py` stands in for
+those rules and measures every gap at a line end on M1 to M3 of the whole
+GDS against the design rule manual. It has not yet run on a routed
+layout.
 
 The ECO stage (`make eco`) works on the extracted routed database, read
 before the constraints so that the port budgets count from the pin that
@@ -80,7 +91,10 @@ with the clock network and the registers kept out, swaps the drivers of
 slew misses to SLVT and repairs hold. Its detailed route is started again,
 up to six times, when the router stops with DRT-1231 on a kept wire's
 pin. In run 22 the first two attempts stopped so and the third ended
-clean, and in runs 23 and 24 the first ended clean.
+clean, and in runs 23 and 24 the first ended clean. The DRC fix stage
+that follows (`make drc_fix`) checks the routed die with the router's
+checker, and routes the signal nets of each marker that a window check
+confirms again around a blockage on the marker's box.
 
 ## Targets and measured results
 
@@ -106,7 +120,7 @@ commit, and `make bench` on the current RTL gives the same.
 | Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 24 (7_final.odb) |
 | Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.71% (19.0 mV) | run 24, signoff ir |
 | Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.288 x 225.180 um (81,129.7 um2, 824 rows), core 355.968 x 222.480 um, 1.600:1; 53.1% after synthesis, 56.7% on the final database | run 24, signoff goals; scripts/check_utilization.tcl in run 24 (7_final.odb) |
-| Routing | M1 to M7, power on M8 and M9 | first global route 17 tracks of overflow (run 23); detailed route and ECO route to no violation by the router's count; LVS passes; the routing check finds one M4 spacing marker on a far-sink clock net (open); DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool) | run 24, signoff routing, lvs and drc; scripts/check_macro_spacing.py |
+| Routing | M1 to M7, power on M8 and M9 | first global route 17 tracks of overflow (runs 23 and 25); detailed route and ECO route to no violation by the router's count; LVS passes; the routing check finds one M4 spacing marker on a far-sink clock net (open); DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool), and outside the drawn windows M4.S.1 at that marker and M5.W.3 at the clk and rst_n pins (open, fixed in the flow and not yet laid out) | run 24, signoff routing, lvs and drc; scripts/check_macro_spacing.py; run record 25 |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench, structure and crossings pass on the final netlist | run 24, signoff run |
 | Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 24 sign-off |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add, the same on the RTL of commit f93ec10 | run 24 sign-off; --seed 2 by hand on commits 0d20fe3, b1b84e3 and 8234800 |
@@ -146,7 +160,9 @@ then the whole sign-off command and the project's checks. LVS, power, IR
 drop, the gate-level bench with MBIST on the final netlist, idle power,
 gating, SLVT share, scan and utilization pass, and so do crossings and
 the die area since run 23. Routing passed in run 23 and fails on one
-marker in run 24. The hand-off views (`make handoff`) are built and read
+marker in run 24. Run 24's GDS breaks M4.S.1 and M5.W.3 outside the
+windows that sign-off's DRC drew, and the fixes of run record 25 are not
+yet laid out. The hand-off views (`make handoff`) are built and read
 back from the final database of each `make signoff`, and the pin order
 for the memory-controller owners is `doc/pin_order.rst`.
 
@@ -181,9 +197,10 @@ installs Debian's `rumur`.
 | `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, global and legal placement (`build/flow/`) |
 | `make finish` | on to clock tree, hold stage, routing, final database, netlist, SPEF and GDS |
-| `make eco` | extraction of the routed database in a session of its own, then on it, with the SPEF read before the constraints, far-sink clock buffers, scan-chain ends, plain buffers for the input hold cells, flavour swaps for setup and slew, and hold repair, then a detailed route that keeps every other wire, started again up to six times when the router stops with DRT-1231 (`build/flow/6_eco.odb`, which 7_finish reads) |
+| `make eco` | extraction of the routed database in a session of its own, then on it, with the SPEF read before the constraints, far-sink clock buffers, scan-chain ends, plain buffers for the input hold cells, flavour swaps for setup and slew, and hold repair, then a detailed route that keeps every other wire, started again up to six times when the router stops with DRT-1231 (`build/flow/6_eco.odb`) |
+| `make drc_fix` | the router's checker on the ECO-routed die, and a new route of the signal nets of each confirmed marker around a blockage (`build/flow/6_drc_fix.odb`, which 7_finish reads) |
 | `make signoff` | the whole flow, `signoff run signoff/lme_slice.toml` and the project's checks on the final views, the clock report, the lookup-pipeline timing and the hand-off views; `ROUTE_END_ITER=N` stops the detailed router after pass N |
-| `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization); `make signoff` also matches the M4.S.2 DRC markers against the SRAM abstracts (`scripts/check_macro_spacing.py`) |
+| `make checks` | the project's own checks (SLVT share, gated flops, four-state reset, scan shift, idle power, utilization, spacing at line ends on M1 to M3 of the final GDS); `make signoff` also matches the M4.S.2 DRC markers against the SRAM abstracts (`scripts/check_macro_spacing.py`) |
 | `make bad-inputs` | each project check on a faulty copy of its input, which it must fail (`tests/checks/run.sh`) |
 | `make handoff` | the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, one SDC a mode, GDS) in `build/handoff/`, each read back once |
 | `make clock-report` | insertion delay, skew and port-register spread of the final database at SS, TT and FF (`scripts/clock_report.tcl`) |
