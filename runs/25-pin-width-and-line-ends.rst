@@ -21,10 +21,12 @@ was among them:
 
 Run 25 is `make build/flow/6_eco_grt.odb` on commit 3f83445 in a clean
 clone, with openroad on 8 threads, an empty build folder and an empty
-HOME. It was stopped in the third pass of the detailed route, because
-this machine ran the stages about 1.5 times slower than run 23's (global
-route 2 h 4 min against 1 h 26 min, the first detailed-route pass 56 min)
-and the session ended. No final GDS was made, so neither the sign-off
+HOME. It was stopped at 70% of the third pass of the detailed route
+(49,637 violations after the first pass, 8,794 after the second, 7,045
+at the stop). This machine ran the stages about 1.5 times slower than
+run 23's (global route 2 h 4 min against 1 h 26 min, the first
+detailed-route pass 56 min), so the whole flow did not fit in the time
+available. No final GDS was made, so neither the sign-off
 command nor the project's checks ran on run 25's layout.
 
 
@@ -76,7 +78,7 @@ reports markers at its tiles' edges), takes the wires off the marker's
 signal nets, puts a blockage on the marker's box and layer, routes those
 nets again and checks the die again. The final views read its database.
 The stage has not yet run on a routed database: its report reader was
-run on the first-pass report of run 25's detailed route (8,794 markers
+run on the second-pass report of run 25's detailed route (8,794 markers
 read, 7,486 with two nets), and a window check on run 25's global-route
 database took 8 s.
 

@@ -49,7 +49,7 @@ Run 24 gives the same figures of a `make signoff` that ran the ECO stage
 and what follows again in a copy of run 23's build folder, with the
 overflow of run 23's first global route. Run 25 gives slack at the end
 of its global-route stage under the flow constraints, the overflow of its
-first global route and the violation count after the first pass of its
+first global route and the violation count after the second pass of its
 detailed route, which was stopped in the third pass. The following table
 lists the runs.
 
