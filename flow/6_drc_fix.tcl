@@ -32,20 +32,21 @@ proc read_markers {file} {
     return $markers
 }
 
-# The whole-die check also reports markers at its tiles' edges that are not
-# there. A marker stands only if a check of a window around it finds it too.
-proc check_window {marker file} {
-    lassign $marker type layer x1 y1 x2 y2
-    set margin 2.0
-    set box {}
-    foreach value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
-        lappend box [ord::microns_to_dbu $value]
-    }
+# The checker works in tiles of seven global-route cells, and a whole-die
+# check also reports markers along the tiles' edges that are not there. A
+# marker stands only if a second check, with tiles of about 17 um, finds it
+# too. The global-route grid is put back before the router runs.
+proc die_markers {file} {
     file delete $file
-    drt::check_drc -output_file $file -box $box
-    foreach found [read_markers $file] {
-        lassign $found found_type found_layer fx1 fy1 fx2 fy2
-        if {$found_layer eq $layer && $fx1 <= $x2 && $fx2 >= $x1 && $fy1 <= $y2 && $fy2 >= $y1} {
+    drt::check_drc -output_file $file
+    return [read_markers $file]
+}
+
+proc overlaps {marker others} {
+    lassign $marker type layer x1 y1 x2 y2
+    foreach other $others {
+        lassign $other other_type other_layer ox1 oy1 ox2 oy2
+        if {$other_layer eq $layer && $ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} {
             return 1
         }
     }
@@ -53,17 +54,27 @@ proc check_window {marker file} {
 }
 
 proc confirmed_markers {name} {
-    global out_dir
-    set file $out_dir/reports/$name.rpt
-    file delete $file
-    drt::check_drc -output_file $file
+    global out_dir block
+    set markers [die_markers $out_dir/reports/$name.rpt]
+
+    set grid [$block getGCellGrid]
+    set lines_x [$grid getGridX]
+    set lines_y [$grid getGridY]
+    set die [$block getDieArea]
+    set step [expr {int(17.0 * [$block getDbUnitsPerMicron] / 7)}]
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+    set second [die_markers $out_dir/reports/${name}_coarse.rpt]
+    $grid resetGrid
+    $grid addGridPatternX [lindex $lines_x 0] [llength $lines_x] [expr {[lindex $lines_x 1] - [lindex $lines_x 0]}]
+    $grid addGridPatternY [lindex $lines_y 0] [llength $lines_y] [expr {[lindex $lines_y 1] - [lindex $lines_y 0]}]
+
     set confirmed {}
-    foreach marker [read_markers $file] {
-        if {[check_window $marker $out_dir/reports/${name}_window.rpt]} {
-            lappend confirmed $marker
-        }
+    foreach marker $markers {
+        if {[overlaps $marker $second]} { lappend confirmed $marker }
     }
-    puts "DRC fix: $name, [llength [read_markers $file]] markers on the die, [llength $confirmed] confirmed"
+    puts "DRC fix: $name, [llength $markers] and [llength $second] markers in the two checks, [llength $confirmed] confirmed"
     foreach marker $confirmed { puts "DRC fix:   $marker" }
     return $confirmed
 }
