@@ -77,10 +77,12 @@ check of a window 2 um around it finds again (the whole-die check also
 reports markers at its tiles' edges), takes the wires off the marker's
 signal nets, puts a blockage on the marker's box and layer, routes those
 nets again and checks the die again. The final views read its database.
-The stage has not yet run on a routed database: its report reader was
+In run 25 the stage had not run on a routed database. Its report reader was
 run on the second-pass report of run 25's detailed route (8,794 markers
 read, 7,486 with two nets), and a window check on run 25's global-route
-database took 8 s.
+database took 8 s. The stage now confirms markers by a second whole-die
+check instead, because the window checks were too slow on a routed
+database (run record 26).
 
 
 4 Gaps at line ends on M1 to M3

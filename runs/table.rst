@@ -50,8 +50,11 @@ and what follows again in a copy of run 23's build folder, with the
 overflow of run 23's first global route. Run 25 gives slack at the end
 of its global-route stage under the flow constraints, the overflow of its
 first global route and the violation count after the second pass of its
-detailed route, which was stopped in the third pass. The following table
-lists the runs.
+detailed route, which was stopped in the third pass. Run 26 ran on in
+run 25's build folder and gives slack at the end of the detailed route
+under the flow constraints, on global-route parasitics, and the violation
+count after the last pass of that route, before its stopped DRC fix
+trial. The following table lists the runs.
 
 ===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========
 Run  Record                               Stage reached  WNS func/mbist   TNS func/mbist  Hold   Overflow  DRC     Area
@@ -82,4 +85,5 @@ Run  Record                               Stage reached  WNS func/mbist   TNS fu
 23   23-release-cycle-transfer            GDS            -123.4 / -123.4  -4.18 / -4.18   -36.2  17        0       14,466
 24   24-eco-spef-first                    GDS            -97.4 / -97.4    -0.71 / -0.70   -35.4  17        0       14,487
 25   25-pin-width-and-line-ends           detail route   -142.3 (flow)    -1.78 (flow)    --     17        8,794   --
+26   26-drc-fix-on-the-detailed-route     DRC fix        -142.2 (flow)    -1.68 (flow)    --     17        0       --
 ===  ===================================  =============  ===============  ==============  =====  ========  ======  ===========

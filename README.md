@@ -49,8 +49,11 @@ the lookup-pipeline timing.
 Run 24's final GDS also breaks M4.S.1 at that marker and M5.W.3 at the
 clk and rst_n pins, outside the windows that sign-off's DRC drew. The pins
 now take the M5 minimum width, and a stage after the ECO route reroutes
-the nets of the router's markers (run record 25). Run 25 laid these out
-only as far as the detailed route, so no final GDS carries them yet.
+the nets of the router's markers (run record 25). Run 25's detailed
+route ended with no violation by the router's count, and on that database
+the DRC fix stage confirmed one place of the same kind, an M4 wire of
+net13342 12 nm from a VDD via pad (run record 26). Its route of that net
+did not end in the time available, so no final GDS carries the fixes yet.
 
 The table gives the open items, each with its cause as far as it is
 known, and each stands in `signoff/pending`.
@@ -63,7 +66,7 @@ known, and each stands in `signoff/pending`.
 | port-register skew, SS / TT / FF | 129.2 / 87.4 / 66.3 ps, 25 / 2 / 1 registers (130.4 / 88.9 / 67.9 ps) | 62.5 ps | a location-array register 114 um from its leaf buffer, and four leaf nets of clk's own register tree 60 to 90 ps late after the route |
 | clock-pin slew, TT | 104.0 ps, 25 of 13,333 pins (104.2 ps, 26) | 60 ps | sinks that the ECO leaves on long branch nets |
 | data slew and capacitance, SS | 302 pins, worst 793 ps; 1 pin at 29.8 fF (285, 799 ps; 1) | 320 ps, 23.0 fF | long routed nets whose drivers the ECO only swaps to SLVT |
-| routing | 1 marker of M4 spacing (none) | none | a far-sink clock net that the ECO route left 12 nm below the M4 pad of a VDD via stack, which its last pass did not report; the DRC fix stage is not yet laid out |
+| routing | 1 marker of M4 spacing (none) | none | a far-sink clock net that the ECO route left 12 nm below the M4 pad of a VDD via stack, which its last pass did not report; run 25's detailed route has one more such place (net13342), which the DRC fix stage confirmed, and its new route of that net did not end (run 26) |
 | DRC | 286 markers of M4.S.2 (286); outside the drawn windows, M4.S.1 once and M5.W.3 at two pins | none beyond a stock block's | `tool:` the 286 markers lie inside kit SRAM abstracts, and the deck's M1 to M3 rules leave most gaps at line ends unjudged; the M4.S.1 and M5.W.3 places are fixed in the flow and not yet laid out |
 | move rate, one traffic draw | 4.035 on +seed=4 (4.021 before the RTL change of commit f4a5439) | 4.0 | one draw of the workload's traffic, not traced; the sign-off draw gives 3.985 |
 
@@ -93,8 +96,10 @@ up to six times, when the router stops with DRT-1231 on a kept wire's
 pin. In run 22 the first two attempts stopped so and the third ended
 clean, and in runs 23 and 24 the first ended clean. The DRC fix stage
 that follows (`make drc_fix`) checks the routed die with the router's
-checker, and routes the signal nets of each marker that a window check
-confirms again around a blockage on the marker's box.
+checker, keeps each marker that a second whole-die check with 17 um
+tiles also reports, and routes the signal nets of those markers again
+around a blockage on each marker's box. Its route sweeps the whole die,
+which took over an hour for one net in run 26.
 
 ## Targets and measured results
 
@@ -120,7 +125,7 @@ commit, and `make bench` on the current RTL gives the same.
 | Scan | 16 chains within 5% | 16 chains of 832 to 833 flops, spread 0.1%, shift simulation passes on every chain | scripts/check_scan.py in run 24 (7_final.odb) |
 | Static IR drop | at most 3% per rail | VDD 2.26% (15.8 mV), VSS 2.71% (19.0 mV) | run 24, signoff ir |
 | Outline | 1.6:1 at 53% starting utilization, die fixed at RTL freeze | die 360.288 x 225.180 um (81,129.7 um2, 824 rows), core 355.968 x 222.480 um, 1.600:1; 53.1% after synthesis, 56.7% on the final database | run 24, signoff goals; scripts/check_utilization.tcl in run 24 (7_final.odb) |
-| Routing | M1 to M7, power on M8 and M9 | first global route 17 tracks of overflow (runs 23 and 25); detailed route and ECO route to no violation by the router's count; LVS passes; the routing check finds one M4 spacing marker on a far-sink clock net (open); DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool), and outside the drawn windows M4.S.1 at that marker and M5.W.3 at the clk and rst_n pins (open, fixed in the flow and not yet laid out) | run 24, signoff routing, lvs and drc; scripts/check_macro_spacing.py; run record 25 |
+| Routing | M1 to M7, power on M8 and M9 | first global route 17 tracks of overflow (runs 23 and 25); detailed route and ECO route to no violation by the router's count; LVS passes; the routing check finds one M4 spacing marker on a far-sink clock net (open), and the DRC fix stage confirmed one such place on run 25's detailed route (run 26); DRC 286 markers of M4.S.2, all inside the SRAM abstracts (open, tool), and outside the drawn windows M4.S.1 at that marker and M5.W.3 at the clk and rst_n pins (open, fixed in the flow and not yet laid out) | run 24, signoff routing, lvs and drc; scripts/check_macro_spacing.py; run records 25 and 26 |
 | Logic checks | equivalence with synthesis and RTL, gate-level bench, structure, crossings | equivalence, RTL, gate-level bench, structure and crossings pass on the final netlist | run 24, signoff run |
 | Coverage | 90% lines and branches | 99.88% lines, 99.75% branches | run 24 sign-off |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, and one more mutant proved equivalent. On a second draw (--seed 2) the bench caught 20 of 30 and 19 of 20 on commit 0d20fe3, and 26 of 30 and 20 of 20 with the checks that commits 988100d and b1b84e3 add, the same on the RTL of commit f93ec10 | run 24 sign-off; --seed 2 by hand on commits 0d20fe3, b1b84e3 and 8234800 |
